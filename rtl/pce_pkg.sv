@@ -5,6 +5,7 @@ package pce_pkg;
   localparam int LANES = 8;                 // pixel lanes per bank, 8 or 4
   localparam int BANKS = 8;
   localparam int COLUMNS = 4;
+  localparam int BANK_LATENCY = 5;          // bank pins, seg_valid to est_valid
 
   // FRAME FORMAT
   localparam int SEG_PIXELS = 64;
