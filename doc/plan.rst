@@ -1,0 +1,395 @@
+=========================
+Obihiro-PCE specification
+=========================
+
+Obihiro-PCE estimates the photon flux of every pixel of a 256 x 256 SPAD imager from its
+one-bit frames. It runs on one clock, ``clk``, at 1.41 GHz (709 ps) in ASAP7. The design is a
+top level, ``pce_top``, with eight copies of one hardened bank partition, ``pce_bank``, placed in
+two rows of four on a horizontal spine. Each bank keeps 24 bits of state for 8,192 pixels in 12
+single-port SRAMs (``fakeram_256x64``, 256 words of 64 bits), so the design holds 96 SRAMs and
+about 310,000 placed cells (36,000 in each bank and 20,000 in the top, both estimates).
+
+A frame arrives as 256 rows of four 64-pixel segments, one segment a cycle, so a frame takes
+1,024 cycles. Every segment updates 64 pixels and produces one 168-bit output word with the
+estimates of eight pixels from one bank. The input has no back-pressure, so the design never
+stalls. What the host sees at the pins and registers is specified in ``interface.rst``, and
+chip integration is described in ``integration.rst``.
+
+Frames and accumulation
+=======================
+
+We take the input format and the way of accumulating from YAO et al., *An Ultra High-speed
+Object Location Processor for SPAD Spike Image Sensors*, Acta Photonica Sinica 51(11), 2022.
+
+- The sensor uses row-rolling exposure and delivers each frame as a one-bit image, row by row
+  (Section 1.1). A row is read out over several cycles, with frame and row markers (Section 3.1).
+  Our rows are 256 pixels in four 64-bit segments, marked by ``in_sof`` and ``in_sol``.
+- Intensity is recovered by accumulating one-bit frames over a window (Section 2.1). Because each
+  frame contributes one bit per pixel, the accumulation needs additions only (Section 2.2).
+
+We keep the add-only accumulation but not the paper's sliding window, which subtracts the oldest
+frame and so must store it. Our window only grows, up to a cap, and a likelihood-ratio test
+restarts it when the scene changes. The state per pixel is then a count and a length, and no
+frame history is kept.
+
+The host stabilizer sends a whole-pixel shift (dx, dy) for every frame. The shifter places each
+sensor pixel at its stabilized position, and a stabilized pixel without a source is marked as
+uncovered, which keeps its window unchanged.
+
+Data flow
+=========
+
+- The input stage at the west end of the spine registers the stream, tracks the frame, row and
+  segment position, decodes packets, and holds the registers and the 256-bit row-valid map.
+- The shifter applies dx and dy. The vertical shift changes only the row address,
+  y = (r + dy) mod 256, and a sensor row that falls outside the sensor becomes an uncovered row.
+  The horizontal shift is a funnel shift over up to three consecutive segments of one row. The
+  shifter is driven by ``in_valid``. Stabilized segment s leaves when sensor segment s + 1 has
+  arrived, or at once for the last segment of a row, so idle cycles inside a row are allowed.
+- Four column stations along the spine carry the shifted segment east, one register stage per
+  bank column. Station c hands bank b the eight pixels whose stabilized column x has
+  x mod 8 = b. Banks 0 to 3 form the south row and banks 4 to 7 the north row, with bank b in
+  column b mod 4.
+- With every segment the top sends each bank the stabilized row, the segment index, eight pixel
+  and eight coverage bits, the row-valid bit and the frame-start, block-end and report flags. The
+  SRAM read command for the segment goes out two cycles ahead of its pixels.
+- The estimate chain runs east through the same four stations. Station c passes the word from
+  the west or takes the word of its reporting bank. A word from any column crosses five spine
+  stages in all, so every bank has the same latency and the chain needs no arbitration.
+- The output stage at the east end registers the word and drives the ``est_`` port.
+
+Reporting is staggered on the stabilized segment index t = 4y + s and the frame index f. Bank b
+reports segment t when (t + f) mod 8 = b, so exactly one bank reports in each cycle, and each
+pixel is reported once in every eight frames whatever the shifts do.
+
+Bank partition
+==============
+
+A bank has ``LANES`` lanes, a package constant (planned 8, range 4 to 8). The RTL supports 8 and
+4. At 4 lanes each lane takes two pixels and the input must leave every other cycle empty, so the
+frame rate halves. The bank holds no bank number. Everything that differs between copies arrives
+on its ports.
+
+State word
+----------
+
+============  ========  =========================================================
+field         bits      meaning
+============  ========  =========================================================
+C             [8:0]     photons in the window
+L             [17:9]    frames in the window, up to the cap (at most 511)
+k             [22:18]   photons in the current 16-frame block (0 to 16), or 31
+                        when the block had an uncovered frame
+sat           [23]      the window reached the cap and has stopped accumulating
+============  ========  =========================================================
+
+Every state written must keep k at most 16 (or exactly 31), C at most L, and L at most 511. The
+bank asserts these invariants in simulation.
+
+Memory organization
+-------------------
+
+The memory is organized by segment. SRAM triple s (three SRAMs side by side, 192 bits) holds
+segment s of every row for all eight lanes, at address y, with lane j in bits 24j to 24j + 23.
+A segment reads only its own triple, two cycles before its pixels reach the lanes, so no row
+buffer is needed, and the lanes write the result back to the same triple.
+
+- A read always wins the port. A waiting write sits in a one-entry write buffer per triple until
+  the next free cycle, which exists because each triple is read and written at most once in four
+  cycles.
+- A read whose row and segment are still in the lane pipeline or in the write buffer takes the
+  newer state by bypass. This happens only across a frame boundary when dy decreases, because
+  the last rows of one frame are then the first rows of the next.
+- A row whose row-valid bit is clear is read as all zeros, and this takes priority over the
+  bypass. The top samples a row's bit at the row's first segment, sends it with all four
+  segments, and sets it when the row's last segment is issued. Reset, a clear and a malformed
+  frame clear the whole map, so the SRAMs are never initialized and need no reset sweep.
+- After a malformed frame two reads of one triple can fall within four cycles. The bank must then
+  neither hang nor lose a write that belongs to a legal sequence, and the invariants must still
+  hold.
+
+The platform's simulation model of ``fakeram_256x64`` ORs each write into the old word and reads X
+after a cycle without a read. We therefore use our own model (the LEF's pins, an ordinary
+overwrite, the old word on a write cycle, output held while ``ce_in`` is 0) and name it as the
+macro's model. The read-data registers load only in the cycle after a read. Each triple's clock
+is gated by its accesses, because the SRAM's Liberty charges 1.345 pJ on every clock edge and
+sign-off adds the 2 mW per SRAM on top of that.
+
+Pixel rules
+-----------
+
+Every stabilized pixel is visited exactly once per frame, with its bit p and coverage bit c. The
+bank latches the cap and the threshold on the first segment of each frame, so a frame is processed
+with one setting throughout. All table values are integers in units of 1/512.
+
+1. Update.
+
+   - Covered: k' = 31 if k = 31, else k + p. If sat is clear, C' = C + p and L' = L + 1, else
+     C' = C and L' = L.
+   - Uncovered: k' = 31, C' = C, L' = L.
+   - In both cases sat' = (L' >= cap).
+
+2. Report, if the pixel's bank reports this segment. E is taken from C' and L', after this frame's
+   update and before any restart. E = 0 if L' = 0, E = 4095 if C' = L' > 0, and otherwise
+   E = LN[L'] - LN[L' - C']. The word carries E (12 bits, unsigned Q3.9) and L'.
+
+3. Block end, on frames with f mod 16 = 15, in this order.
+
+   - If L' > cap, the window restarts. With k' = 31 it restarts empty (C = 0, L = 0, k = 0,
+     sat = 0), otherwise as the block (C = k', L = 16, k = 0, sat = (16 >= cap)).
+   - Else, if k' = 31, the test is skipped. C', L' and sat' are kept and k = 0.
+   - Else LLR = T[k'] + 16 (LN[L'] - LN[L' - C']) - k' (LN[C'] - LN[L' - C']). If LLR exceeds
+     the threshold (a signed compare, the threshold taken as non-negative), the window restarts
+     as the block (C = k', L = 16, k = 0, sat = (16 >= cap)). Otherwise C', L' and sat' are kept
+     and k = 0.
+
+   On other frames C', L', k' and sat' are written.
+
+The tables are LN[x] = round(512 ln x) for x = 1 to 511, and T[k] = round(512 (k ln(k/16) +
+(16 - k) ln(1 - k/16))) for k = 0 to 16, with 0 ln 0 = 0 and round(v) = floor(v + 0.5). In the
+test only, ln 0 is taken as ln(1/2), so LN[0] = -355. The report never reads LN[0], because
+C' = L' gives full scale there. The LLR lies between -3,313 and 56,768 and fits 19 bits signed.
+Check values are LN[16] = 1420 and LN[511] = 3193.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+k      0, 16  1, 15  2, 14  3, 13  4, 12  5, 11  6, 10  7, 9
+T[k]   0      -1915  -3087  -3953  -4607  -5088  -5420  -5614
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+T[8] = -5678. With these rules a window with C = 0 and k = 0, or with C = L and k = 16, gives
+LLR = 0. A frozen dark window (C = 0, L = 511) that meets one photon in a block gives LLR = 1633,
+well below the threshold's reset value of 4096 (8.0), where a large negative ln 0 would restart every
+such window.
+
+Top level
+=========
+
+Packets are single words with ``in_pkt`` set, legal only between frames. They carry a shift for
+the next frame, a register write or a register read. Writes and shifts take effect at the next
+frame start. A read response takes the output slot of its own packet word, which is always free
+because a packet word carries no pixels. The registers hold the cap, the threshold, a clear
+command, sticky error flags, the frame count and the current shift. A frame that ends short, a
+segment beyond the 1,024th and the clear command all make the next frame start with the
+row-valid map and the frame count cleared.
+
+The timestamp bus enters at ``ts_south``, passes exactly three registers of the top, and leaves at
+``ts_north``. It has no other logic and no reset. Station 1 sits at the south end of the central
+channel of the south row, station 2 in the spine at the die centre, and station 3 at the north end
+of the central channel of the north row.
+
+Clocks, resets and modes
+========================
+
+- One clock, ``clk``, enters on the west edge beside the spine. The top's tree runs a trunk to
+  the die centre and an H-tree along the spine to a tap per column. Each tap drives its station,
+  the two bank clock pins of its column and, at the centre, the timestamp stations. The top's
+  tree is balanced against the bank's own insertion delay, taken from the bank's timing view, so
+  that registers on both sides of each bank port are aligned. Port registers lie within 35 ps of
+  the mean clock arrival at each level.
+- ``rst_n`` is asynchronous and active low at the top. It is synchronized behind
+  ``pce_reset_sync`` (two flops, asserted at once, released on the second edge) and then
+  distributed as a synchronous reset, pipelined through the stations. Each bank's reset ends at
+  least two cycles before the top can send it a read command. No port accepts a transfer in
+  reset. Every other register has a synchronous reset or none, because ASAP7's scan flops have
+  no asynchronous reset. The design has one clock domain, so a reset always resets all of it,
+  except the timestamp stations.
+- The modes are ``func`` (709 ps) and ``shift`` (scan shift, ``clk`` at 5 ns, ``scan_en`` = 1).
+  In ``shift`` the clock gates are forced on through their test enable and every SRAM's chip
+  enable is held off.
+- Each bank has four scan chains. The top has 32, each made of one bank chain and a share of the
+  top's registers. The reset synchronizer is not scanned.
+- SRAMs sit behind ``pce_sram_256x64``, clock gates behind ``pce_clock_gate`` (ICG cell, test
+  enable on ``scan_en``) and the synchronizer behind ``pce_reset_sync``.
+
+Floorplan
+=========
+
+The south row holds banks 0 to 3 in orientation R0 with their pins on the north edge. The north
+row holds banks 4 to 7 mirrored about the x axis (MX), so their pins face the spine too. The
+spine between the rows holds the stations and all top logic. It is the region given to the top
+logic and not a channel between partitions.
+
+=========================  =========================================================
+edge                       what
+=========================  =========================================================
+west, at the spine         ``in_`` port, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
+east, at the spine         ``est_`` port, ``scan_out``
+south, at the die centre   ``ts_south``, within the central channel's span
+north, at the die centre   ``ts_north``, within the central channel's span
+=========================  =========================================================
+
+Bank outline
+------------
+
+Utilization is counted as sign-off's utilisation_pct counts it on the routed bank: standard
+cells (taps included, fill and decap excluded) and macros over the core area. The bank's core
+is its whole outline, because the supply reaches the bank through its own M6 straps and it has
+no ring.
+
+==============================  ===============  ==========================================
+item                            um2              basis
+==============================  ===============  ==========================================
+12 SRAMs                        8,427            16.72 x 42.0 um each
+standard cells                  4,140            36,000 cells at 0.115 um2 (estimate)
+taps                            100              about 3,500 taps of 0.029 um2 (estimate)
+total                           12,667           
+core at 62%                     20,431           12,667 / 0.62
+chosen outline                  20,570           144.288 x 142.56 um, 61.6% at the estimate
+==============================  ===============  ==========================================
+
+The width is set by the SRAM band. Each memory column is a back-to-back pair (MY and R0) whose pin
+edges face a 12 um channel, 16.72 + 12.00 + 16.72 = 45.44 um, and three columns with four gaps of
+1.992 um (at both side edges and between the pairs, too narrow for rows) give 144.288 um. The
+height is 528 rows of 0.27 um, an even count so that R0 and MX copies keep the rail order. The
+width and every bank position are multiples of 0.432 um (the site, M1, M3 and M5 pitches), so the
+bank's pins fall on the top's tracks.
+
+The cell area is an estimate until synthesis. The outline is fixed at RTL freeze from the trial
+synthesis area, by the same sum.
+
+- The SRAM band is 84.0 um tall (two SRAMs of 42.0 um per column) along the edge away from the
+  spine, with SRAM m of every triple in memory column m.
+- The pin channels hold the read-data registers, the write multiplexers and the hold buffers that
+  the SRAM inputs need. Each keeps (12 - 2 x 2) x 84 = 672 um2 of rows after the 2 um row halo.
+- The logic band between the SRAMs and the spine edge is about 56.5 um tall. Lane j sits beside
+  the memory column that holds most of its bits (lanes 0 to 2 by column 0, 3 and 4 by column 1, 5
+  to 7 by column 2). The port registers sit along the spine edge.
+- All signal pins (64 inputs, 173 outputs) lie on the spine edge on M5, in lane order, so that an
+  output register sits near its lane and each station's bit slice sits above its pins. A mirrored
+  copy keeps the same x positions.
+- The M6 supply straps are symmetric about the bank's horizontal centre line, so the same top
+  grid meets them in R0 and in MX.
+- The rows of the pin channels are narrower than 14 um. The stock tap insertion leaves such rows
+  beside a macro without taps, so the floorplan places their taps itself.
+
+Spine height
+------------
+
+Over a bank the top has only M7, which runs north-south, so every east-west wire runs in the
+spine. The wires that cross one column boundary set its height.
+
+==============================================  =======
+group                                           wires
+==============================================  =======
+estimate chain (valid, sof, rsp, 168 data)      171
+segment pixels and coverage                     128
+read command, row, segment, flags, f mod 8      18
+cap and threshold                               25
+reset                                           1
+top scan (estimate)                             8
+total                                           351
+==============================================  =======
+
+The spine's east-west layers are M4 (48 nm pitch, 20.8 tracks per um) and M6 (64 nm, 15.6 tracks
+per um), 36.5 tracks per um together. M2 is left to the cells. We give the through wires at most
+half the tracks, and leave the rest to the stations' own wiring, the pin access to the banks and
+the supply vias. That needs 351 / 18.2 = 19.3 um, and we take 21.6 um (80 rows), where the through
+wires use 45% of the tracks. The top's global-route overflow will confirm it.
+
+Channels and die
+----------------
+
+Channels between the partitions of a row are at most 12 um wide by the specification.
+
+- The central channel of each row is 11.664 um wide and carries the timestamp bus on M3, M5 and
+  M7. These give 324 + 243 + 182 = 749 tracks, of which the 256 wires use 34%. Its rows are 7.7 um
+  wide after the halo, so the floorplan places their taps itself, as in the bank's pin channels.
+- The side channels are 4.32 um wide and carry nothing, since the bank pins face the spine and
+  the supply comes from above. They hold no rows.
+- The banks sit 2.16 um inside every die edge.
+
+The die is 2.16 + 4 x 144.288 + 2 x 4.32 + 11.664 + 2.16 = 601.776 um wide and
+2.16 + 142.56 + 21.6 + 142.56 + 2.16 = 311.04 um tall (0.187 mm2, 1.93 to 1). The bank columns
+start at x = 2.16, 150.768, 306.72 and 455.328 um. The south row starts at y = 2.16 um, the spine
+at 144.72 um and the north row at 166.32 um. The central channel runs from x = 295.056 to 306.72
+um, inside the middle 200 um of both edges (200.888 to 400.888 um). The die outline follows the
+bank outline and is fixed with it at RTL freeze.
+
+The ``ts_south`` and ``ts_north`` pins lie within the central channel's span on M3, M5 and M7, so
+the bus needs no fan-in strip along the die edge. The west and east pins lie within the spine's
+height on M4 and M6 (103 pins on the west, 203 on the east).
+
+Budgets
+=======
+
+Bank port budgets
+-----------------
+
+Both sides of every bank port are registered, so the period is shared between the top's station
+and the bank's port register. The budgets are given at the bank pins in ``func``, relative to the
+mean clock arrival, with a BUFx4 (RVT) driver and a 5 fF load.
+
+=========  ==========  ==========
+direction  max (ns)    min (ns)
+=========  ==========  ==========
+inputs     0.300       0.020
+outputs    0.300       0.000
+=========  ==========  ==========
+
+The top's side of an input is a station register and a short wire to the bank pin below its bit
+slice. From the slow Liberty, that is about 100 ps clock-to-output (DFFHQNx1 at 5 fF), one buffer
+of about 50 ps and 35 ps of port-register skew, near 190 ps against 300 ps. The top's side of an
+output is a short wire, a buffer, the station's three-way multiplexer, setup and skew, near 170 ps
+against 300 ps. The bank keeps 709 - 300 - 25 = 384 ps on each side for one buffer and its port
+register. The minimums leave hold to each side's own repair. The top holds its inputs to the
+bank stable for 20 ps after the mean clock arrival, and the bank's outputs change no earlier than
+the mean arrival. In ``shift`` the scan ports take 2.5 ns of the 5 ns period on each side. These
+figures are estimates until the bank's timing view and the flat timing run exist.
+
+The top's own ports take the specification's delays: ``in_`` 285 ps and ``ts_south`` 390 ps on
+inputs, ``est_`` 355 ps and ``ts_north`` 320 ps on outputs, minimum 0, with the same driver and
+load. Each of these has its register at the pin, or a few micrometres from it for the timestamp
+stations.
+
+Latency
+-------
+
+Latency is counted from the edge that samples a segment at the west pins to the edge at which a
+receiver samples its word at the east pins, with no idle cycles. The figures are planned, and
+the testbench measures them per bank.
+
+=======================================  ===========
+stage                                    cycles
+=======================================  ===========
+west input register                      1
+shifter (waits for the next segment)     3
+spine stations to column c               c + 1
+bank input register                      1
+lane (update, log look-up, estimate)     3
+bank output register                     1
+estimate chain, column c to the east     4 - c
+east output register                     1
+total, every bank                        15 (limit 16)
+=======================================  ===========
+
+The SRAM read (218 ps clock-to-output, 240 ps with the 10% derate of its typical-only view) is
+registered beside the macro, inside the read command's two-cycle lead.
+
+IR drop, threshold voltages and layers
+--------------------------------------
+
+- Static IR drop is limited to 3% per rail, shared as 2.2% in the top and 0.8% in the bank,
+  because the drops add. The top's grid carries the current of all eight banks from the bumps,
+  while a bank's path from its M6 straps to its cells is short. Each SRAM counts 2 mW on top of
+  its Liberty power, 192 mW for the 96. The top's grid is M8 and M9, joined through M7 to the
+  banks' M6 straps and to the spine's rows, and fed from a regular bump array on M9 whose pitch
+  is fixed in the power plan.
+- SLVT cells may be at most 32% of the cells of each level. Synthesis uses LVT, RVT and SLVT.
+- The bank routes signals and supply on M1 to M6, the top routes signals up to M7, and the top's
+  supply is on M8 and M9.
+
+Sizes
+=====
+
+===========================  ==============================  ===========================
+size                         value                           status
+===========================  ==============================  ===========================
+bank outline                 144.288 x 142.56 um             fixed at RTL freeze
+die outline                  601.776 x 311.04 um             fixed at RTL freeze
+spine height                 21.6 um                         fixed at RTL freeze
+channels                     11.664 um centre, 4.32 um side  fixed at RTL freeze
+bank cells                   36,000                          estimate, set by synthesis
+top cells                    20,000                          estimate, set by synthesis
+bank utilization             61.6%                           estimate, set by synthesis
+latency                      15 cycles                       planned
+===========================  ==============================  ===========================
