@@ -37,7 +37,7 @@ Design review
        as 73% to 82%.
      - high
      - Utilization counts cells, taps and macros over the core, as sign-off does. The bank grows to
-       144.288 x 142.56 um.
+       about 145 um square (145.152 x 145.26 um at the estimate).
      - the project's floorplan check, and the bank's placement and global-route runs (planned)
    * - DR-5
      - At cap = 16 a restart writes L = 16 with sat clear, so L passes the cap and wraps (a
@@ -69,12 +69,12 @@ Design review
      - About 320 east-west wires cross each column boundary, and a 12 um spine has about 220
        usable tracks.
      - medium
-     - The spine is the top's own region, sized from its wires (21.6 um for 351). The 12 um limit
+     - The spine is the top's own region, sized from its wires (28.08 um for 351). The 12 um limit
        applies to the channels between the partitions of a row.
      - the project's floorplan check, and the top's placement and global-route runs (planned)
    * - DR-10
-     - 96 SRAMs at 2 mW, on top of 1.345 pJ per clock edge, give about 1 W/mm2, and a 2.0% and
-       1.0% split gave the margin to the wrong level.
+     - 96 SRAMs at 2 mW, on top of 1.345 pJ per clock edge, give about 1 W/mm2 before logic, and a
+       2.0% and 1.0% split gave the margin to the wrong level.
      - medium
      - Top 2.2% and bank 0.8%. Each SRAM triple's clock is gated by its accesses.
      - sign-off's ir check at both levels (not yet run)
@@ -90,7 +90,7 @@ Design review
      - An 8 um pin channel keeps 336 um2 of rows, and its registers, multiplexers and hold buffers
        fill 61% of it before repair.
      - low
-     - The pin channels are 12 um wide, with 672 um2 of rows each.
+     - The pin channels are at least 12 um wide (14.2 um at the estimate).
      - the bank's placement and global-route runs (planned)
    * - DR-13
      - At dy = 3 and f = 0 the first word is t = 12 from bank 4, so a receiver that counts from

@@ -214,17 +214,15 @@ edge                       what
 =========================  =========================================================
 west, at the spine         ``in_`` port, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
 east, at the spine         ``est_`` port, ``scan_out``
-south, at the die centre   ``ts_south``, within the central channel's span
-north, at the die centre   ``ts_north``, within the central channel's span
+south, middle 200 um       ``ts_south``
+north, middle 200 um       ``ts_north``
 =========================  =========================================================
 
 Bank outline
 ------------
 
 Utilization is counted as sign-off's utilisation_pct counts it on the routed bank: standard
-cells (taps included, fill and decap excluded) and macros over the core area. The bank's core
-is its whole outline, because the supply reaches the bank through its own M6 straps and it has
-no ring.
+cells (taps included, fill and decap excluded) and macros over the core area.
 
 ==============================  ===============  ==========================================
 item                            um2              basis
@@ -232,31 +230,32 @@ item                            um2              basis
 12 SRAMs                        8,427            16.72 x 42.0 um each
 standard cells                  4,140            36,000 cells at 0.115 um2 (estimate)
 taps                            100              about 3,500 taps of 0.029 um2 (estimate)
-total                           12,667           
-core at 62%                     20,431           12,667 / 0.62
-chosen outline                  20,570           144.288 x 142.56 um, 61.6% at the estimate
+total                           12,667
+core at 62%                     20,431           12,667 / 0.62, 142.94 um square
+core as snapped                 20,462           142.992 x 143.1 um, 61.9% at the estimate
 ==============================  ===============  ==========================================
 
-The width is set by the SRAM band. Each memory column is a back-to-back pair (MY and R0) whose pin
-edges face a 12 um channel, 16.72 + 12.00 + 16.72 = 45.44 um, and three columns with four gaps of
-1.992 um (at both side edges and between the pairs, too narrow for rows) give 144.288 um. The
-height is 528 rows of 0.27 um, an even count so that R0 and MX copies keep the rail order. The
-width and every bank position are multiples of 0.432 um (the site, M1, M3 and M5 pitches), so the
-bank's pins fall on the top's tracks.
-
-The cell area is an estimate until synthesis. The outline is fixed at RTL freeze from the trial
-synthesis area, by the same sum.
+The core width is snapped up to the 0.054 um site and the height to 530 rows of 0.27 um, an even
+count so that R0 and MX copies keep the rail order. The outline adds 1.08 um on every side to keep
+the pins off the core's supply straps, which gives 145.152 x 145.26 um. The synthesized cell area
+grows by about a tenth through taps, the clock tree and repair, so the outline is sized from the
+trial synthesis area, counted with scan flops, times 1.1. The cell area is an estimate until then,
+and the outline is fixed at RTL freeze by the same sum.
 
 - The SRAM band is 84.0 um tall (two SRAMs of 42.0 um per column) along the edge away from the
-  spine, with SRAM m of every triple in memory column m.
+  spine, with SRAM m of every triple in memory column m. Each column is a back-to-back pair (MY
+  and R0) whose pin edges face a pin channel. Six SRAMs and three channels of 12 um would need
+  136.32 um, and the core is wider, so the channels take the rest, (142.992 - 6 x 16.72) / 3 =
+  14.224 um each at the estimate.
 - The pin channels hold the read-data registers, the write multiplexers and the hold buffers that
-  the SRAM inputs need. Each keeps (12 - 2 x 2) x 84 = 672 um2 of rows after the 2 um row halo.
-- The logic band between the SRAMs and the spine edge is about 56.5 um tall. Lane j sits beside
+  the SRAM inputs need.
+- The logic band between the SRAMs and the spine edge is about 59 um tall. Lane j sits beside
   the memory column that holds most of its bits (lanes 0 to 2 by column 0, 3 and 4 by column 1, 5
   to 7 by column 2). The port registers sit along the spine edge.
-- All signal pins (64 inputs, 173 outputs) lie on the spine edge on M5, in lane order, so that an
-  output register sits near its lane and each station's bit slice sits above its pins. A mirrored
-  copy keeps the same x positions.
+- All signal pins (64 inputs, 173 outputs) lie on the spine edge on M5, in lane order, with the
+  shared control, configuration, clock and scan pins between lanes 3 and 4. An output register
+  then sits near its lane, and each station's bit slice sits above its pins. A mirrored copy keeps
+  the same x positions.
 - The M6 supply straps are symmetric about the bank's horizontal centre line, so the same top
   grid meets them in R0 and in MX.
 - The rows of the pin channels are narrower than 14 um. The stock tap insertion leaves such rows
@@ -280,34 +279,42 @@ top scan (estimate)                             8
 total                                           351
 ==============================================  =======
 
-The spine's east-west layers are M4 (48 nm pitch, 20.8 tracks per um) and M6 (64 nm, 15.6 tracks
-per um), 36.5 tracks per um together. M2 is left to the cells. We give the through wires at most
-half the tracks, and leave the rest to the stations' own wiring, the pin access to the banks and
-the supply vias. That needs 351 / 18.2 = 19.3 um, and we take 21.6 um (80 rows), where the through
-wires use 45% of the tracks. The top's global-route overflow will confirm it.
+The spine's east-west layers are M2 (36 nm pitch), M4 (48 nm) and M6 (64 nm). We count a quarter
+of the M2 tracks, since the cells' pins and rails take the rest, and half of the M4 and M6 tracks,
+after the router's reserve, the supply via stacks and the turns into the bank pins. That gives
+6.94 + 10.42 + 7.81 = 25.17 tracks per um. The through wires may fill half of them, so that the
+local nets of the top logic keep the other half, 12.59 per um. The spine then needs
+351 / 12.59 = 27.9 um, and we take 28.08 um (104 rows). The top's global-route overflow will
+confirm it.
 
-Channels and die
-----------------
+Channels, edge bands and die
+----------------------------
 
-Channels between the partitions of a row are at most 12 um wide by the specification.
+Channels between the partitions of a row are at most 12 um wide by the specification. The banks
+are placed on a 0.432 um grid in x (the common multiple of the site width and the M5 pitch), so
+that their M5 pins fall on the top's tracks.
 
-- The central channel of each row is 11.664 um wide and carries the timestamp bus on M3, M5 and
-  M7. These give 324 + 243 + 182 = 749 tracks, of which the 256 wires use 34%. Its rows are 7.7 um
-  wide after the halo, so the floorplan places their taps itself, as in the bank's pin channels.
-- The side channels are 4.32 um wide and carry nothing, since the bank pins face the spine and
-  the supply comes from above. They hold no rows.
-- The banks sit 2.16 um inside every die edge.
+- Every channel is 11.664 um wide, the column pitch of 145.152 + 12 um snapped down to the grid.
+  The central channel of each row carries the timestamp bus on M3, M5 and M7, which give
+  324 + 243 + 182 = 749 tracks, so the 256 wires use 34%. Timestamp stations 1 and 3 sit at its
+  ends, and the side channels hold no cells. The central channel's rows are narrower than 14 um,
+  so the floorplan places their taps itself, as in the bank's pin channels.
+- The ``ts_south`` and ``ts_north`` pins are spread over the middle 200 um of their edges. An edge
+  band along the south and the north edge carries half of the bus from each side into the central
+  channel, 128 wires, which by the spine's rule need 128 / 12.59 = 10.2 um, so the band is 10.26
+  um (38 rows). The banks sit the same distance, snapped to the grid (10.368 um), from the west
+  and east edges.
+- The top's core lies two rows (0.54 um) inside the die.
 
-The die is 2.16 + 4 x 144.288 + 2 x 4.32 + 11.664 + 2.16 = 601.776 um wide and
-2.16 + 142.56 + 21.6 + 142.56 + 2.16 = 311.04 um tall (0.187 mm2, 1.93 to 1). The bank columns
-start at x = 2.16, 150.768, 306.72 and 455.328 um. The south row starts at y = 2.16 um, the spine
-at 144.72 um and the north row at 166.32 um. The central channel runs from x = 295.056 to 306.72
-um, inside the middle 200 um of both edges (200.888 to 400.888 um). The die outline follows the
-bank outline and is fixed with it at RTL freeze.
+The die is 2 x 10.368 + 3 x 156.816 + 145.152 = 636.336 um wide and
+10.26 + 145.26 + 28.08 + 145.26 + 10.26 = 339.12 um tall (0.216 mm2, 1.88 to 1). The bank columns
+start at x = 10.368, 167.184, 324.0 and 480.816 um. The south row starts at y = 10.26 um, the
+spine at 155.52 um and the north row at 183.6 um. The central channel runs from x = 312.336 to
+324.0 um, inside the middle 200 um (218.168 to 418.168 um). The die outline follows the bank
+outline and is fixed with it at RTL freeze.
 
-The ``ts_south`` and ``ts_north`` pins lie within the central channel's span on M3, M5 and M7, so
-the bus needs no fan-in strip along the die edge. The west and east pins lie within the spine's
-height on M4 and M6 (103 pins on the west, 203 on the east).
+The west and east pins lie within the spine's height on M4 and M6 (103 pins on the west, 203 on
+the east), and the clock pin sits on the spine's centre line.
 
 Budgets
 =======
@@ -338,8 +345,10 @@ figures are estimates until the bank's timing view and the flat timing run exist
 
 The top's own ports take the specification's delays: ``in_`` 285 ps and ``ts_south`` 390 ps on
 inputs, ``est_`` 355 ps and ``ts_north`` 320 ps on outputs, minimum 0, with the same driver and
-load. Each of these has its register at the pin, or a few micrometres from it for the timestamp
-stations.
+load. The ``in_`` and ``est_`` registers sit at their pins. A timestamp station at the end of the
+central channel is up to about 100 um of edge-band wire from its farthest pin. After 25 ps of
+uncertainty and 35 ps of skew, ``ts_south`` leaves 259 ps for that wire and the station's setup,
+and ``ts_north`` leaves 329 ps for the station's clock-to-output and the wire.
 
 Latency
 -------
@@ -371,9 +380,9 @@ IR drop, threshold voltages and layers
 - Static IR drop is limited to 3% per rail, shared as 2.2% in the top and 0.8% in the bank,
   because the drops add. The top's grid carries the current of all eight banks from the bumps,
   while a bank's path from its M6 straps to its cells is short. Each SRAM counts 2 mW on top of
-  its Liberty power, 192 mW for the 96. The top's grid is M8 and M9, joined through M7 to the
-  banks' M6 straps and to the spine's rows, and fed from a regular bump array on M9 whose pitch
-  is fixed in the power plan.
+  its Liberty power, 192 mW for the 96, or about 0.9 W/mm2 of the die before any logic. The top's
+  grid is M8 and M9, joined through M7 to the banks' M6 straps and to the spine's rows, and fed
+  from a regular bump array on M9 whose pitch is fixed in the power plan.
 - SLVT cells may be at most 32% of the cells of each level. Synthesis uses LVT, RVT and SLVT.
 - The bank routes signals and supply on M1 to M6, the top routes signals up to M7, and the top's
   supply is on M8 and M9.
@@ -384,12 +393,13 @@ Sizes
 ===========================  ==============================  ===========================
 size                         value                           status
 ===========================  ==============================  ===========================
-bank outline                 144.288 x 142.56 um             fixed at RTL freeze
-die outline                  601.776 x 311.04 um             fixed at RTL freeze
-spine height                 21.6 um                         fixed at RTL freeze
-channels                     11.664 um centre, 4.32 um side  fixed at RTL freeze
+bank outline                 145.152 x 145.26 um             estimate, fixed at RTL freeze
+die outline                  636.336 x 339.12 um             estimate, fixed at RTL freeze
+spine height                 28.08 um                        fixed at RTL freeze
+edge bands                   10.26 um                        fixed at RTL freeze
+channels                     11.664 um                       fixed at RTL freeze
 bank cells                   36,000                          estimate, set by synthesis
 top cells                    20,000                          estimate, set by synthesis
-bank utilization             61.6%                           estimate, set by synthesis
+bank utilization             61.9%                           estimate, set by synthesis
 latency                      15 cycles                       planned
 ===========================  ==============================  ===========================
