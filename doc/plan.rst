@@ -158,8 +158,8 @@ T[k]   0      -1915  -3087  -3953  -4607  -5088  -5420  -5614
 
 T[8] = -5678. With these rules a window with C = 0 and k = 0, or with C = L and k = 16, gives
 LLR = 0. A frozen dark window (C = 0, L = 511) that meets one photon in a block gives LLR = 1633,
-well below the threshold's reset value of 4096 (8.0), where a large negative ln 0 would restart every
-such window.
+well below the threshold's reset value of 4096 (8.0), where a large negative ln 0 would restart
+every such window.
 
 Top level
 =========
@@ -372,7 +372,7 @@ total, every bank                        15 (limit 16)
 =======================================  ===========
 
 The SRAM read (218 ps clock-to-output, 240 ps with the 10% derate of its typical-only view) is
-registered beside the macro, inside the read command's two-cycle lead.
+registered beside the macro, within the two cycles by which the read command precedes the pixels.
 
 IR drop, threshold voltages and layers
 --------------------------------------
