@@ -1,0 +1,39 @@
+# Tools of the flow. The Makefile names no tool: every command comes from here.
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+
+# SYNTHESIS
+# $(call synthesize,TOP,SOURCES,SDC,NETLIST,REPORT_DIR,BLOCK_LIBS)
+SYNTH_VT = L R SL
+synthesize = FLOW_HOME=$(FLOW_HOME) SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_NETLIST=$(4) \
+	SYNTH_REPORTS=$(5) SYNTH_BLOCK_LIBS="$(6)" SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
+	gatesyn $(CURDIR)/tools/synth.tcl > $(5)/synth.log 2>&1
+
+# PLACE AND ROUTE
+# The stock flow runs on the router with the project's hooks. Synthesis is done outside it, so the flow takes the
+# netlist as given and -o keeps make from running its own synthesis for a newer source.
+# $(call flow,CONFIG,WORK_HOME,NETLIST,TARGETS)
+OPENROAD_EXE = /usr/local/bin/laypnr
+flow_results = $(2)/results/asap7/$(notdir $(patsubst %/,%,$(dir $(1))))/base
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(1) \
+	WORK_HOME=$(CURDIR)/$(2) FLOW_VARIANT=base OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(3) \
+	-o $(CURDIR)/$(call flow_results,$(1),$(2))/1_2_yosys.v -o $(CURDIR)/$(call flow_results,$(1),$(2))/1_2_yosys.sdc $(4)
+
+# A layout script of the project's own, in a session of its own.
+# $(call layout_script,SCRIPT,LOG)
+layout_script = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# PICTURES
+# The router draws no picture, so the open tool draws it from a DEF.
+# $(call picture,SCRIPT,LOG)
+picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# SIMULATION AND EQUIVALENCE
+SIMULATE = poppy sim
+EQUIVALENCE = eqcheck
+
+# VERSIONS
+# Part of every stage's stamp, so a new tool redoes the stages.
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; $(OPENROAD_EXE) -version 2>&1 | tail -1)
