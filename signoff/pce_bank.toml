@@ -1,0 +1,36 @@
+include = "signoff/pce_bank.limits.toml"
+design = "designs/pce_bank.json"
+
+[files]
+synth = "build/synth/pce_bank/synth.v"
+def = "build/flow/pce_bank/final.def"
+gds = "build/flow/pce_bank/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pce_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pce_bank_shift.sdc"]
+
+# PORT BUDGETS
+# Both sides of every bank port are registered, so the top's station and the
+# bank's port register share the period as the plan derives it.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.020, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,44 @@
+include = "signoff/pce_top.limits.toml"
+design = "designs/pce_top.json"
+patience = 4
+
+[files]
+synth = "build/synth/pce_top/synth.v"
+def = "build/flow/pce_top/final.def"
+gds = "build/flow/pce_top/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "pce_bank"
+lef = "build/views/pce_bank/pce_bank.lef"
+gds = "build/flow/pce_bank/final.gds"
+lib = { slow = "build/views/pce_bank/pce_bank_slow.lib", fast = "build/views/pce_bank/pce_bank_fast.lib", typical = "build/views/pce_bank/pce_bank_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pce_top_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous reset enters through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizer is not scanned and stays on rst_n in shift mode"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops join the bank chains after global placement"
