@@ -6,6 +6,7 @@ package pce_pkg;
   localparam int BANKS = 8;
   localparam int COLUMNS = 4;
   localparam int BANK_LATENCY = 5;          // bank pins, seg_valid to est_valid
+  localparam int BANK_PIXELS = 8;           // pixels per bank in every segment
 
   // FRAME FORMAT
   localparam int SEG_PIXELS = 64;
@@ -37,6 +38,13 @@ package pce_pkg;
   localparam logic [3:0] OP_SHIFT = 4'h1;
   localparam logic [3:0] OP_WRITE = 4'h2;
   localparam logic [3:0] OP_READ = 4'h3;
+
+  localparam int ERR_PKT_IN_FRAME = 0;
+  localparam int ERR_SHORT_FRAME = 1;
+  localparam int ERR_LONG_FRAME = 2;
+  localparam int ERR_ROW_MARKER = 3;
+  localparam int ERR_BAD_OPCODE = 4;
+  localparam int ERROR_BITS = 5;
 
   localparam int CAP_MIN = 16;
   localparam int CAP_MAX = 511;
