@@ -1,0 +1,34 @@
+# UNCERTAINTY AND DERATES
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM view is typical only, so it takes 10% at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# SEGMENT AND CONFIGURATION INPUTS
+set segment_inputs [get_ports {rst_n seg_* cfg_*}]
+set_input_delay {*}$outside -max 300 $segment_inputs
+set_input_delay {*}$outside -min 20 $segment_inputs
+
+# ESTIMATE OUTPUT
+set_output_delay {*}$outside -max 300 [get_ports est_*]
+set_output_delay {*}$outside -min 0 [get_ports est_*]
+
+# SCAN
+# The top spends up to 1,000 ps of the 5,000 ps shift period between its own scan ports and the farthest bank.
+set_input_delay {*}$outside -max 2500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 20 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
