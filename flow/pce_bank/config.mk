@@ -1,0 +1,34 @@
+BANK_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(BANK_DIR)/../..)
+
+# DESIGN
+export DESIGN_NAME = pce_bank
+export DESIGN_NICKNAME = pce_bank
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/pce_bank_func.sdc
+
+# LIBRARIES
+# The first flavour gives the taps, ties and fillers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(BANK_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(BANK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(BANK_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(BANK_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
