@@ -21,6 +21,11 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(3) \
 	-o $(CURDIR)/$(call flow_results,$(1),$(2))/1_2_yosys.v -o $(CURDIR)/$(call flow_results,$(1),$(2))/1_2_yosys.sdc $(4)
 
+# The flow's own synthesis step is replaced by the netlist and a file that sources the repository's constraints.
+# $(call flow_start,CONFIG,WORK_HOME,NETLIST,SDC)
+flow_start = mkdir -p $(call flow_results,$(1),$(2)) && cp $(3) $(call flow_results,$(1),$(2))/1_2_yosys.v && \
+	echo 'source $(CURDIR)/$(4)' > $(call flow_results,$(1),$(2))/1_2_yosys.sdc
+
 # A layout script of the project's own, in a session of its own.
 # $(call layout_script,SCRIPT,LOG)
 layout_script = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
