@@ -35,6 +35,7 @@ module pce_shifter
   logic [3:0] arrival_phase;
   logic [9:0] arrival_sum;
   logic [2:0] arrival_report;
+  logic [6:0] arrival_shift;
 
   logic [63:0] current_pix;                 // segment s
   logic [63:1] previous_pix;                // segment s - 1, whose first pixel is never needed
@@ -46,11 +47,15 @@ module pce_shifter
   logic pending_blk_end;
   logic [2:0] pending_report;
   logic [6:0] pending_shift;
+  logic [15:0] pending_coarse;              // one-hot shift in steps of eight pixels
+  logic [WINDOW_BITS-1:0] coarse_next;
   logic [FUNNEL_BITS-1:0] funnel;
 
   logic coarse_valid;
   logic [WINDOW_BITS-1:0] coarse_window;
   logic [6:0] coarse_shift;
+  logic [7:0] coarse_fine;                  // one-hot remainder of the shift
+  logic [63:0] fine_next;
   logic [1:0] coarse_seg;
   logic coarse_row_covered;
   logic coarse_row_valid;
@@ -73,6 +78,7 @@ module pce_shifter
   assign arrival_dy = seg_start ? shift_dy : frame_dy;
   assign arrival_phase = seg_start ? frame_phase : frame_count_phase;
   assign arrival_sum = {2'b00, seg_index[9:2]} + {{3{arrival_dy[6]}}, arrival_dy};
+  assign arrival_shift = 7'd63 - arrival_dx;
   assign arrival_report = {arrival_sum[0], seg_index[1:0]} + arrival_phase[2:0];
 
   always_ff @(posedge clk) begin
@@ -85,7 +91,8 @@ module pce_shifter
       pending_sof <= seg_start;
       pending_blk_end <= arrival_phase == 4'(BLOCK_FRAMES - 1);
       pending_report <= arrival_report;
-      pending_shift <= 7'd63 - arrival_dx;
+      pending_shift <= arrival_shift;
+      pending_coarse <= 16'd1 << arrival_shift[6:3];
     end
   end
 
@@ -108,8 +115,17 @@ module pce_shifter
 
   // COARSE SHIFT
   // Funnel bit k holds sensor column 64 (s - 1) + 1 + k, so pixel i of the stabilized segment is bit
-  // i + 63 - dx.
+  // i + 63 - dx. The shift is kept one-hot to avoid a decoder behind its wide fanout.
   assign funnel = {word_data, current_pix, previous_pix};
+
+  always_comb begin
+    coarse_next = '0;
+    for (int m = 0; m < 16; m++) begin
+      if (pending_coarse[m]) begin
+        coarse_next |= funnel[8*m +: WINDOW_BITS];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -120,8 +136,9 @@ module pce_shifter
   end
 
   always_ff @(posedge clk) begin
-    coarse_window <= funnel[{1'b0, pending_shift[6:3], 3'b000} +: WINDOW_BITS];
+    coarse_window <= coarse_next;
     coarse_shift <= pending_shift;
+    coarse_fine <= 8'd1 << pending_shift[2:0];
     coarse_seg <= pending_seg;
     coarse_row_covered <= pending_row_covered;
     coarse_row_valid <= row_valid;
@@ -144,6 +161,15 @@ module pce_shifter
   end
 
   // FINE SHIFT
+  always_comb begin
+    fine_next = '0;
+    for (int m = 0; m < 8; m++) begin
+      if (coarse_fine[m]) begin
+        fine_next |= coarse_window[m +: SEG_PIXELS];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_valid <= 1'b0;
@@ -153,7 +179,7 @@ module pce_shifter
   end
 
   always_ff @(posedge clk) begin
-    beat_pix <= coarse_window[{4'd0, coarse_shift[2:0]} +: SEG_PIXELS] & coverage;
+    beat_pix <= fine_next & coverage;
     beat_cov <= coverage;
     beat_row_valid <= coarse_row_valid;
     beat_sof <= coarse_sof;
