@@ -1,0 +1,894 @@
+`timescale 1ns / 1ps
+
+module pce_tb;
+  import pce_model_pkg::*;
+
+  // CLOCK
+  real period_ns;
+  real high_ns;
+  real low_ns;
+  logic clk;
+
+  initial begin
+    period_ns = 0.709;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    clk = 1'b0;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic rst_n;
+  logic in_valid;
+  logic in_sof;
+  logic in_sol;
+  logic in_pkt;
+  logic [63:0] in_data;
+  logic est_valid;
+  logic est_sof;
+  logic est_rsp;
+  logic [167:0] est_data;
+  logic [255:0] ts_south;
+  logic [255:0] ts_north;
+  logic scan_en;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+
+  pce_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_sof(in_sof),
+    .in_sol(in_sol),
+    .in_pkt(in_pkt),
+    .in_data(in_data),
+    .est_valid(est_valid),
+    .est_sof(est_sof),
+    .est_rsp(est_rsp),
+    .est_data(est_data),
+    .ts_south(ts_south),
+    .ts_north(ts_north),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // STIMULUS
+  typedef struct packed {
+    logic reset;                  // rst_n driven low
+    logic valid;
+    logic sof;
+    logic sol;
+    logic pkt;
+    logic [63:0] data;
+  } stimulus_t;
+
+  class pce_stimulus;
+
+    stimulus_t stimulus[$];
+
+    function new(int seed, string name);
+      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 20) ^ 64'(name.len());
+      inject_position = -1;
+      sof_without_sol = 0;
+      scene_frame = 0;
+      switch_frame = 0;
+      scene_dx = 0;
+      scene_dy = 0;
+      for (int pixel = 0; pixel < PIXELS; pixel++)
+        photon_frame[pixel] = -1;
+    endfunction
+
+    // RANDOM NUMBERS
+    // A private xorshift generator keeps every run identical across simulators and seeds.
+    bit [63:0] random_state;
+
+    function bit [31:0] random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[63:32];
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    // SCENE
+    // The generator draws each sensor frame from a scene in stabilized coordinates.
+    int rate_before[PIXELS];        // photon probability in 1/256, 256 = always
+    int rate_after[PIXELS];
+    int photon_frame[PIXELS];       // frame with one forced photon, -1 for none
+    int switch_frame;
+    int scene_frame;
+    int scene_dx;
+    int scene_dy;
+
+    function void scene_random(int switch_at);
+      switch_frame = switch_at;
+      for (int pixel = 0; pixel < PIXELS; pixel++) begin
+        int kind = random_range(0, 99);
+        int rate = 0;
+        photon_frame[pixel] = -1;
+        if (kind < 15)
+          rate = 0;
+        else if (kind < 25)
+          rate = 10;
+        else if (kind < 45)
+          rate = random_range(30, 220);
+        else if (kind < 55)
+          rate = 240;
+        else if (kind < 62)
+          rate = 256;
+        else
+          rate = -1;
+        if (rate >= 0) begin
+          rate_before[pixel] = rate;
+          rate_after[pixel] = rate;
+        end else begin
+          rate_before[pixel] = random_range(0, 256);
+          rate_after[pixel] = random_range(0, 256);
+        end
+      end
+    endfunction
+
+    function bit [63:0] segment_data(int row, int index);
+      bit [63:0] data;
+      int y = row + scene_dy;
+      for (int i = 0; i < 64; i++) begin
+        int x = 64 * index + i + scene_dx;
+        int rate = 128;
+        if (x >= 0 && x < 256 && y >= 0 && y < 256) begin
+          int pixel = 256 * y + x;
+          if (photon_frame[pixel] == scene_frame)
+            rate = 256;
+          else if (scene_frame < switch_frame)
+            rate = rate_before[pixel];
+          else
+            rate = rate_after[pixel];
+        end
+        data[i] = int'(random32() % 256) < rate;
+      end
+      return data;
+    endfunction
+
+    // WORDS
+    int inject_position;            // segment position of a packet inside the next frame
+    bit [63:0] inject_data;
+    int flip_sol[$];                // positions whose in_sol is inverted
+    bit sof_without_sol;
+
+    function stimulus_t junk_word(bit valid);
+      stimulus_t word;
+      word.reset = 0;
+      word.valid = valid;
+      word.sof = random32() % 2;
+      word.sol = random32() % 2;
+      word.pkt = random32() % 2;
+      word.data = {random32(), random32()};
+      return word;
+    endfunction
+
+    function void add_idle(int cycles);
+      repeat (cycles)
+        stimulus.push_back(junk_word(1'b0));
+    endfunction
+
+    function void add_packet(bit [63:0] data);
+      stimulus_t word;
+      word = '0;
+      word.valid = 1;
+      word.pkt = 1;
+      word.sof = random32() % 2;
+      word.sol = random32() % 2;
+      word.data = data;
+      stimulus.push_back(word);
+    endfunction
+
+    function bit [63:0] packet_data(bit [3:0] opcode);
+      bit [63:0] data = {random32(), random32()};
+      data[63:60] = opcode;
+      return data;
+    endfunction
+
+    function bit [63:0] shift_data(int dx, int dy);
+      bit [63:0] data = packet_data(4'h1);
+      data[13:7] = 7'(dy);
+      data[6:0] = 7'(dx);
+      return data;
+    endfunction
+
+    function bit [63:0] write_data(bit [7:0] address, bit [15:0] value);
+      bit [63:0] data = packet_data(4'h2);
+      data[55:48] = address;
+      data[15:0] = value;
+      return data;
+    endfunction
+
+    function bit [63:0] read_data(bit [7:0] address);
+      bit [63:0] data = packet_data(4'h3);
+      data[55:48] = address;
+      return data;
+    endfunction
+
+    function void add_shift(int dx, int dy);
+      add_packet(shift_data(dx, dy));
+      scene_dx = dx;
+      scene_dy = dy;
+    endfunction
+
+    function void add_write(bit [7:0] address, bit [15:0] value);
+      add_packet(write_data(address, value));
+    endfunction
+
+    function void add_read(bit [7:0] address);
+      add_packet(read_data(address));
+    endfunction
+
+    // Two junk words follow the reset pulse, because the synchronizer ignores the words
+    // sampled in the two cycles after rst_n rises.
+    function void add_reset(int cycles);
+      repeat (cycles) begin
+        stimulus_t word = junk_word(random32() % 2);
+        word.reset = 1;
+        stimulus.push_back(word);
+      end
+      stimulus.push_back(junk_word(1'b1));
+      stimulus.push_back(junk_word(1'b1));
+      scene_dx = 0;
+      scene_dy = 0;
+    endfunction
+
+    function void add_frame(int segments = SEGMENTS, int idle_percent = 0, int extra = 0);
+      for (int position = 0; position < segments; position++) begin
+        stimulus_t word;
+        while (idle_percent > 0 && random_range(0, 99) < idle_percent)
+          add_idle(1);
+        if (position == inject_position) begin
+          add_packet(inject_data);
+          inject_position = -1;
+        end
+        word.reset = 0;
+        word.valid = 1;
+        word.pkt = 0;
+        word.sof = (position == 0);
+        word.sol = (position % 4 == 0);
+        if (position == 0 && sof_without_sol)
+          word.sol = 0;
+        foreach (flip_sol[i])
+          if (flip_sol[i] == position)
+            word.sol = !word.sol;
+        word.data = segment_data(position / 4, position % 4);
+        stimulus.push_back(word);
+      end
+      repeat (extra) begin
+        stimulus_t word = junk_word(1'b1);
+        word.sof = 0;
+        word.pkt = 0;
+        stimulus.push_back(word);
+      end
+      flip_sol.delete();
+      sof_without_sol = 0;
+      scene_frame++;
+    endfunction
+
+    // RUN: WORKLOAD
+    function void build_workload();
+      int dx = 0;
+      int dy = 0;
+      add_reset(8);
+      scene_random(8);
+      for (int frame = 0; frame < 18; frame++) begin
+        dx = dx + random_range(-2, 2);
+        dy = dy + random_range(-2, 2);
+        dx = (dx > 20) ? 20 : (dx < -20) ? -20 : dx;
+        dy = (dy > 20) ? 20 : (dy < -20) ? -20 : dy;
+        add_shift(dx, dy);
+        add_frame();
+      end
+    endfunction
+
+    // RUN: SHIFTS
+    function void build_shifts();
+      int dx_list[20] = '{0, -64, 63, -64, 8, 8, 8, 8, 8, 8, 8, 8, -8, -8, -8, -8, 63, -20, -1, 1};
+      int dy_list[20] = '{0, -64, 63, 63, 3, 3, 3, 3, 3, 3, 3, 3, -5, -5, -5, -5, -64, 40, 1, -1};
+      int idle_list[20] = '{0, 0, 0, 5, 25, 0, 25, 0, 25, 0, 25, 0, 25, 0, 25, 10, 0, 30, 30, 0};
+      add_reset(8);
+      scene_random(10);
+      for (int frame = 0; frame < 20; frame++) begin
+        if (frame == 0 || dx_list[frame] != dx_list[frame - 1] || dy_list[frame] != dy_list[frame - 1])
+          add_shift(dx_list[frame], dy_list[frame]);
+        add_frame(SEGMENTS, idle_list[frame]);
+      end
+      add_read(8'h05);
+    endfunction
+
+    // RUN: ROWS
+    function void build_rows();
+      int dy_list[10] = '{10, 9, 7, 6, 4, 3, 2, 0, -2, -3};
+      add_reset(8);
+      scene_random(5);
+      for (int frame = 0; frame < 10; frame++) begin
+        if (frame == 5)
+          add_write(8'h02, 16'h0001);
+        add_shift(random_range(-9, 9), dy_list[frame]);
+        add_frame();
+      end
+      add_read(8'h04);
+    endfunction
+
+    // RUN: CAP
+    function void build_cap();
+      add_reset(8);
+      scene_random(8);
+      add_write(8'h00, 16);
+      for (int frame = 0; frame < 36; frame++) begin
+        case (frame)
+          15: add_write(8'h01, 16'h0100);
+          16: begin
+            add_write(8'h00, 511);
+            add_write(8'h01, 16'h1000);
+          end
+          24: add_write(8'h00, 16);
+          28: add_shift(24, 0);
+          29: add_shift(0, 0);
+          31: add_write(8'h01, 16'h0600);
+          default: ;
+        endcase
+        add_frame();
+      end
+      add_read(8'h00);
+      add_read(8'h01);
+    endfunction
+
+    // RUN: LLR
+    function void build_llr();
+      add_reset(8);
+      switch_frame = 16;
+      for (int pixel = 0; pixel < PIXELS; pixel++) begin
+        int kind = random_range(0, 7);
+        photon_frame[pixel] = -1;
+        case (kind)
+          0: begin
+            rate_before[pixel] = 0;
+            rate_after[pixel] = 0;
+            photon_frame[pixel] = random_range(16, 31);
+          end
+          1: begin
+            rate_before[pixel] = 0;
+            rate_after[pixel] = 256;
+          end
+          2: begin
+            rate_before[pixel] = 0;
+            rate_after[pixel] = 40;
+          end
+          3: begin
+            rate_before[pixel] = 256;
+            rate_after[pixel] = 0;
+          end
+          4: begin
+            rate_before[pixel] = 77;
+            rate_after[pixel] = 180;
+          end
+          5: begin
+            rate_before[pixel] = 128;
+            rate_after[pixel] = 128;
+          end
+          6: begin
+            rate_before[pixel] = 256;
+            rate_after[pixel] = 256;
+          end
+          default: begin
+            rate_before[pixel] = 0;
+            rate_after[pixel] = 0;
+          end
+        endcase
+      end
+      add_write(8'h00, 16);
+      for (int frame = 0; frame < 36; frame++)
+        add_frame();
+    endfunction
+
+    // RUN: REGISTERS
+    function void build_registers();
+      add_reset(8);
+      scene_random(2);
+      for (int address = 0; address < 7; address++)
+        add_read(8'(address));
+      add_read(8'hff);
+      add_write(8'h00, 16'd1000);
+      add_read(8'h00);
+      add_write(8'h00, 16'd5);
+      add_read(8'h00);
+      add_write(8'h00, 16'hffff);
+      add_read(8'h00);
+      add_write(8'h00, 16'd0);
+      add_read(8'h00);
+      add_write(8'h00, 16'd100);
+      add_read(8'h00);
+      add_write(8'h01, 16'h1234);
+      add_read(8'h01);
+      add_write(8'h02, 16'h0001);
+      add_read(8'h02);
+      add_write(8'h02, 16'h0000);
+      add_read(8'h02);
+      add_packet(packet_data(4'h0));
+      add_idle(3);
+      add_packet(packet_data(4'h7));
+      add_read(8'h03);
+      add_write(8'h03, 16'h000f);
+      add_read(8'h03);
+      add_write(8'h03, 16'h0010);
+      add_read(8'h03);
+      add_packet(packet_data(4'hf));
+      add_write(8'h03, 16'hffff);
+      add_read(8'h03);
+      add_write(8'h04, 16'h0055);
+      add_write(8'h05, 16'h1234);
+      add_write(8'h40, 16'h4321);
+      add_read(8'h04);
+      add_read(8'h05);
+      add_read(8'h40);
+      add_shift(5, -3);
+      add_read(8'h05);
+      add_shift(-64, 63);
+      add_shift(-6, 2);
+      add_read(8'h05);
+
+      // Responses right before the first word of a frame and right after its last word
+      add_read(8'h00);
+      add_frame();
+      add_read(8'h04);
+      add_read(8'h01);
+      add_write(8'h01, 16'h0000);
+      add_read(8'h01);
+      add_frame(SEGMENTS, 10);
+      add_write(8'h02, 16'h0001);
+      add_read(8'h02);
+      add_read(8'h04);
+      add_frame();
+      add_read(8'h02);
+      add_read(8'h04);
+      add_idle(2);
+      add_write(8'h01, 16'h1000);
+      add_write(8'h00, 16'd600);
+      add_frame();
+      for (int address = 0; address < 7; address++)
+        add_read(8'(address));
+    endfunction
+
+    // RUN: MALFORMED
+    function void build_malformed();
+      stimulus_t word;
+      add_reset(8);
+      scene_random(4);
+
+      // Segment before the first frame
+      word = junk_word(1'b1);
+      word.sof = 0;
+      word.pkt = 0;
+      stimulus.push_back(word);
+      add_idle(2);
+      add_read(8'h03);
+      add_frame();
+      add_read(8'h04);
+      add_write(8'h03, 16'h001f);
+      add_shift(3, 2);
+      add_frame();
+      add_frame();
+
+      // Short frame at a row boundary, then a frame that starts as after a clear
+      add_frame(600);
+      add_idle(5);
+      add_frame();
+      add_read(8'h03);
+      add_read(8'h04);
+      add_write(8'h03, 16'h0002);
+
+      // Packets inside a frame
+      inject_position = 300;
+      inject_data = shift_data(-30, 20);
+      add_frame(SEGMENTS, 0);
+      add_read(8'h03);
+      add_read(8'h05);
+      add_write(8'h03, 16'h0001);
+      inject_position = 700;
+      inject_data = read_data(8'h00);
+      add_frame();
+      inject_position = 1000;
+      inject_data = write_data(8'h00, 16'd16);
+      add_frame();
+      add_read(8'h00);
+      add_read(8'h03);
+      add_write(8'h03, 16'h0001);
+
+      // Row markers out of place
+      flip_sol.push_back(40);
+      flip_sol.push_back(502);
+      flip_sol.push_back(1023);
+      add_frame(SEGMENTS, 5);
+      add_read(8'h03);
+      add_write(8'h03, 16'h0008);
+      sof_without_sol = 1;
+      add_frame();
+      add_read(8'h03);
+      add_read(8'h04);
+      add_write(8'h03, 16'h0008);
+
+      // Long frame
+      add_frame(SEGMENTS, 0, 1);
+      add_read(8'h03);
+      add_read(8'h04);
+      add_write(8'h03, 16'h0004);
+      add_frame();
+      add_read(8'h04);
+
+      // Short frame inside a row, directly followed by the next frame
+      add_frame(603);
+      add_frame();
+      add_read(8'h03);
+      add_read(8'h04);
+    endfunction
+
+    // RUN: RESET
+    function void build_reset();
+      add_reset(8);
+      scene_random(3);
+      add_write(8'h00, 16'd100);
+      add_write(8'h01, 16'h0200);
+      add_shift(5, -7);
+      add_frame();
+      add_frame(SEGMENTS, 10);
+
+      // Reset in mid-frame, then a frame start in the first accepted cycle
+      add_shift(-4, 6);
+      add_frame(500);
+      add_reset(4);
+      add_frame();
+      add_read(8'h00);
+      add_read(8'h05);
+      add_read(8'h04);
+      add_frame();
+
+      // Reset between frames, then a packet in the first accepted cycle
+      add_write(8'h00, 16'd200);
+      add_write(8'h02, 16'h0001);
+      add_idle(3);
+      add_reset(3);
+      add_read(8'h00);
+      add_read(8'h02);
+      add_shift(2, 2);
+      add_frame();
+
+      // Reset during idle cycles inside a frame
+      add_frame(130, 20);
+      add_idle(4);
+      add_reset(1);
+      add_idle(5);
+      add_frame();
+      add_read(8'h04);
+    endfunction
+
+    // RUN: NOSHIFT
+    function void build_noshift();
+      add_reset(8);
+      scene_random(4);
+      add_shift(20, -30);
+      for (int frame = 0; frame < 5; frame++)
+        add_frame();
+      add_shift(-7, 12);
+      for (int frame = 0; frame < 5; frame++)
+        add_frame();
+      add_read(8'h05);
+    endfunction
+
+    // RUN: RANDOM
+    function void build_random();
+      int frames = 16;
+      add_reset(8);
+      scene_random(random_range(2, 14));
+      for (int frame = 0; frame < frames; frame++) begin
+        int packets = random_range(0, 4);
+        int kind = random_range(0, 99);
+        for (int i = 0; i < packets; i++) begin
+          int choice = random_range(0, 99);
+          if (choice < 30)
+            add_shift(random_range(-64, 63), random_range(-64, 63));
+          else if (choice < 45)
+            add_write(8'h00, (random_range(0, 9) == 0) ? 16'(random32()) : 16'(random_range(16, 80)));
+          else if (choice < 55)
+            add_write(8'h01, 16'(random_range(0, 'h3000)));
+          else if (choice < 80)
+            add_read(8'(random_range(0, 7)));
+          else if (choice < 85)
+            add_write(8'h02, 16'(random_range(0, 1)));
+          else if (choice < 92)
+            add_write(8'h03, 16'(random32()));
+          else if (choice < 95)
+            add_packet(packet_data(4'(random_range(4, 15))));
+          else
+            add_idle(random_range(1, 3));
+        end
+        if (kind < 4)
+          add_reset(random_range(1, 4));
+        else if (kind < 10)
+          inject_position = random_range(1, 1023);
+        if (kind >= 4 && kind < 10)
+          inject_data = packet_data(4'(random_range(0, 15)));
+        if (kind >= 10 && kind < 14)
+          flip_sol.push_back(random_range(1, 1023));
+        if (kind >= 14 && kind < 18)
+          add_frame(random_range(20, 1023), random_range(0, 1) * 10);
+        else if (kind >= 18 && kind < 22)
+          add_frame(SEGMENTS, 0, random_range(1, 3));
+        else
+          add_frame(SEGMENTS, (random_range(0, 3) == 0) ? random_range(1, 20) : 0);
+      end
+      for (int address = 0; address < 6; address++)
+        add_read(8'(address));
+    endfunction
+
+    function bit build(string name);
+      case (name)
+        "workload": build_workload();
+        "shifts": build_shifts();
+        "rows": build_rows();
+        "cap": build_cap();
+        "llr": build_llr();
+        "registers": build_registers();
+        "malformed": build_malformed();
+        "reset": build_reset();
+        "noshift": build_noshift();
+        "random": build_random();
+        default: return 0;
+      endcase
+      add_idle(48);
+      return 1;
+    endfunction
+
+  endclass
+
+  pce_stimulus generator;
+  string test_name;
+  int seed;
+
+  // SCOREBOARD
+  pce_model model;
+  int failures;
+  int words_checked;
+  int responses_checked;
+  int words_skipped;
+  bit skip_to_sof;
+  int place_index;
+  int latency_max[8];
+  int latency_min[8];
+  longint frame_first[int];
+  longint frame_last[int];
+  int frame_words[int];
+
+  function automatic void fail(string message, longint cycle);
+    failures++;
+    if (failures <= 40)
+      $display("MISMATCH cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void compare(pce_word word, longint cycle);
+    if (cycle < word.earliest || cycle > word.latest)
+      fail($sformatf("%s at cycle %0d, expected in %0d..%0d", word.describe(), cycle,
+                     word.earliest, word.latest), cycle);
+    if (est_rsp !== word.response || est_sof !== word.first)
+      fail($sformatf("%s: est_rsp %b est_sof %b, expected %b %b", word.describe(), est_rsp,
+                     est_sof, word.response, word.first), cycle);
+    if (word.response) begin
+      responses_checked++;
+      if (est_data !== word.data)
+        fail($sformatf("%s: seen addr 0x%02h value 0x%04h upper %0s", word.describe(),
+                       est_data[23:16], est_data[15:0], (est_data[167:24] == 0) ? "zero" : "nonzero"),
+             cycle);
+      return;
+    end
+
+    // Placement by t, f and dy
+    if (word.first)
+      place_index = 0;
+    else
+      place_index++;
+    if (word.segment != (4 * (word.dy & 255) + place_index) % SEGMENTS
+        || word.bank != (word.segment + word.frame) % 8)
+      fail($sformatf("%s: word %0d of its frame is out of place", word.describe(), place_index), cycle);
+
+    words_checked++;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [20:0] seen = est_data[21 * lane +: 21];
+      logic [20:0] want = word.data[21 * lane +: 21];
+      if (seen !== want)
+        fail($sformatf("%s lane %0d pixel x %0d: E %0d L %0d, expected E %0d L %0d", word.describe(),
+                       lane, 64 * (word.segment % 4) + 8 * lane + word.bank, seen[11:0], seen[20:12],
+                       want[11:0], want[20:12]), cycle);
+    end
+
+    if (cycle - word.arrival > latency_max[word.bank])
+      latency_max[word.bank] = int'(cycle - word.arrival);
+    if (cycle - word.arrival < latency_min[word.bank])
+      latency_min[word.bank] = int'(cycle - word.arrival);
+    if (!frame_first.exists(word.frame_id)) begin
+      frame_first[word.frame_id] = cycle;
+      frame_words[word.frame_id] = 0;
+    end
+    frame_last[word.frame_id] = cycle;
+    frame_words[word.frame_id]++;
+  endfunction
+
+  function automatic void check_outputs(longint cycle);
+    if (est_valid === 1'b1) begin
+      if (skip_to_sof) begin
+        if (est_sof !== 1'b1) begin
+          words_skipped++;
+          return;
+        end
+        skip_to_sof = 0;
+      end
+      if (model.expected.size() == 0) begin
+        fail($sformatf("unexpected word est_sof %b est_rsp %b data 0x%042h", est_sof, est_rsp, est_data), cycle);
+        return;
+      end
+      compare(model.expected.pop_front(), cycle);
+      return;
+    end
+    if (est_valid !== 1'b0)
+      fail("est_valid is unknown", cycle);
+    if (model.expected.size() > 0) begin
+      pce_word word = model.expected[0];
+      if (cycle > word.latest && !word.late_reported) begin
+        fail($sformatf("%s missing, expected in %0d..%0d", word.describe(), word.earliest, word.latest), cycle);
+        word.late_reported = 1;
+      end
+      if (cycle > word.latest + 64)
+        void'(model.expected.pop_front());
+    end
+  endfunction
+
+  // TIMESTAMP BUS
+  logic [255:0] ts_history[4];
+
+  function automatic void check_timestamps(longint cycle);
+    if (cycle >= 4 && ts_north !== ts_history[(cycle - 3) % 4])
+      fail($sformatf("ts_north 0x%064h, expected 0x%064h", ts_north, ts_history[(cycle - 3) % 4]), cycle);
+  endfunction
+
+  // FIGURES
+  task automatic report_figures();
+    longint frame_cycles = 0;
+    int latency = 0;
+    foreach (frame_first[id])
+      if (frame_words[id] == SEGMENTS && frame_last[id] - frame_first[id] + 1 > frame_cycles)
+        frame_cycles = frame_last[id] - frame_first[id] + 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      $display("bank %0d latency %0d cycles (column %0d, %0s row)", bank, latency_max[bank], bank % 4,
+               (bank < 4) ? "south" : "north");
+      if (latency_max[bank] > latency)
+        latency = latency_max[bank];
+    end
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("FIGURE latency_cycles %0d", latency);
+  endtask
+
+  // MAIN
+  initial begin
+    longint cycle;
+    int reset_hold;
+    bit in_reset;
+    stimulus_t word;
+
+    rst_n = 1'b0;
+    in_valid = 1'b0;
+    in_sof = 1'b0;
+    in_sol = 1'b0;
+    in_pkt = 1'b0;
+    in_data = '0;
+    ts_south = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    failures = 0;
+    words_checked = 0;
+    responses_checked = 0;
+    words_skipped = 0;
+    skip_to_sof = 0;
+    place_index = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      latency_max[bank] = 0;
+      latency_min[bank] = 1 << 30;
+    end
+    generator = new(seed, test_name);
+    if (!generator.build(test_name)) begin
+      $display("BENCH FAIL unknown test %s", test_name);
+      $error("unknown test %s", test_name);
+      $finish;
+    end
+
+    model = new();
+    $display("test %s seed %0d: %0d cycles, period %0.3f ns, LN[511] %0d T[8] %0d T[1] %0d", test_name,
+             seed, generator.stimulus.size(), period_ns, model.ln_table[511], model.t_table[8], model.t_table[1]);
+    if (model.ln_table[511] != 3193 || model.t_table[8] != -5678 || model.t_table[1] != -1915
+        || model.ln_table[0] != -355)
+      fail("log tables differ from their check values", 0);
+
+    reset_hold = 0;
+    in_reset = 0;
+    for (cycle = 0; cycle < generator.stimulus.size(); cycle++) begin
+      @(negedge clk);
+      if (cycle > 0)
+        check_outputs(cycle);
+      check_timestamps(cycle);
+
+      word = generator.stimulus[cycle];
+      rst_n = !word.reset;
+      in_valid = word.valid;
+      in_sof = word.sof;
+      in_sol = word.sol;
+      in_pkt = word.pkt;
+      in_data = word.data;
+      for (int i = 0; i < 8; i++)
+        ts_south[32 * i +: 32] = generator.random32();
+      ts_history[cycle % 4] = ts_south;
+
+      if (word.reset) begin
+        if (!in_reset)
+          model.reset();
+        in_reset = 1;
+        reset_hold = 2;
+        skip_to_sof = 0;
+      end else if (reset_hold > 0) begin
+        in_reset = 0;
+        reset_hold--;
+      end else begin
+        model.accept(word.valid, word.sof, word.sol, word.pkt, word.data, cycle);
+        if (model.short_event) begin
+          model.short_event = 0;
+          skip_to_sof = 1;
+          for (int i = model.expected.size() - 1; i >= 0; i--)
+            if (!model.expected[i].response)
+              model.expected.delete(i);
+        end
+      end
+    end
+
+    if (model.expected.size() > 0)
+      fail($sformatf("%0d words never came, first %s", model.expected.size(), model.expected[0].describe()),
+           cycle);
+    $display("checked %0d estimate words and %0d responses, %0d words unspecified after a short frame",
+             words_checked, responses_checked, words_skipped);
+    $display("model: %0d restarts, %0d uncovered pixel updates", model.restarts, model.uncovered_pixels);
+    if (test_name == "workload")
+      report_figures();
+    if (words_checked == 0)
+      fail("no estimate word checked", cycle);
+    if (failures > 0) begin
+      $display("BENCH FAIL %0d mismatches", failures);
+      $error("%0d mismatches", failures);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(1.0);
+    wait (generator != null && generator.stimulus.size() > 0);
+    #(period_ns * (generator.stimulus.size() + 1000));
+    $display("BENCH FAIL watchdog");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
