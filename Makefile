@@ -110,7 +110,7 @@ $(eval $(call stamp,$(PICTURES)/pce_bank_place.sha256,$(BANK_RESULTS)/3_place.od
 	flow/export_def.tcl tools/tools.mk,$(TOOL_VERSIONS)))
 $(PICTURES)/pce_bank_place.png: $(PICTURES)/pce_bank_place.sha256
 	mkdir -p $(PICTURES)
-	LAYOUT_DB=$< LAYOUT_DEF=$(PICTURES)/pce_bank_place.def \
+	LAYOUT_DB=$(BANK_RESULTS)/3_place.odb LAYOUT_DEF=$(PICTURES)/pce_bank_place.def \
 	  $(call layout_script,flow/export_def.tcl,$(PICTURES)/pce_bank_place_def.log)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PICTURES)/pce_bank_place.def PICTURE_PNG=$@ \
 	  $(call picture,flow/picture.tcl,$(PICTURES)/pce_bank_place.log)

@@ -19,10 +19,10 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Taps, the clock tree and repair add about a tenth to the synthesized cells, and the core is sized so that the
-# routed bank, macros included, fills 62% of it.
+# Taps, placement repair, the clock tree and the hold buffers at the SRAM inputs add about a fifth to the
+# synthesized cells, and the core is sized so that the routed bank, macros included, fills 62% of it.
 set utilization 0.62
-set growth 1.10
+set growth 1.20
 set side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]
 
 # The memory band needs six SRAMs and three pin channels of 12 um at least across the core.

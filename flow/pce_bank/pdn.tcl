@@ -13,14 +13,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
 # VDD and VSS straps on M6 alternate at half the pitch, and the pattern is placed so that mirroring the bank about
-# its horizontal centre line maps every VDD strap onto a VDD strap and every VSS strap onto a VSS strap.
+# its horizontal centre line maps every VDD strap onto a VDD strap and every VSS strap onto a VSS strap. The
+# offset places the centre line of the first strap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
 set pitch 5.4
 set width 0.288
 set periods [expr {int(floor(($core_height - $width) / $pitch))}]
-set offset [expr {round(($core_height - $width - $periods * $pitch) / 2 * 1000) / 1000.0}]
+set offset [expr {round(($core_height - $periods * $pitch) / 2 * 1000) / 1000.0}]
 add_pdn_stripe -grid core -layer M6 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch \
     -offset $offset
 
