@@ -1,0 +1,35 @@
+TOP_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+
+# DESIGN
+export DESIGN_NAME = pce_top
+export DESIGN_NICKNAME = pce_top
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top_func.sdc
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/pce_top/pce_top.v
+
+# LIBRARIES
+# The SRAMs stay inside the bank's views, so this level reads no SRAM view.
+export ASAP7_USE_VT = LVT RVT SLVT
+export BANK_VIEWS ?= $(PROJECT_DIR)/build/views/pce_bank
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/pce_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/pce_bank_fast.lib
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/pce_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/pce_bank_slow.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/pce_bank/final.gds
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
