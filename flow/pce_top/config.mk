@@ -33,3 +33,6 @@ export PLACE_DENSITY = 0.45
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
