@@ -273,34 +273,12 @@ module pce_bank
     test_row <= lookup_row;
   end
 
-  // LANES
-  logic [STATE_BITS-1:0] lane_next [LANES];
-  logic [EST_FIELD-1:0] lane_estimate [LANES];
-  logic [PART_BITS-1:0] result_word;
-  logic [PART_ESTIMATES-1:0] result_estimates;
-
-  for (genvar j = 0; j < LANES; j++) begin : g_lane
-    pce_lane u_lane (
-      .clk(clk),
-      .state(lane_state[j]),
-      .pixel(lane_pixel[j]),
-      .covered(lane_covered[j]),
-      .cap(frame_cap),
-      .threshold(frame_threshold),
-      .block_end(test_block_end),
-      .restart_saturated(test_restart_saturated),
-      .next_state(lane_next[j]),
-      .estimate(lane_estimate[j])
-    );
-
-    assign result_word[j*STATE_BITS +: STATE_BITS] = lane_next[j];
-    assign result_estimates[j*EST_FIELD +: EST_FIELD] = lane_estimate[j];
-  end
-
   // RESULT STAGE
   logic [BEATS-1:0] result_beat;
   logic result_read;
   logic result_report;
+  logic result_block_end;
+  logic result_restart_saturated;
   logic [ROW_SEGMENTS-1:0] result_select;
   logic [ROW_BITS-1:0] result_row;
   logic result_write;
@@ -316,11 +294,38 @@ module pce_bank
   always_ff @(posedge clk) begin
     result_read <= test_read;
     result_report <= test_report;
+    result_block_end <= test_block_end;
+    result_restart_saturated <= test_restart_saturated;
     result_select <= test_select;
     result_row <= test_row;
   end
 
   assign result_write = result_read && result_beat != '0;
+
+  // LANES
+  logic [STATE_BITS-1:0] lane_next [LANES];
+  logic [EST_FIELD-1:0] lane_estimate [LANES];
+  logic [PART_BITS-1:0] result_word;
+  logic [PART_ESTIMATES-1:0] result_estimates;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    pce_lane u_lane (
+      .clk(clk),
+      .state(lane_state[j]),
+      .pixel(lane_pixel[j]),
+      .covered(lane_covered[j]),
+      .cap(frame_cap),
+      .threshold(frame_threshold),
+      .block_end(test_block_end),
+      .result_block_end(result_block_end),
+      .restart_saturated(result_restart_saturated),
+      .next_state(lane_next[j]),
+      .estimate(lane_estimate[j])
+    );
+
+    assign result_word[j*STATE_BITS +: STATE_BITS] = lane_next[j];
+    assign result_estimates[j*EST_FIELD +: EST_FIELD] = lane_estimate[j];
+  end
 
   // STATE INVARIANTS
   for (genvar j = 0; j < LANES; j++) begin : g_invariant

@@ -15,9 +15,10 @@ module pce_lane
 
   // TEST STAGE
   input  logic block_end,
-  input  logic restart_saturated,
 
-  // RESULT
+  // RESULT STAGE
+  input  logic result_block_end,
+  input  logic restart_saturated,
   output logic [STATE_BITS-1:0] next_state,
   output logic [EST_FIELD-1:0] estimate
 );
@@ -122,16 +123,20 @@ module pce_lane
   assign restart = block_end && (over_cap_2 || (!skip && !margin[MARGIN_BITS-1]));
 
   // RESULT REGISTERS
+  // The restart is decided here and applied in the result cycle, which leaves the test stage the whole
+  // period for the sum.
+  logic [COUNT_BITS-1:0] count_3;
+  logic [COUNT_BITS-1:0] length_3;
+  logic [BLOCK_BITS-1:0] block_3;
+  logic saturated_3;
+  logic restart_3;
+
   always_ff @(posedge clk) begin
-    if (restart && skip) begin
-      next_state <= '0;
-    end else if (restart) begin
-      next_state <= {restart_saturated, BLOCK_BITS'(0), RESTART_LENGTH, COUNT_BITS'(block_2)};
-    end else if (block_end) begin
-      next_state <= {saturated_2, BLOCK_BITS'(0), length_2, count_2};
-    end else begin
-      next_state <= {saturated_2, block_2, length_2, count_2};
-    end
+    count_3 <= count_2;
+    length_3 <= length_2;
+    block_3 <= block_2;
+    saturated_3 <= saturated_2;
+    restart_3 <= restart;
   end
 
   always_ff @(posedge clk) begin
@@ -139,6 +144,19 @@ module pce_lane
       estimate <= {length_2, {EST_BITS{1'b1}}};
     end else begin
       estimate <= {length_2, estimate_2};
+    end
+  end
+
+  // NEXT STATE
+  always_comb begin
+    if (restart_3 && block_3 == UNCOVERED) begin
+      next_state = '0;
+    end else if (restart_3) begin
+      next_state = {restart_saturated, BLOCK_BITS'(0), RESTART_LENGTH, COUNT_BITS'(block_3)};
+    end else if (result_block_end) begin
+      next_state = {saturated_3, BLOCK_BITS'(0), length_3, count_3};
+    end else begin
+      next_state = {saturated_3, block_3, length_3, count_3};
     end
   end
 
