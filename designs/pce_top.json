@@ -52,8 +52,8 @@
       "+test=malformed",
       "+test=reset",
       "+test=noshift",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,6 +75,9 @@ package pce_model_pkg;
     bit short_event;
     int restarts;
     int uncovered_pixels;
+    int block_ends;
+    int clears;
+    int events[5];                // error events by flag position
 
     function new();
       for (int x = 1; x < 512; x++)
@@ -134,6 +137,11 @@ package pce_model_pkg;
       return t_table[k] + 16 * (ln_table[l] - ln_table[l - c]) - k * (ln_table[c] - ln_table[l - c]);
     endfunction
 
+    function void flag(int position);
+      errors[position] = 1;
+      events[position]++;
+    endfunction
+
     // REGISTER FILE
     function bit [15:0] read_register(bit [7:0] address);
       case (address)
@@ -159,7 +167,7 @@ package pce_model_pkg;
 
     function void packet(bit [63:0] data, longint cycle);
       if (in_frame) begin
-        errors[ERROR_PKT_IN_FRAME] = 1;
+        flag(ERROR_PKT_IN_FRAME);
         return;
       end
       case (data[63:60])
@@ -178,13 +186,14 @@ package pce_model_pkg;
           word.frame_id = frame_id;
           expected.push_back(word);
         end
-        default: errors[ERROR_BAD_OPCODE] = 1;
+        default: flag(ERROR_BAD_OPCODE);
       endcase
     endfunction
 
     // FRAME START
     function void start_frame();
       if (start_cleared || clear_request) begin
+        clears++;
         frame_count = 0;
         clear_state();
       end
@@ -198,6 +207,8 @@ package pce_model_pkg;
       frame_cap = cap;
       frame_threshold = threshold;
       block_end = (frame[3:0] == 4'hf);
+      if (block_end)
+        block_ends++;
       position = 0;
       in_frame = 1;
       first_pending = 1;
@@ -213,19 +224,19 @@ package pce_model_pkg;
       end
       if (sof) begin
         if (in_frame) begin
-          errors[ERROR_SHORT_FRAME] = 1;
+          flag(ERROR_SHORT_FRAME);
           start_cleared = 1;
           short_event = 1;
         end
         if (!sol)
-          errors[ERROR_ROW_MARKER] = 1;
+          flag(ERROR_ROW_MARKER);
         start_frame();
       end else if (!in_frame) begin
-        errors[ERROR_LONG_FRAME] = 1;
+        flag(ERROR_LONG_FRAME);
         start_cleared = 1;
         return;
       end else if (sol != (position % 4 == 0)) begin
-        errors[ERROR_ROW_MARKER] = 1;
+        flag(ERROR_ROW_MARKER);
       end
       segment(data, cycle);
     endfunction

@@ -588,42 +588,46 @@ module pce_tb;
 
     // RUN: RANDOM
     function void build_random();
-      int frames = 16;
       add_reset(8);
-      scene_random(random_range(2, 14));
-      for (int frame = 0; frame < frames; frame++) begin
+      scene_random(random_range(2, 20));
+      // Events that clear the state wait for the first block end.
+      for (int frame = 0; frame < 28; frame++) begin
         int packets = random_range(0, 4);
         int kind = random_range(0, 99);
+        if (frame < 16 && kind < 16)
+          kind = 16 + kind;
         for (int i = 0; i < packets; i++) begin
           int choice = random_range(0, 99);
-          if (choice < 30)
+          if (choice < 10)
             add_shift(random_range(-64, 63), random_range(-64, 63));
-          else if (choice < 45)
-            add_write(8'h00, (random_range(0, 9) == 0) ? 16'(random32()) : 16'(random_range(16, 80)));
+          else if (choice < 30)
+            add_shift(random_range(-6, 6), random_range(-6, 6));
+          else if (choice < 42)
+            add_write(8'h00, (random_range(0, 4) == 0) ? 16'(random32()) : 16'(random_range(16, 40)));
           else if (choice < 55)
-            add_write(8'h01, 16'(random_range(0, 'h3000)));
+            add_write(8'h01, (random_range(0, 1) == 0) ? 16'(random_range(0, 40)) : 16'(random_range(0, 'h3000)));
           else if (choice < 80)
             add_read(8'(random_range(0, 7)));
-          else if (choice < 85)
+          else if (choice < 83 && frame >= 16)
             add_write(8'h02, 16'(random_range(0, 1)));
-          else if (choice < 92)
+          else if (choice < 90)
             add_write(8'h03, 16'(random32()));
-          else if (choice < 95)
+          else if (choice < 93)
             add_packet(packet_data(4'(random_range(4, 15))));
           else
             add_idle(random_range(1, 3));
         end
-        if (kind < 4)
+        if (kind < 2)
           add_reset(random_range(1, 4));
-        else if (kind < 10)
+        if (kind >= 2 && kind < 6) begin
           inject_position = random_range(1, 1023);
-        if (kind >= 4 && kind < 10)
           inject_data = packet_data(4'(random_range(0, 15)));
-        if (kind >= 10 && kind < 14)
+        end
+        if (kind >= 6 && kind < 10)
           flip_sol.push_back(random_range(1, 1023));
-        if (kind >= 14 && kind < 18)
+        if (kind >= 10 && kind < 13)
           add_frame(random_range(20, 1023), random_range(0, 1) * 10);
-        else if (kind >= 18 && kind < 22)
+        else if (kind >= 13 && kind < 16)
           add_frame(SEGMENTS, 0, random_range(1, 3));
         else
           add_frame(SEGMENTS, (random_range(0, 3) == 0) ? random_range(1, 20) : 0);
@@ -867,7 +871,10 @@ module pce_tb;
            cycle);
     $display("checked %0d estimate words and %0d responses, %0d words unspecified after a short frame",
              words_checked, responses_checked, words_skipped);
-    $display("model: %0d restarts, %0d uncovered pixel updates", model.restarts, model.uncovered_pixels);
+    $display("model: %0d block ends, %0d restarts, %0d uncovered pixel updates, %0d clears", model.block_ends,
+             model.restarts, model.uncovered_pixels, model.clears);
+    $display("model: error events: %0d packet in frame, %0d short, %0d long, %0d row marker, %0d bad opcode",
+             model.events[0], model.events[1], model.events[2], model.events[3], model.events[4]);
     if (test_name == "workload")
       report_figures();
     if (words_checked == 0)
