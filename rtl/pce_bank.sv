@@ -23,8 +23,8 @@ module pce_bank
   output logic [EST_WORD-1:0] est_data
 );
 
-  localparam int PIXELS = SEG_PIXELS / BANKS;
-  localparam int BEATS = PIXELS / LANES;
+  localparam int PIXELS = BANK_PIXELS;
+  localparam int BEATS = LANE_BEATS;
   localparam int ROW_BITS = $clog2(ROWS);
   localparam int SEGMENT_BITS = $clog2(ROW_SEGMENTS);
   localparam int PART_BITS = LANES * STATE_BITS;
@@ -370,7 +370,6 @@ module pce_bank
 
   // OUTPUT REGISTERS
   logic [BEATS-1:0] estimate_clk;
-  logic [PART_ESTIMATES-1:0] estimate_part [BEATS];
 
   for (genvar b = 0; b < BEATS; b++) begin : g_output
     pce_clock_gate u_estimate_gate (
@@ -380,11 +379,13 @@ module pce_bank
       .gated_clk(estimate_clk[b])
     );
 
+    logic [PART_ESTIMATES-1:0] estimate_part;
+
     always_ff @(posedge estimate_clk[b]) begin
-      estimate_part[b] <= result_estimates;
+      estimate_part <= result_estimates;
     end
 
-    assign est_data[b*PART_ESTIMATES +: PART_ESTIMATES] = estimate_part[b];
+    assign est_data[b*PART_ESTIMATES +: PART_ESTIMATES] = estimate_part;
   end
 
   always_ff @(posedge clk) begin

@@ -5,8 +5,12 @@ package pce_pkg;
   localparam int LANES = 8;                 // pixel lanes per bank, 8 or 4
   localparam int BANKS = 8;
   localparam int COLUMNS = 4;
-  localparam int BANK_LATENCY = 5;          // bank pins, seg_valid to est_valid
   localparam int BANK_PIXELS = 8;           // pixels per bank in every segment
+  localparam int LANE_BEATS = BANK_PIXELS / LANES;  // cycles a lane takes for one segment
+
+  // The bank latency, from seg_valid to est_valid at the bank pins, counts the input register, three lane
+  // stages and the result cycle, plus a cycle for every further beat (5 at 8 lanes, 6 at 4).
+  localparam int BANK_LATENCY = 4 + LANE_BEATS;
 
   // FRAME FORMAT
   localparam int SEG_PIXELS = 64;

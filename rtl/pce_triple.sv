@@ -3,7 +3,7 @@ module pce_triple
   import pce_pkg::*;
 #(
   parameter int ROW_BITS = $clog2(ROWS),
-  parameter int PARTS = SEG_PIXELS / BANKS / LANES,
+  parameter int PARTS = LANE_BEATS,
   parameter int PART_BITS = LANES * STATE_BITS
 ) (
   input  logic clk,
@@ -32,7 +32,6 @@ module pce_triple
 
   // WRITE BUFFER
   logic [PARTS-1:0] buffer_clk;
-  logic [PART_BITS-1:0] buffer_part [PARTS];
   logic [WORD_BITS-1:0] buffer_word;
   logic [ROW_BITS-1:0] buffer_row;
   logic buffer_pending;
@@ -46,11 +45,13 @@ module pce_triple
       .gated_clk(buffer_clk[p])
     );
 
+    logic [PART_BITS-1:0] buffer_part;
+
     always_ff @(posedge buffer_clk[p]) begin
-      buffer_part[p] <= result_word;
+      buffer_part <= result_word;
     end
 
-    assign buffer_word[p*PART_BITS +: PART_BITS] = buffer_part[p];
+    assign buffer_word[p*PART_BITS +: PART_BITS] = buffer_part;
   end
 
   always_ff @(posedge buffer_clk[PARTS-1]) begin

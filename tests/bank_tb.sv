@@ -2,9 +2,9 @@
 module bank_tb;
   import pce_pkg::*;
 
-  localparam int PIXELS = SEG_PIXELS / BANKS;
-  localparam int BEATS = PIXELS / LANES;
-  localparam int LATENCY = 4 + BEATS;
+  localparam int PIXELS = BANK_PIXELS;
+  localparam int BEATS = LANE_BEATS;
+  localparam int LATENCY = BANK_LATENCY;
   localparam int POOL_ROWS = 6;
   localparam int FAR = 1 << 30;
 
