@@ -31,38 +31,39 @@ BANK_RESULTS := $(call flow_results,$(BANK_CONFIG),$(BANK_FLOW))
 BANK_VIEWS := $(BUILD)/views/pce_bank
 BANK_SDC := constraints/pce_bank.sdc constraints/pce_bank_func.sdc constraints/pce_bank_shift.sdc
 
-synth-bank: $(BANK_SYNTH)/pce_bank.v
+synth-bank: $(BANK_SYNTH)/synth.v
 floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
 place-bank: $(BANK_RESULTS)/3_place.odb
 abstract-bank: $(BANK_VIEWS)/pce_bank.lef
 
 $(eval $(call stamp,$(BANK_SYNTH)/inputs.sha256,$(RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk, \
 	$(TOOL_VERSIONS)))
-$(BANK_SYNTH)/pce_bank.v: $(BANK_SYNTH)/inputs.sha256
+$(BANK_SYNTH)/synth.v: $(BANK_SYNTH)/inputs.sha256
 	$(call synthesize,pce_bank,$(RTL),constraints/pce_bank_func.sdc,$@,$(BANK_SYNTH),)
 
 # The flow starts from the netlist, with the constraints sourced from the repository.
-$(eval $(call stamp,$(BANK_FLOW)/floorplan.sha256,$(BANK_SYNTH)/pce_bank.v $(BANK_CONFIG) $(BANK_SDC) \
+$(eval $(call stamp,$(BANK_FLOW)/floorplan.sha256,$(BANK_SYNTH)/synth.v $(BANK_CONFIG) $(BANK_SDC) \
 	flow/pce_bank/outline.tcl flow/pce_bank/floorplan.tcl flow/pce_bank/scan_swap.tcl flow/pce_bank/pdn.tcl \
 	tools/tools.mk,$(TOOL_VERSIONS)))
 $(BANK_RESULTS)/2_floorplan.odb: $(BANK_FLOW)/floorplan.sha256
 	rm -rf $(BANK_FLOW)/results $(BANK_FLOW)/logs $(BANK_FLOW)/reports $(BANK_FLOW)/objects
-	$(call flow_start,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/pce_bank.v,constraints/pce_bank_func.sdc)
-	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/pce_bank.v,floorplan) > $(BANK_FLOW)/floorplan.log 2>&1
+	$(call flow_start,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,constraints/pce_bank_func.sdc)
+	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,floorplan) > $(BANK_FLOW)/floorplan.log 2>&1
 
 $(eval $(call stamp,$(BANK_FLOW)/place.sha256,$(BANK_RESULTS)/2_floorplan.odb $(BANK_CONFIG) tools/tools.mk, \
 	$(TOOL_VERSIONS)))
 $(BANK_RESULTS)/3_place.odb: $(BANK_FLOW)/place.sha256
 	rm -f $(BANK_RESULTS)/3_*
-	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/pce_bank.v,place) > $(BANK_FLOW)/place.log 2>&1
+	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,place) > $(BANK_FLOW)/place.log 2>&1
 
-# Each corner's timing view is written in a session of its own, from placement.
+# Each corner's timing view is written in a session of its own, from placement. The typical view serves the
+# top's power and drop analysis.
 $(eval $(call stamp,$(BANK_VIEWS)/inputs.sha256,$(BANK_RESULTS)/3_place.odb $(BANK_CONFIG) $(BANK_SDC) \
 	flow/pce_bank/abstract.tcl tools/tools.mk,$(TOOL_VERSIONS)))
 $(BANK_VIEWS)/pce_bank.lef: $(BANK_VIEWS)/inputs.sha256
 	rm -f $(BANK_VIEWS)/pce_bank*
-	for corner in slow fast; do \
-	  $(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/pce_bank.v,run) \
+	for corner in slow fast typical; do \
+	  $(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,run) \
 	    RUN_SCRIPT=$(CURDIR)/flow/pce_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place.odb VIEW_DIR=$(CURDIR)/$(BANK_VIEWS) \
 	    > $(BANK_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
@@ -77,27 +78,27 @@ TOP_RESULTS := $(call flow_results,$(TOP_CONFIG),$(TOP_FLOW))
 TOP_SDC := constraints/pce_top.sdc constraints/pce_top_func.sdc constraints/pce_top_shift.sdc
 TOP_FLOW_FILES = $(sort $(wildcard flow/pce_top/*))
 
-synth-top: $(TOP_SYNTH)/pce_top.v
+synth-top: $(TOP_SYNTH)/synth.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
 
 $(eval $(call stamp,$(TOP_SYNTH)/inputs.sha256,$(RTL) $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef tools/synth.tcl \
 	tools/tools.mk,$(TOOL_VERSIONS)))
-$(TOP_SYNTH)/pce_top.v: $(TOP_SYNTH)/inputs.sha256
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256
 	$(call synthesize,pce_top,$(RTL),constraints/pce_top_func.sdc,$@,$(TOP_SYNTH),$(BANK_VIEWS)/pce_bank_slow.lib)
 
-$(eval $(call stamp,$(TOP_FLOW)/floorplan.sha256,$(TOP_SYNTH)/pce_top.v $(TOP_SDC) $(TOP_FLOW_FILES) \
+$(eval $(call stamp,$(TOP_FLOW)/floorplan.sha256,$(TOP_SYNTH)/synth.v $(TOP_SDC) $(TOP_FLOW_FILES) \
 	$(BANK_VIEWS)/pce_bank.lef tools/tools.mk,$(TOOL_VERSIONS)))
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOW)/floorplan.sha256
 	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
-	$(call flow_start,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/pce_top.v,constraints/pce_top_func.sdc)
-	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/pce_top.v,floorplan) > $(TOP_FLOW)/floorplan.log 2>&1
+	$(call flow_start,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,constraints/pce_top_func.sdc)
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,floorplan) > $(TOP_FLOW)/floorplan.log 2>&1
 
 $(eval $(call stamp,$(TOP_FLOW)/place.sha256,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) tools/tools.mk, \
 	$(TOOL_VERSIONS)))
 $(TOP_RESULTS)/3_place.odb: $(TOP_FLOW)/place.sha256
 	rm -f $(TOP_RESULTS)/3_*
-	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/pce_top.v,place) > $(TOP_FLOW)/place.log 2>&1
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,place) > $(TOP_FLOW)/place.log 2>&1
 
 # PICTURES
 PICTURES := $(BUILD)/pictures
