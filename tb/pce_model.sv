@@ -15,8 +15,7 @@ package pce_model_pkg;
     bit response;
     bit first;                    // est_sof
     bit [167:0] data;
-    longint earliest;             // cycle window at the east pins
-    longint latest;
+    longint due;                  // cycle at the east pins
     longint arrival;              // sensor segment of the same index at the west pins
     int frame_id;                 // frames started since time zero, never cleared
     int frame;                    // f
@@ -180,8 +179,7 @@ package pce_model_pkg;
           pce_word word = new();
           word.response = 1;
           word.data = {144'b0, data[55:48], read_register(data[55:48])};
-          word.earliest = cycle + LATENCY;
-          word.latest = cycle + LATENCY;
+          word.due = cycle + LATENCY;
           word.arrival = cycle;
           word.frame_id = frame_id;
           expected.push_back(word);
@@ -247,16 +245,16 @@ package pce_model_pkg;
       row_data[index] = data;
       row_arrival[index] = cycle;
       if (index > 0)
-        emit(row, index - 1, row_arrival[index - 1] + LATENCY, cycle + LATENCY - 1);
+        emit(row, index - 1, cycle + LATENCY - 1);
       if (index == 3)
-        emit(row, 3, cycle + LATENCY, cycle + LATENCY);
+        emit(row, 3, cycle + LATENCY);
       position++;
       if (position == SEGMENTS)
         in_frame = 0;
     endfunction
 
     // STABILIZED SEGMENT
-    function void emit(int row, int index, longint earliest, longint latest);
+    function void emit(int row, int index, longint due);
       int shifted_row = row + dy;
       bit row_covered = (shifted_row >= 0) && (shifted_row <= 255);
       int y = shifted_row & 255;
@@ -264,8 +262,7 @@ package pce_model_pkg;
       int bank = (t + int'(frame)) % 8;
       pce_word word = new();
       word.first = first_pending;
-      word.earliest = earliest;
-      word.latest = latest;
+      word.due = due;
       word.arrival = row_arrival[index];
       word.frame_id = frame_id;
       word.frame = frame;

@@ -681,9 +681,8 @@ module pce_tb;
   endfunction
 
   function automatic void compare(pce_word word, longint cycle);
-    if (cycle < word.earliest || cycle > word.latest)
-      fail($sformatf("%s at cycle %0d, expected in %0d..%0d", word.describe(), cycle,
-                     word.earliest, word.latest), cycle);
+    if (cycle != word.due)
+      fail($sformatf("%s at cycle %0d, expected at %0d", word.describe(), cycle, word.due), cycle);
     if (est_rsp !== word.response || est_sof !== word.first)
       fail($sformatf("%s: est_rsp %b est_sof %b, expected %b %b", word.describe(), est_rsp,
                      est_sof, word.response, word.first), cycle);
@@ -747,11 +746,11 @@ module pce_tb;
       fail("est_valid is unknown", cycle);
     if (model.expected.size() > 0) begin
       pce_word word = model.expected[0];
-      if (cycle > word.latest && !word.late_reported) begin
-        fail($sformatf("%s missing, expected in %0d..%0d", word.describe(), word.earliest, word.latest), cycle);
+      if (cycle > word.due && !word.late_reported) begin
+        fail($sformatf("%s missing, expected at %0d", word.describe(), word.due), cycle);
         word.late_reported = 1;
       end
-      if (cycle > word.latest + 64)
+      if (cycle > word.due + 64)
         void'(model.expected.pop_front());
     end
   endfunction
