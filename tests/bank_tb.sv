@@ -199,6 +199,9 @@ module bank_tb;
 
   // OUTPUT CHECK
   always @(negedge clk) begin
+    if (rst_n && $isunknown(est_valid)) begin
+      fail("est_valid is unknown");
+    end
     if (rst_n && est_valid) begin
       words++;
       if (expected.size() == 0) begin
