@@ -337,8 +337,8 @@ module pce_bank
   end
 
   // TRIPLES
-  // A row read four or five cycles after the read that updates it finds that update still in the result
-  // stage or in the write buffer. The result stage is taken here, the buffer inside the triple.
+  // A row read again four to six cycles after the read that updates it finds that update still in the
+  // result stage or in the write buffer. The result stage is taken here, the buffer inside the triple.
   logic recent_hit;
 
   if (BEATS == 1) begin : g_recent

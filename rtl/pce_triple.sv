@@ -83,6 +83,9 @@ module pce_triple
   assign chip_enable = access && !scan_en;
   assign address = read ? read_row : buffer_row;
 
+  // No access from the second cycle of a reset on
+  assert property (@(posedge clk) !reset_n && $past(!reset_n) |-> !chip_enable);
+
   pce_clock_gate u_sram_gate (
     .clk(clk),
     .enable(access),

@@ -163,8 +163,6 @@ module bank_tb;
   int errors = 0;
   int words = 0;
   int checked_words = 0;
-  int hits_recent = 0;
-  int hits_buffer = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -227,29 +225,6 @@ module bank_tb;
     if (expected.size() > 0 && expected[0].cycle < cycle) begin
       fail($sformatf("estimate word due at cycle %0d is missing", expected[0].cycle));
       void'(expected.pop_front());
-    end
-  end
-
-  // BYPASS COVERAGE
-  // A buffer hit counts only where the read came before the buffered write reached the SRAM.
-  logic [3:0] sram_enabled;
-
-  for (genvar s = 0; s < 4; s++) begin : g_coverage
-    logic stale = 1'b0;
-
-    assign sram_enabled[s] = dut.g_triple[s].u_triple.chip_enable;
-
-    always @(posedge clk) begin
-      if (dut.g_triple[s].u_triple.read) begin
-        stale <= dut.g_triple[s].u_triple.buffer_pending || dut.g_triple[s].write_load != '0;
-      end
-      if (dut.g_triple[s].u_triple.capture) begin
-        if (dut.recent_hit) begin
-          hits_recent++;
-        end else if (dut.g_triple[s].u_triple.buffer_hit && stale) begin
-          hits_buffer++;
-        end
-      end
     end
   end
 
@@ -496,26 +471,31 @@ module bank_tb;
     clear_map();
   endtask
 
-  // Reset in mid-traffic: words in flight are lost, and a read comes in the first cycle that the bank allows.
+  // Reset in mid-traffic: words in flight are lost, inputs in reset are ignored, and a read comes in the first
+  // cycle that the bank allows.
   task automatic reset_in_traffic();
     segment_t none;
     none.valid = 1'b0;
     @(negedge clk);
     rst_n = 1'b0;
-    seg_rd = 1'b0;
-    seg_valid = 1'b0;
     beat_queue.delete();
     expected.delete();
     for (int i = 0; i < 4; i++) begin
+      seg_rd = 1'($urandom);
+      seg_rd_row = 8'($urandom);
+      seg_rd_seg = 2'($urandom);
+      seg_valid = 1'($urandom);
+      seg_pix = 8'($urandom);
+      seg_report = 1'($urandom);
+      seg_sof = 1'($urandom);
       @(negedge clk);
       if (i >= 1 && est_valid) begin
         fail("estimate word during reset");
       end
-      if (i >= 1 && sram_enabled != '0) begin
-        fail("SRAM enabled during reset");
-      end
     end
     rst_n = 1'b1;
+    seg_rd = 1'b0;
+    seg_valid = 1'b0;
     clear_map();
     frame_cap = pick_cap();
     frame_threshold = pick_threshold();
@@ -569,9 +549,10 @@ module bank_tb;
     end
     idle(20);
 
-    $display("re-reads by spacing 1..8: %p", rereads);
-    $display("bank bench: %0d words, %0d checked, %0d tests, %0d restarts, %0d full scale, bypass %0d recent %0d buffer",
-             words, checked_words, tests, restarts, full_scale, hits_recent, hits_buffer);
+    $display("bank bench: %0d words, %0d checked, %0d tests, %0d restarts, %0d full scale", words, checked_words,
+             tests, restarts, full_scale);
+    $display("rows read again 1 to 8 cycles later: %0d %0d %0d %0d %0d %0d %0d %0d", rereads[1], rereads[2],
+             rereads[3], rereads[4], rereads[5], rereads[6], rereads[7], rereads[8]);
     if (errors == 0 && expected.size() == 0) begin
       $display("BENCH PASS");
     end else begin
