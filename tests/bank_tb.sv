@@ -6,7 +6,6 @@ module bank_tb;
   localparam int BEATS = LANE_BEATS;
   localparam int LATENCY = BANK_LATENCY;
   localparam int POOL_ROWS = 6;
-  localparam int FAR = 1 << 30;
 
   // CLOCK AND WATCHDOG
   real period_ns = 0.709;
@@ -87,7 +86,6 @@ module bank_tb;
   pixel_t model [256][4][8];
   int restarts = 0;
   int tests = 0;
-  int saturations = 0;
   int full_scale = 0;
 
   // One frame of one pixel, in the order of the specification: update, estimate, then the block-end test.
@@ -103,7 +101,6 @@ module bank_tb;
       state.block = 31;
     end
     state.saturated = state.length >= cap;
-    saturations += int'(state.saturated);
     length = state.length;
     if (state.length == 0) begin
       estimate = 0;
