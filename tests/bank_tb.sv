@@ -226,6 +226,8 @@ module bank_tb;
   end
 
   // STIMULUS STATE
+  string test = "random";
+  int frames = 1500;
   int seed = 1;
   bit row_map [256];
   int frame_count = 0;
@@ -368,7 +370,10 @@ module bank_tb;
   task automatic frame(input int rows, input int idle_percent);
     bit block_end;
     block_end = frame_count % 16 == 15;
-    if ($urandom_range(0, 3) == 0) begin
+    if (test == "long") begin
+      frame_cap = 511;
+      frame_threshold = 16'hffff;
+    end else if ($urandom_range(0, 3) == 0) begin
       frame_cap = pick_cap();
       frame_threshold = pick_threshold();
     end
@@ -502,8 +507,6 @@ module bank_tb;
   endtask
 
   // MAIN
-  string test = "random";
-  int frames = 1500;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -537,7 +540,7 @@ module bank_tb;
       end else if (test == "random" && frame_count % 16 == 0 && $urandom_range(0, 30) == 0) begin
         chaos($urandom_range(4, 16));
       end else begin
-        if ($urandom_range(0, 150) == 0) begin
+        if (test != "long" && $urandom_range(0, 150) == 0) begin
           clear_map();
         end
         frame(rows, idle_percent);
