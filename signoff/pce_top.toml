@@ -25,6 +25,36 @@ sdc = ["constraints/pce_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pce_top_shift.sdc"]
 
+# SHIFT MODE AND SCAN PORTS
+# The functional budgets hold in shift mode too. Scan data has a third of the shift period on each side.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "ts_south*"
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "ts_north*"
+modes = ["shift"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 1.500]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 1.500]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
