@@ -41,7 +41,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 16,
     "instance": "dut.g_bank[0].u_bank",
     "plusargs": [
       "+test=workload",
@@ -49,6 +49,7 @@
       "+test=rows",
       "+test=cap",
       "+test=llr",
+      "+test=window",
       "+test=registers",
       "+test=malformed",
       "+test=reset",

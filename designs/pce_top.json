@@ -41,13 +41,14 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=shifts",
       "+test=rows",
       "+test=cap",
       "+test=llr",
+      "+test=window",
       "+test=registers",
       "+test=malformed",
       "+test=reset",

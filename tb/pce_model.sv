@@ -75,6 +75,7 @@ package pce_model_pkg;
     int restarts;
     int uncovered_pixels;
     int block_ends;
+    int longest_window;
     int clears;
     int events[5];                // error events by flag position
 
@@ -278,6 +279,8 @@ package pce_model_pkg;
         int c;
         int l;
         update(256 * y + x, photon, covered, c, l);
+        if (l > longest_window)
+          longest_window = l;
         if (i % 8 == bank) begin
           word.data[21 * (i / 8) +: 12] = 12'(estimate(c, l));
           word.data[21 * (i / 8) + 12 +: 9] = 9'(l);

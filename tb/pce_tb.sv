@@ -393,6 +393,19 @@ module pce_tb;
         add_frame();
     endfunction
 
+    // RUN: WINDOW
+    // Windows grow from reset to the 511 cap, so every log table entry is looked up.
+    function void build_window();
+      add_reset(8);
+      scene_random(300);
+      for (int frame = 0; frame < 516; frame++) begin
+        if (frame % 128 == 100)
+          add_read(8'h04);
+        add_frame();
+      end
+      add_read(8'h04);
+    endfunction
+
     // RUN: REGISTERS
     function void build_registers();
       add_reset(8);
@@ -643,6 +656,7 @@ module pce_tb;
         "rows": build_rows();
         "cap": build_cap();
         "llr": build_llr();
+        "window": build_window();
         "registers": build_registers();
         "malformed": build_malformed();
         "reset": build_reset();
@@ -870,8 +884,8 @@ module pce_tb;
            cycle);
     $display("checked %0d estimate words and %0d responses, %0d words unspecified after a short frame",
              words_checked, responses_checked, words_skipped);
-    $display("model: %0d block ends, %0d restarts, %0d uncovered pixel updates, %0d clears", model.block_ends,
-             model.restarts, model.uncovered_pixels, model.clears);
+    $display("model: %0d block ends, %0d restarts, %0d uncovered pixel updates, %0d clears, longest window %0d",
+             model.block_ends, model.restarts, model.uncovered_pixels, model.clears, model.longest_window);
     $display("model: error events: %0d packet in frame, %0d short, %0d long, %0d row marker, %0d bad opcode",
              model.events[0], model.events[1], model.events[2], model.events[3], model.events[4]);
     if (test_name == "workload")
