@@ -347,7 +347,7 @@ item scan_chains {
         while {[dict exists $next $current] && [llength [dict get $next $current]] == 1 \
             && ![dict exists $visited $current]} {
             dict set visited $current 1
-            set current [dict get $next $current]
+            set current [lindex [dict get $next $current] 0]
             if {[string match flop:* $current]} {
                 incr flops
             } elseif {[string match block:* $current]} {
@@ -362,7 +362,7 @@ item scan_chains {
             }
         }
     }
-    set unchained [expr {[llength $scan_flops] - $chained}]
+    set unchained [expr {[llength $scan_flops] + [llength $plain_flops] - $chained}]
     set value "chains=$complete,unchained_flops=$unchained"
     if {$bad_blocks > 0} {
         append value ",chains_without_one_bank_chain=$bad_blocks"
