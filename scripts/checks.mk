@@ -1,0 +1,117 @@
+# The fragment is included ahead of the main targets, so it hands the choice of the default goal back to them.
+CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# INPUTS
+BANK_PLACED_DEF ?= build/flow/pce_bank/pce_bank_place.def
+TOP_PLACED_DEF ?= build/flow/pce_top/pce_top_place.def
+BANK_NETLIST ?= build/synth/pce_bank/synth.v
+TOP_NETLIST ?= build/synth/pce_top/synth.v
+BANK_VT_INPUT ?= $(BANK_PLACED_DEF)
+TOP_VT_INPUT ?= $(TOP_PLACED_DEF)
+BANK_MACRO_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+TOP_MACRO_LEFS ?= build/views/pce_bank/pce_bank.lef
+
+# The chains are judged once the flow stitches them, and also as soon as any scan input is connected.
+BANK_SCAN_STITCHED ?= no
+TOP_SCAN_STITCHED ?= no
+
+CHECKS_DIR := build/checks
+CHECK_CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CHECK_LAYOUT = openroad -exit -no_init -no_splash -threads 1
+
+.PHONY: checks check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-cells check-selftest \
+	check-selftest-bank check-selftest-top check-selftest-netlists
+
+checks: check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-cells
+
+# FLOORPLAN
+# The session's own messages stay in the log, and only the result lines are shown.
+# $(call check_floorplan,LEVEL,DEF,CONFIG,MACRO_LEFS,STITCHED,LOG)
+check_floorplan = (CHECK_LEVEL=$(strip $(1)) CHECK_DEF=$(strip $(2)) CHECK_CONFIG=$(strip $(3)) \
+	CHECK_MACRO_LEFS="$(strip $(4))" SCAN_STITCHED=$(strip $(5)) FLOW_HOME=$(FLOW_HOME) \
+	$(CHECK_LAYOUT) scripts/check_floorplan.tcl > $(strip $(6)) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^[0-9]+ passed' $(strip $(6)); exit $$status)
+
+check-floorplan-bank:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_floorplan,pce_bank,$(BANK_PLACED_DEF),flow/pce_bank/config.mk,$(BANK_MACRO_LEFS), \
+		$(BANK_SCAN_STITCHED),$(CHECKS_DIR)/floorplan_bank.log)
+
+check-floorplan-top:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_floorplan,pce_top,$(TOP_PLACED_DEF),flow/pce_top/config.mk,$(TOP_MACRO_LEFS), \
+		$(TOP_SCAN_STITCHED),$(CHECKS_DIR)/floorplan_top.log)
+
+# THRESHOLD VOLTAGES AND SIZE
+check-vt-bank:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py pce_bank=$(BANK_VT_INPUT)
+
+check-vt-top:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py pce_top=$(TOP_VT_INPUT)
+
+check-cells:
+	python3 scripts/check_cells.py pce_bank=$(BANK_NETLIST) pce_top=$(TOP_NETLIST)
+
+# SELF-TEST
+# Each bad input must make its check fail with the line that names the fault. A check that passes a bad input,
+# or fails it for another reason, fails the self-test.
+# $(call expect_failure,CASE,EXPECTED_LINE,COMMAND)
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/cases
+	@rm -f $(CHECKS_DIR)/cases/$(1).*
+	@if ( $(3) ) > $(CHECKS_DIR)/cases/$(1).txt 2>&1; then \
+	  echo "FAIL selftest_$(1) passed_a_bad_input"; exit 1; \
+	elif grep -q -F -- '$(2)' $(CHECKS_DIR)/cases/$(1).txt; then \
+	  echo "PASS selftest_$(1) $(2)"; \
+	else \
+	  echo "FAIL selftest_$(1) no_line '$(2)', see $(CHECKS_DIR)/cases/$(1).txt"; exit 1; \
+	fi
+endef
+
+# $(call mutated_def,MUTATION,DEF,MACRO_LEFS,COPY)
+mutated_def = MUTATION=$(strip $(1)) MUTATE_IN=$(strip $(2)) MUTATE_LEFS="$(CHECK_CELL_LEFS) $(strip $(3))" \
+	MUTATE_OUT=$(strip $(4)) $(CHECK_LAYOUT) tests/cases/mutate_def.tcl > $(strip $(4)).log 2>&1
+
+check-selftest: check-selftest-bank check-selftest-top check-selftest-netlists
+
+check-selftest-bank:
+	$(call expect_failure,bank_missing_def,FAIL input_file missing, \
+		$(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/no_such.def,flow/pce_bank/config.mk, \
+		$(BANK_MACRO_LEFS),no,$(CHECKS_DIR)/cases/bank_missing_def.log))
+	$(call expect_failure,bank_layers,FAIL settings_max_routing_layer M8 <=M6, \
+		$(call check_floorplan,pce_bank,$(BANK_PLACED_DEF),tests/cases/bank_config_m8.mk,$(BANK_MACRO_LEFS), \
+		no,$(CHECKS_DIR)/cases/bank_layers.log))
+	$(call expect_failure,bank_sram_turned,FAIL sram_orientation 11/12:g_triple[0].u_triple.g_sram[1], \
+		$(call mutated_def,sram_turned,$(BANK_PLACED_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_sram_turned.def) \
+		&& $(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/bank_sram_turned.def,flow/pce_bank/config.mk, \
+		$(BANK_MACRO_LEFS),no,$(CHECKS_DIR)/cases/bank_sram_turned.log))
+	$(call expect_failure,bank_si_cut,FAIL scan_chains chains=, \
+		$(call mutated_def,si_cut,$(BANK_PLACED_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_si_cut.def) \
+		&& $(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/bank_si_cut.def,flow/pce_bank/config.mk, \
+		$(BANK_MACRO_LEFS),yes,$(CHECKS_DIR)/cases/bank_si_cut.log))
+	$(call expect_failure,bank_pin_south,FAIL pins_north_m5 236/237:est_valid, \
+		$(call mutated_def,pin_south,$(BANK_PLACED_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_pin_south.def) \
+		&& $(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/bank_pin_south.def,flow/pce_bank/config.mk, \
+		$(BANK_MACRO_LEFS),no,$(CHECKS_DIR)/cases/bank_pin_south.log))
+
+check-selftest-top:
+	$(call expect_failure,top_bank_turned,FAIL bank_orientation 7/8:g_bank[5]:R0, \
+		$(call mutated_def,bank_turned,$(TOP_PLACED_DEF),$(TOP_MACRO_LEFS),$(CHECKS_DIR)/cases/top_bank_turned.def) \
+		&& $(call check_floorplan,pce_top,$(CHECKS_DIR)/cases/top_bank_turned.def,flow/pce_top/config.mk, \
+		$(TOP_MACRO_LEFS),no,$(CHECKS_DIR)/cases/top_bank_turned.log))
+	$(call expect_failure,top_pin_west,FAIL pins_east 202/203:est_valid, \
+		$(call mutated_def,pin_west,$(TOP_PLACED_DEF),$(TOP_MACRO_LEFS),$(CHECKS_DIR)/cases/top_pin_west.def) \
+		&& $(call check_floorplan,pce_top,$(CHECKS_DIR)/cases/top_pin_west.def,flow/pce_top/config.mk, \
+		$(TOP_MACRO_LEFS),no,$(CHECKS_DIR)/cases/top_pin_west.log))
+
+# The second netlist holds SLVT fill, decap and tap cells, which must not count: it passes only if they are
+# left out.
+check-selftest-netlists:
+	$(call expect_failure,vt_heavy,FAIL slvt_pct_slvt_heavy 37.50(3/8) <=32, \
+		FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py slvt_heavy=tests/cases/slvt_heavy.v)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py slvt_fill=tests/cases/slvt_fill.v
+	$(call expect_failure,cells_over_estimate,FAIL cells_pce_bank 60000 <=54000, \
+		python3 scripts/check_cells.py pce_bank=tests/cases/cells_over_estimate.v)
+
+.DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
