@@ -71,6 +71,24 @@ module pce_tb;
 
     stimulus_t stimulus[$];
 
+    // A private xorshift generator keeps every run identical across simulators and seeds.
+    bit [63:0] random_state;
+
+    // The generator draws each sensor frame from a scene in stabilized coordinates.
+    int rate_before[PIXELS];        // photon probability in 1/256, 256 = always
+    int rate_after[PIXELS];
+    int photon_frame[PIXELS];       // frame with one forced photon, -1 for none
+    int switch_frame;
+    int scene_frame;
+    int scene_dx;
+    int scene_dy;
+
+    // Faults in the next frame
+    int inject_position;            // segment position of a packet inside the frame
+    bit [63:0] inject_data;
+    int flip_sol[$];                // positions whose in_sol is inverted
+    bit sof_without_sol;
+
     function new(int seed, string name);
       random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 20) ^ 64'(name.len());
       inject_position = -1;
@@ -84,9 +102,6 @@ module pce_tb;
     endfunction
 
     // RANDOM NUMBERS
-    // A private xorshift generator keeps every run identical across simulators and seeds.
-    bit [63:0] random_state;
-
     function bit [31:0] random32();
       random_state ^= random_state << 13;
       random_state ^= random_state >> 7;
@@ -99,15 +114,6 @@ module pce_tb;
     endfunction
 
     // SCENE
-    // The generator draws each sensor frame from a scene in stabilized coordinates.
-    int rate_before[PIXELS];        // photon probability in 1/256, 256 = always
-    int rate_after[PIXELS];
-    int photon_frame[PIXELS];       // frame with one forced photon, -1 for none
-    int switch_frame;
-    int scene_frame;
-    int scene_dx;
-    int scene_dy;
-
     function void scene_random(int switch_at);
       switch_frame = switch_at;
       for (int pixel = 0; pixel < PIXELS; pixel++) begin
@@ -157,11 +163,6 @@ module pce_tb;
     endfunction
 
     // WORDS
-    int inject_position;            // segment position of a packet inside the next frame
-    bit [63:0] inject_data;
-    int flip_sol[$];                // positions whose in_sol is inverted
-    bit sof_without_sol;
-
     function stimulus_t junk_word(bit valid);
       stimulus_t word;
       word.reset = 0;
@@ -346,47 +347,18 @@ module pce_tb;
     endfunction
 
     // RUN: LLR
+    // Kinds of pixel: dark with one photon in the second block, dark to bright, dark to dim,
+    // bright to dark, a rise, steady, always on, always dark.
     function void build_llr();
+      int first_rate[8] = '{0, 0, 0, 256, 77, 128, 256, 0};
+      int second_rate[8] = '{0, 256, 40, 0, 180, 128, 256, 0};
       add_reset(8);
       switch_frame = 16;
       for (int pixel = 0; pixel < PIXELS; pixel++) begin
         int kind = random_range(0, 7);
-        photon_frame[pixel] = -1;
-        case (kind)
-          0: begin
-            rate_before[pixel] = 0;
-            rate_after[pixel] = 0;
-            photon_frame[pixel] = random_range(16, 31);
-          end
-          1: begin
-            rate_before[pixel] = 0;
-            rate_after[pixel] = 256;
-          end
-          2: begin
-            rate_before[pixel] = 0;
-            rate_after[pixel] = 40;
-          end
-          3: begin
-            rate_before[pixel] = 256;
-            rate_after[pixel] = 0;
-          end
-          4: begin
-            rate_before[pixel] = 77;
-            rate_after[pixel] = 180;
-          end
-          5: begin
-            rate_before[pixel] = 128;
-            rate_after[pixel] = 128;
-          end
-          6: begin
-            rate_before[pixel] = 256;
-            rate_after[pixel] = 256;
-          end
-          default: begin
-            rate_before[pixel] = 0;
-            rate_after[pixel] = 0;
-          end
-        endcase
+        rate_before[pixel] = first_rate[kind];
+        rate_after[pixel] = second_rate[kind];
+        photon_frame[pixel] = (kind == 0) ? random_range(16, 31) : -1;
       end
       add_write(8'h00, 16);
       for (int frame = 0; frame < 36; frame++)
@@ -683,7 +655,6 @@ module pce_tb;
   bit skip_to_sof;
   int place_index;
   int latency_max[8];
-  int latency_min[8];
   longint frame_first[int];
   longint frame_last[int];
   int frame_words[int];
@@ -730,8 +701,6 @@ module pce_tb;
 
     if (cycle - word.arrival > latency_max[word.bank])
       latency_max[word.bank] = int'(cycle - word.arrival);
-    if (cycle - word.arrival < latency_min[word.bank])
-      latency_min[word.bank] = int'(cycle - word.arrival);
     if (!frame_first.exists(word.frame_id)) begin
       frame_first[word.frame_id] = cycle;
       frame_words[word.frame_id] = 0;
@@ -799,6 +768,7 @@ module pce_tb;
     longint cycle;
     int reset_hold;
     bit in_reset;
+    bit powered_up;
     stimulus_t word;
 
     rst_n = 1'b0;
@@ -821,10 +791,8 @@ module pce_tb;
     words_skipped = 0;
     skip_to_sof = 0;
     place_index = 0;
-    for (int bank = 0; bank < 8; bank++) begin
+    for (int bank = 0; bank < 8; bank++)
       latency_max[bank] = 0;
-      latency_min[bank] = 1 << 30;
-    end
     generator = new(seed, test_name);
     if (!generator.build(test_name)) begin
       $display("BENCH FAIL unknown test %s", test_name);
@@ -841,9 +809,10 @@ module pce_tb;
 
     reset_hold = 0;
     in_reset = 0;
+    powered_up = 0;
     for (cycle = 0; cycle < generator.stimulus.size(); cycle++) begin
       @(negedge clk);
-      if (cycle > 0)
+      if (powered_up)
         check_outputs(cycle);
       check_timestamps(cycle);
 
@@ -858,6 +827,10 @@ module pce_tb;
         ts_south[32 * i +: 32] = generator.random32();
       ts_history[cycle % 4] = ts_south;
 
+      // Outputs are judged once the power-up reset has acted, because gate-level runs start from
+      // random states.
+      if (!word.reset)
+        powered_up = 1;
       if (word.reset) begin
         if (!in_reset)
           model.reset();
