@@ -74,9 +74,10 @@ foreach {layer share} {M2 0.25 M4 0.5 M6 0.5} {
 }
 
 # SPINE
-# About 320 wires cross each column boundary: the estimate chain, the segment bus, cfg_, scan and reset. They may
-# fill half of the tracks, so that the local nets of the top logic keep the other half.
-set spine_wires 320
+# The wires that cross one column boundary set the spine's height: the estimate chain (171), the segment pixels
+# and coverage (128), the read command and flags (18), cap and threshold (25), reset (1) and the top's scan (8).
+# They may fill half of the tracks, so that the local nets of the top logic keep the other half.
+set spine_wires 351
 set spine_height [snap_up [expr {$spine_wires / (0.5 * $tracks_per_um) * $dbu}] $row_height]
 
 # EDGE BANDS
@@ -151,10 +152,14 @@ proc remove_rows {x1 y1 x2 y2} {
     }
 }
 
+# Flops are counted as their scan twins, which replace them after the floorplan.
 proc cell_area {insts} {
     set area 0.0
     foreach inst $insts {
         set master [$inst getMaster]
+        if {[regsub {^DFF([HL])QN(x\d)_} [$master getName] {SDF\1\2_} twin]} {
+            set master [[ord::get_db] findMaster $twin]
+        }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     return $area
@@ -223,9 +228,10 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # PINS
-# The frame input and the scan inputs enter on the west edge, and the estimates and scan outputs leave on the
-# east edge, both within the spine. The clock pin sits on the spine's centre line, where the trunk to the die
-# centre starts. The timestamp bus takes the middle 200 um of the south and north edges.
+# The timestamp bus is spread evenly over the middle 200 um of the south and north edges, each ts_north bit
+# straight above its ts_south bit. The frame input and the scan inputs enter on the west edge, and the estimates
+# and scan outputs leave on the east edge, both within the spine. The clock pin sits on the spine's centre line,
+# where the trunk to the die centre starts.
 proc port_names {patterns} {
     set names {}
     foreach port [get_ports $patterns] {
@@ -234,15 +240,19 @@ proc port_names {patterns} {
     return $names
 }
 
-set spine_low [um [expr {$spine_y + $row_height}]]
-set spine_high [um [expr {$spine_top - $row_height}]]
-set timestamp_low [um [expr {$centre_x - $pin_reach}]]
-set timestamp_high [um [expr {$centre_x + $pin_reach}]]
+set timestamp_bits [llength [get_ports ts_south*]]
+set timestamp_pitch [expr {2.0 * $pin_reach / $timestamp_bits}]
+for {set bit 0} {$bit < $timestamp_bits} {incr bit} {
+    set x [um [expr {$centre_x - $pin_reach + ($bit + 0.5) * $timestamp_pitch}]]
+    place_pin -pin_name "ts_south\[$bit\]" -layer M5 -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name "ts_north\[$bit\]" -layer M5 -location [list $x [um $die_height]] -force_to_die_boundary
+}
 
 place_pin -pin_name clk -layer M4 -location [list 0 [um [expr {($spine_y + $spine_top) / 2}]]] \
     -force_to_die_boundary
+
+set spine_low [um [expr {$spine_y + $row_height}]]
+set spine_high [um [expr {$spine_top - $row_height}]]
 set_io_pin_constraint -pin_names [port_names {in_* rst_n scan_en scan_in*}] -region left:$spine_low-$spine_high
 set_io_pin_constraint -pin_names [port_names {est_* scan_out*}] -region right:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [port_names ts_south*] -region bottom:$timestamp_low-$timestamp_high
-set_io_pin_constraint -pin_names [port_names ts_north*] -region top:$timestamp_low-$timestamp_high
-place_pins -hor_layers M4 -ver_layers M5
+place_pins -hor_layers {M4 M6} -ver_layers M5
