@@ -1,4 +1,4 @@
-# The fragment is included ahead of the main targets, so it hands the choice of the default goal back to them.
+# Where the fragment is included ahead of the main targets, it hands the choice of the default goal back to them.
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 # INPUTS
