@@ -29,7 +29,7 @@ set_thread_count $env(SYNTH_THREADS)
 read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $env(SYNTH_REPORTS)/stages
 write_netlist $env(SYNTH_NETLIST)
 
 # REPORTS

@@ -35,9 +35,28 @@ layout_script = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS) $(
 # $(call picture,SCRIPT,LOG)
 picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
-# SIMULATION AND EQUIVALENCE
+# SIMULATION
 SIMULATE = poppy sim
+
+# EQUIVALENCE
+# The checker refuses a path through a link and inputs in its working folder, so it runs in the real folder of
+# WORK, with the reference, the netlist and the synthesis stages one folder below. The scan outputs are taken off
+# both designs, because the chains are stitched in layout, and scan_en is held low. Only exit 0 is a pass.
+# $(call equivalence,TOP,SOURCES,NETLIST,STAGES,WORK,BLACKBOXES)
 EQUIVALENCE = eqcheck
+EQUIVALENCE_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF SIMPLE AO OA, \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
+	gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) $(addprefix --blackbox ,$(6)) \
+	  --remove-port scan_out --findings $(5)/in/findings.txt -o $(5)/in/reference.v $(2) > $(5)/reference.log 2>&1 && \
+	python3 $(CURDIR)/tools/drop_outputs.py $(3) $(5)/in/netlist.v scan_out && \
+	cp -r $(4) $(5)/in/stages && \
+	sed -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBS@|$(subst ' ',', ',$(patsubst %,'%',$(EQUIVALENCE_LIBS)))|" \
+	  tools/equivalence.yaml > $(5)/job.yaml && \
+	cd $$(realpath $(5)) && /usr/bin/time -f 'equivalence: %e s' $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1
 
 # VERSIONS
 # Part of every stage's stamp, so a new tool redoes the stages.
