@@ -31,6 +31,11 @@ BANK_RESULTS := $(call flow_results,$(BANK_CONFIG),$(BANK_FLOW))
 BANK_VIEWS := $(BUILD)/views/pce_bank
 BANK_SDC := constraints/pce_bank.sdc constraints/pce_bank_func.sdc constraints/pce_bank_shift.sdc
 
+# The layout steps give the same result only at the same thread count, so the bank's count is fixed and stamped.
+BANK_THREADS := 6
+$(BANK_SYNTH)/% $(BANK_FLOW)/% $(BANK_VIEWS)/%: THREADS = $(BANK_THREADS)
+BANK_SETTINGS = $(TOOL_VERSIONS) threads $(BANK_THREADS)
+
 synth-bank: $(BANK_SYNTH)/synth.v
 floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
 place-bank: $(BANK_RESULTS)/3_place.odb
@@ -44,14 +49,14 @@ $(BANK_SYNTH)/synth.v: $(BANK_SYNTH)/inputs.sha256
 # The flow starts from the netlist, with the constraints sourced from the repository.
 $(eval $(call stamp,$(BANK_FLOW)/floorplan.sha256,$(BANK_SYNTH)/synth.v $(BANK_CONFIG) $(BANK_SDC) \
 	flow/pce_bank/outline.tcl flow/pce_bank/floorplan.tcl flow/pce_bank/scan_swap.tcl flow/pce_bank/pdn.tcl \
-	tools/tools.mk,$(TOOL_VERSIONS)))
+	tools/tools.mk,$(BANK_SETTINGS)))
 $(BANK_RESULTS)/2_floorplan.odb: $(BANK_FLOW)/floorplan.sha256
 	rm -rf $(BANK_FLOW)/results $(BANK_FLOW)/logs $(BANK_FLOW)/reports $(BANK_FLOW)/objects
 	$(call flow_start,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,constraints/pce_bank_func.sdc)
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,floorplan) > $(BANK_FLOW)/floorplan.log 2>&1
 
-$(eval $(call stamp,$(BANK_FLOW)/place.sha256,$(BANK_RESULTS)/2_floorplan.odb $(BANK_CONFIG) tools/tools.mk, \
-	$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(BANK_FLOW)/place.sha256,$(BANK_RESULTS)/2_floorplan.odb $(BANK_CONFIG) \
+	flow/pce_bank/scan_stitch.tcl tools/tools.mk,$(BANK_SETTINGS)))
 $(BANK_RESULTS)/3_place.odb: $(BANK_FLOW)/place.sha256
 	rm -f $(BANK_RESULTS)/3_*
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,place) > $(BANK_FLOW)/place.log 2>&1

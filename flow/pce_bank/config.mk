@@ -28,6 +28,7 @@ export PDN_TCL = $(BANK_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
