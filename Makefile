@@ -3,7 +3,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all bank top synth-bank floorplan-bank place-bank abstract-bank synth-top floorplan-top place-top \
+.PHONY: all bank top synth-bank floorplan-bank place-bank cts-bank abstract-bank synth-top floorplan-top place-top \
 	pictures clean FORCE
 
 all: place-bank abstract-bank pictures
@@ -39,6 +39,7 @@ BANK_SETTINGS = $(TOOL_VERSIONS) threads $(BANK_THREADS)
 synth-bank: $(BANK_SYNTH)/synth.v
 floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
 place-bank: $(BANK_RESULTS)/3_place.odb
+cts-bank: $(BANK_RESULTS)/4_cts.odb
 abstract-bank: $(BANK_VIEWS)/pce_bank.lef
 
 $(eval $(call stamp,$(BANK_SYNTH)/inputs.sha256,$(RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk, \
@@ -60,6 +61,12 @@ $(eval $(call stamp,$(BANK_FLOW)/place.sha256,$(BANK_RESULTS)/2_floorplan.odb $(
 $(BANK_RESULTS)/3_place.odb: $(BANK_FLOW)/place.sha256
 	rm -f $(BANK_RESULTS)/3_*
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,place) > $(BANK_FLOW)/place.log 2>&1
+
+$(eval $(call stamp,$(BANK_FLOW)/cts.sha256,$(BANK_RESULTS)/3_place.odb $(BANK_CONFIG) $(BANK_SDC) \
+	flow/pce_bank/cts_prepare.tcl flow/pce_bank/cts_repair.tcl tools/tools.mk,$(BANK_SETTINGS)))
+$(BANK_RESULTS)/4_cts.odb: $(BANK_FLOW)/cts.sha256
+	rm -f $(BANK_RESULTS)/4_*
+	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,cts) > $(BANK_FLOW)/cts.log 2>&1
 
 # Each corner's timing view is written in a session of its own, from placement. The typical view serves the
 # top's power and drop analysis.

@@ -29,6 +29,16 @@ export PDN_TCL = $(BANK_DIR)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# Timing is repaired in the bank's own hook, after the constraints are read again against the built tree.
+export PRE_CTS_TCL = $(BANK_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(BANK_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_CONSTRAINTS = $(SDC_FILE)
+
+# Hold is repaired 10 ps past zero, for what extracted wires take off the estimates. The SRAM inputs, which need
+# 50 ps of hold, get most of the hold buffers.
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
