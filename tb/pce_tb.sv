@@ -361,8 +361,14 @@ module pce_tb;
         photon_frame[pixel] = (kind == 0) ? random_range(16, 31) : -1;
       end
       add_write(8'h00, 16);
-      for (int frame = 0; frame < 36; frame++)
+      for (int frame = 0; frame < 36; frame++) begin
+        // 1.5 restarts a frozen dark window at three photons, where 8.0 needs six
+        if (frame == 31)
+          add_write(8'h01, 16'h0300);
+        if (frame == 32)
+          add_write(8'h01, 16'h1000);
         add_frame();
+      end
     endfunction
 
     // RUN: WINDOW
