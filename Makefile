@@ -82,32 +82,37 @@ $(BANK_VIEWS)/pce_bank.lef: $(BANK_VIEWS)/inputs.sha256
 	done
 
 # TOP
-# The top's flow scripts live in flow/pce_top and take the bank's views.
+# The top's flow scripts live in flow/pce_top and take the bank's views. Its flops take the bank's scan swap.
 TOP_SYNTH := $(BUILD)/synth/pce_top
 TOP_FLOW := $(BUILD)/flow/pce_top
 TOP_CONFIG := flow/pce_top/config.mk
 TOP_RESULTS := $(call flow_results,$(TOP_CONFIG),$(TOP_FLOW))
 TOP_SDC := constraints/pce_top.sdc constraints/pce_top_func.sdc constraints/pce_top_shift.sdc
-TOP_FLOW_FILES = $(sort $(wildcard flow/pce_top/*))
+TOP_BANK_VIEWS := $(BANK_VIEWS)/pce_bank.lef $(BANK_VIEWS)/pce_bank_slow.lib $(BANK_VIEWS)/pce_bank_fast.lib
+
+TOP_THREADS := 6
+$(TOP_SYNTH)/% $(TOP_FLOW)/%: THREADS = $(TOP_THREADS)
+TOP_SETTINGS = $(TOOL_VERSIONS) threads $(TOP_THREADS)
 
 synth-top: $(TOP_SYNTH)/synth.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
 
 $(eval $(call stamp,$(TOP_SYNTH)/inputs.sha256,$(RTL) $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef tools/synth.tcl \
-	tools/tools.mk,$(TOOL_VERSIONS)))
+	tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256
 	$(call synthesize,pce_top,$(RTL),constraints/pce_top_func.sdc,$@,$(TOP_SYNTH),$(BANK_VIEWS)/pce_bank_slow.lib)
 
-$(eval $(call stamp,$(TOP_FLOW)/floorplan.sha256,$(TOP_SYNTH)/synth.v $(TOP_SDC) $(TOP_FLOW_FILES) \
-	$(BANK_VIEWS)/pce_bank.lef tools/tools.mk,$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(TOP_FLOW)/floorplan.sha256,$(TOP_SYNTH)/synth.v $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) \
+	flow/pce_top/floorplan.tcl flow/pce_bank/scan_swap.tcl flow/pce_top/pdn.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOW)/floorplan.sha256
 	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
 	$(call flow_start,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,constraints/pce_top_func.sdc)
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,floorplan) > $(TOP_FLOW)/floorplan.log 2>&1
 
-$(eval $(call stamp,$(TOP_FLOW)/place.sha256,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_FILES) tools/tools.mk, \
-	$(TOOL_VERSIONS)))
+# The scan chains are stitched after global placement, by location.
+$(eval $(call stamp,$(TOP_FLOW)/place.sha256,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) \
+	flow/pce_top/scan_stitch.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/3_place.odb: $(TOP_FLOW)/place.sha256
 	rm -f $(TOP_RESULTS)/3_*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,place) > $(TOP_FLOW)/place.log 2>&1

@@ -6,7 +6,7 @@ export DESIGN_NAME = pce_top
 export DESIGN_NICKNAME = pce_top
 export PLATFORM = asap7
 export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top_func.sdc
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/pce_top/pce_top.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/pce_top/synth.v
 
 # LIBRARIES
 # The SRAMs stay inside the bank's views, so this level reads no SRAM view.
@@ -23,12 +23,14 @@ export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/pce_bank/final.gds
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/pce_bank/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -110,6 +110,12 @@ if {[[$block getDieArea] dx] == 0} {
     return
 }
 
+# SCAN FLOPS
+# Every flop takes its scan twin before the station fences are made, because the swap rebuilds each flop and a
+# rebuilt flop leaves its group. The reset synchronizer's flops have an asynchronous reset and no twin, so the
+# swap passes them by.
+source $::env(SCAN_SWAP_TCL)
+
 # BANK PLACEMENT
 # Bank b sits in column b mod 4. The north row is mirrored about the x axis, so both rows face the spine.
 foreach inst $banks {
@@ -152,14 +158,10 @@ proc remove_rows {x1 y1 x2 y2} {
     }
 }
 
-# Flops are counted as their scan twins, which replace them after the floorplan.
 proc cell_area {insts} {
     set area 0.0
     foreach inst $insts {
         set master [$inst getMaster]
-        if {[regsub {^DFF([HL])QN(x\d)_} [$master getName] {SDF\1\2_} twin]} {
-            set master [[ord::get_db] findMaster $twin]
-        }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     return $area
