@@ -2,18 +2,22 @@
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 # INPUTS
-BANK_PLACED_DEF ?= build/flow/pce_bank/pce_bank_place.def
-TOP_PLACED_DEF ?= build/flow/pce_top/pce_top_place.def
+# The routed design is taken where it exists, and the placed one until then.
+BANK_DEF ?= $(firstword $(wildcard build/flow/pce_bank/final.def build/flow/pce_bank/pce_bank_place.def) \
+	build/flow/pce_bank/final.def)
+TOP_DEF ?= $(firstword $(wildcard build/flow/pce_top/final.def build/flow/pce_top/pce_top_place.def) \
+	build/flow/pce_top/final.def)
 BANK_NETLIST ?= build/synth/pce_bank/synth.v
 TOP_NETLIST ?= build/synth/pce_top/synth.v
-BANK_VT_INPUT ?= $(BANK_PLACED_DEF)
-TOP_VT_INPUT ?= $(TOP_PLACED_DEF)
+BANK_VT_INPUT ?= $(BANK_DEF)
+TOP_VT_INPUT ?= $(TOP_DEF)
 BANK_MACRO_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 TOP_MACRO_LEFS ?= build/views/pce_bank/pce_bank.lef
 
-# The chains are judged once the flow stitches them, and also as soon as any scan input is connected.
-BANK_SCAN_STITCHED ?= no
-TOP_SCAN_STITCHED ?= no
+# Both flows stitch their chains after global placement. With "no", an unstitched design passes the chain item,
+# but any connected scan input still has every chain judged.
+BANK_SCAN_STITCHED ?= yes
+TOP_SCAN_STITCHED ?= yes
 
 CHECKS_DIR := build/checks
 CHECK_CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -35,12 +39,14 @@ check_floorplan = (CHECK_LEVEL=$(strip $(1)) CHECK_DEF=$(strip $(2)) CHECK_CONFI
 
 check-floorplan-bank:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call check_floorplan,pce_bank,$(BANK_PLACED_DEF),flow/pce_bank/config.mk,$(BANK_MACRO_LEFS), \
+	@echo "Floorplan of $(BANK_DEF)"
+	@$(call check_floorplan,pce_bank,$(BANK_DEF),flow/pce_bank/config.mk,$(BANK_MACRO_LEFS), \
 		$(BANK_SCAN_STITCHED),$(CHECKS_DIR)/floorplan_bank.log)
 
 check-floorplan-top:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call check_floorplan,pce_top,$(TOP_PLACED_DEF),flow/pce_top/config.mk,$(TOP_MACRO_LEFS), \
+	@echo "Floorplan of $(TOP_DEF)"
+	@$(call check_floorplan,pce_top,$(TOP_DEF),flow/pce_top/config.mk,$(TOP_MACRO_LEFS), \
 		$(TOP_SCAN_STITCHED),$(CHECKS_DIR)/floorplan_top.log)
 
 # THRESHOLD VOLTAGES AND SIZE
@@ -80,28 +86,28 @@ check-selftest-bank:
 		$(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/no_such.def,flow/pce_bank/config.mk, \
 		$(BANK_MACRO_LEFS),no,$(CHECKS_DIR)/cases/bank_missing_def.log))
 	$(call expect_failure,bank_layers,FAIL settings_max_routing_layer M8 <=M6, \
-		$(call check_floorplan,pce_bank,$(BANK_PLACED_DEF),tests/cases/bank_config_m8.mk,$(BANK_MACRO_LEFS), \
+		$(call check_floorplan,pce_bank,$(BANK_DEF),tests/cases/bank_config_m8.mk,$(BANK_MACRO_LEFS), \
 		no,$(CHECKS_DIR)/cases/bank_layers.log))
 	$(call expect_failure,bank_sram_turned,FAIL sram_orientation 11/12:g_triple[0].u_triple.g_sram[1], \
-		$(call mutated_def,sram_turned,$(BANK_PLACED_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_sram_turned.def) \
+		$(call mutated_def,sram_turned,$(BANK_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_sram_turned.def) \
 		&& $(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/bank_sram_turned.def,flow/pce_bank/config.mk, \
 		$(BANK_MACRO_LEFS),no,$(CHECKS_DIR)/cases/bank_sram_turned.log))
-	$(call expect_failure,bank_si_cut,FAIL scan_chains chains=, \
-		$(call mutated_def,si_cut,$(BANK_PLACED_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_si_cut.def) \
+	$(call expect_failure,bank_si_cut,FAIL scan_chains chains=3, \
+		$(call mutated_def,si_cut,$(BANK_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_si_cut.def) \
 		&& $(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/bank_si_cut.def,flow/pce_bank/config.mk, \
 		$(BANK_MACRO_LEFS),yes,$(CHECKS_DIR)/cases/bank_si_cut.log))
 	$(call expect_failure,bank_pin_south,FAIL pins_north_m5 236/237:est_valid, \
-		$(call mutated_def,pin_south,$(BANK_PLACED_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_pin_south.def) \
+		$(call mutated_def,pin_south,$(BANK_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_pin_south.def) \
 		&& $(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/bank_pin_south.def,flow/pce_bank/config.mk, \
 		$(BANK_MACRO_LEFS),no,$(CHECKS_DIR)/cases/bank_pin_south.log))
 
 check-selftest-top:
 	$(call expect_failure,top_bank_turned,FAIL bank_orientation 7/8:g_bank[5]:R0, \
-		$(call mutated_def,bank_turned,$(TOP_PLACED_DEF),$(TOP_MACRO_LEFS),$(CHECKS_DIR)/cases/top_bank_turned.def) \
+		$(call mutated_def,bank_turned,$(TOP_DEF),$(TOP_MACRO_LEFS),$(CHECKS_DIR)/cases/top_bank_turned.def) \
 		&& $(call check_floorplan,pce_top,$(CHECKS_DIR)/cases/top_bank_turned.def,flow/pce_top/config.mk, \
 		$(TOP_MACRO_LEFS),no,$(CHECKS_DIR)/cases/top_bank_turned.log))
 	$(call expect_failure,top_pin_west,FAIL pins_east 202/203:est_valid, \
-		$(call mutated_def,pin_west,$(TOP_PLACED_DEF),$(TOP_MACRO_LEFS),$(CHECKS_DIR)/cases/top_pin_west.def) \
+		$(call mutated_def,pin_west,$(TOP_DEF),$(TOP_MACRO_LEFS),$(CHECKS_DIR)/cases/top_pin_west.def) \
 		&& $(call check_floorplan,pce_top,$(CHECKS_DIR)/cases/top_pin_west.def,flow/pce_top/config.mk, \
 		$(TOP_MACRO_LEFS),no,$(CHECKS_DIR)/cases/top_pin_west.log))
 
