@@ -44,6 +44,7 @@ SIMULATE = poppy sim
 # both designs, because the chains are stitched in layout, and scan_en is held low. Only exit 0 is a pass.
 # $(call equivalence,TOP,SOURCES,NETLIST,STAGES,WORK,BLACKBOXES)
 EQUIVALENCE = eqcheck
+comma := ,
 EQUIVALENCE_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,INVBUF SIMPLE AO OA, \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
@@ -54,7 +55,7 @@ equivalence = rm -rf $(5) && mkdir -p $(5)/in && \
 	python3 $(CURDIR)/tools/drop_outputs.py $(3) $(5)/in/netlist.v scan_out && \
 	cp -r $(4) $(5)/in/stages && \
 	sed -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(THREADS)|' \
-	  -e "s|@LIBS@|$(subst ' ',', ',$(patsubst %,'%',$(EQUIVALENCE_LIBS)))|" \
+	  -e "s|@LIBS@|$(subst ' ','$(comma) ',$(patsubst %,'%',$(EQUIVALENCE_LIBS)))|" \
 	  tools/equivalence.yaml > $(5)/job.yaml && \
 	cd $$(realpath $(5)) && /usr/bin/time -f 'equivalence: %e s' $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1
 
