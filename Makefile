@@ -3,8 +3,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all bank top synth-bank floorplan-bank place-bank cts-bank abstract-bank synth-top floorplan-top place-top \
-	pictures clean FORCE
+.PHONY: all bank top synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank \
+	abstract-bank-place synth-top floorplan-top place-top pictures clean FORCE
 
 all: place-bank abstract-bank pictures
 
@@ -40,7 +40,11 @@ synth-bank: $(BANK_SYNTH)/synth.v
 floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
 place-bank: $(BANK_RESULTS)/3_place.odb
 cts-bank: $(BANK_RESULTS)/4_cts.odb
+grt-bank: $(BANK_RESULTS)/5_1_grt.odb
+route-bank: $(BANK_RESULTS)/5_route.odb
+final-bank: $(BANK_FLOW)/final.def
 abstract-bank: $(BANK_VIEWS)/pce_bank.lef
+abstract-bank-place: $(BANK_VIEWS)/place/pce_bank.lef
 
 $(eval $(call stamp,$(BANK_SYNTH)/inputs.sha256,$(RTL) $(BANK_SDC) tools/synth.tcl tools/tools.mk, \
 	$(TOOL_VERSIONS)))
@@ -68,18 +72,54 @@ $(BANK_RESULTS)/4_cts.odb: $(BANK_FLOW)/cts.sha256
 	rm -f $(BANK_RESULTS)/4_*
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,cts) > $(BANK_FLOW)/cts.log 2>&1
 
-# Each corner's timing view is written in a session of its own, from placement. The typical view serves the
-# top's power and drop analysis.
-$(eval $(call stamp,$(BANK_VIEWS)/inputs.sha256,$(BANK_RESULTS)/3_place.odb $(BANK_CONFIG) $(BANK_SDC) \
-	flow/pce_bank/abstract.tcl tools/tools.mk,$(TOOL_VERSIONS)))
-$(BANK_VIEWS)/pce_bank.lef: $(BANK_VIEWS)/inputs.sha256
-	rm -f $(BANK_VIEWS)/pce_bank*
+# Global routing is a stage of its own, so that congestion can be judged before the detailed routing.
+$(eval $(call stamp,$(BANK_FLOW)/grt.sha256,$(BANK_RESULTS)/4_cts.odb $(BANK_CONFIG) tools/tools.mk, \
+	$(BANK_SETTINGS)))
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_FLOW)/grt.sha256
+	rm -f $(BANK_RESULTS)/5_* $(BANK_RESULTS)/route.guide
+	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,grt) > $(BANK_FLOW)/grt.log 2>&1
+
+$(eval $(call stamp,$(BANK_FLOW)/route.sha256,$(BANK_RESULTS)/5_1_grt.odb $(BANK_CONFIG) tools/tools.mk, \
+	$(BANK_SETTINGS)))
+$(BANK_RESULTS)/5_route.odb: $(BANK_FLOW)/route.sha256
+	rm -f $(BANK_RESULTS)/5_2_* $(BANK_RESULTS)/5_3_* $(BANK_RESULTS)/5_route.*
+	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,route) > $(BANK_FLOW)/route.log 2>&1
+
+# The final database, its DEF, netlist and GDS. Sign-off and the equivalence check take the copies beside the
+# stage folders.
+$(eval $(call stamp,$(BANK_FLOW)/final.sha256,$(BANK_RESULTS)/5_route.odb $(BANK_CONFIG) tools/tools.mk, \
+	$(BANK_SETTINGS)))
+$(BANK_FLOW)/final.def: $(BANK_FLOW)/final.sha256
+	rm -f $(BANK_RESULTS)/6_* $(BANK_FLOW)/final.*
+	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,finish) > $(BANK_FLOW)/final.log 2>&1
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_FLOW)/final.gds
+	cp $(BANK_RESULTS)/6_final.v $(BANK_FLOW)/final.v
+	cp $(BANK_RESULTS)/6_final.def $@
+
+# Each corner's timing view is written in a session of its own. The views of the routed bank take its extracted
+# wires, and the typical view serves the top's power and drop analysis. The views of the placed bank let the top
+# start before the bank is routed.
+# $(call bank_views,SOURCE,DIR)
+define bank_views
+	rm -f $(2)/pce_bank*
+	mkdir -p $(2)
 	for corner in slow fast typical; do \
 	  $(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,run) \
 	    RUN_SCRIPT=$(CURDIR)/flow/pce_bank/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=3_place.odb VIEW_DIR=$(CURDIR)/$(BANK_VIEWS) \
-	    > $(BANK_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(1) VIEW_DIR=$(CURDIR)/$(2) \
+	    > $(2)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+endef
+
+$(eval $(call stamp,$(BANK_VIEWS)/inputs.sha256,$(BANK_FLOW)/final.def $(BANK_CONFIG) $(BANK_SDC) \
+	flow/pce_bank/abstract.tcl tools/tools.mk,$(BANK_SETTINGS)))
+$(BANK_VIEWS)/pce_bank.lef: $(BANK_VIEWS)/inputs.sha256
+	$(call bank_views,6_final.odb,$(BANK_VIEWS))
+
+$(eval $(call stamp,$(BANK_VIEWS)/place/inputs.sha256,$(BANK_RESULTS)/3_place.odb $(BANK_CONFIG) $(BANK_SDC) \
+	flow/pce_bank/abstract.tcl tools/tools.mk,$(BANK_SETTINGS)))
+$(BANK_VIEWS)/place/pce_bank.lef: $(BANK_VIEWS)/place/inputs.sha256
+	$(call bank_views,3_place.odb,$(BANK_VIEWS)/place)
 
 # TOP
 # The top's flow scripts live in flow/pce_top and take the bank's views. Its flops take the bank's scan swap.
@@ -122,7 +162,7 @@ PICTURES := $(BUILD)/pictures
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SYNTH_VT), \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-pictures: $(PICTURES)/pce_bank_place.png
+pictures: $(PICTURES)/pce_bank_place.png $(PICTURES)/pce_bank_route.png
 
 $(eval $(call stamp,$(PICTURES)/pce_bank_place.sha256,$(BANK_RESULTS)/3_place.odb flow/picture.tcl \
 	flow/export_def.tcl tools/tools.mk,$(TOOL_VERSIONS)))
@@ -132,6 +172,13 @@ $(PICTURES)/pce_bank_place.png: $(PICTURES)/pce_bank_place.sha256
 	  $(call layout_script,flow/export_def.tcl,$(PICTURES)/pce_bank_place_def.log)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PICTURES)/pce_bank_place.def PICTURE_PNG=$@ \
 	  $(call picture,flow/picture.tcl,$(PICTURES)/pce_bank_place.log)
+
+$(eval $(call stamp,$(PICTURES)/pce_bank_route.sha256,$(BANK_FLOW)/final.def flow/picture.tcl tools/tools.mk, \
+	$(TOOL_VERSIONS)))
+$(PICTURES)/pce_bank_route.png: $(PICTURES)/pce_bank_route.sha256
+	mkdir -p $(PICTURES)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BANK_FLOW)/final.def PICTURE_PNG=$@ \
+	  $(call picture,flow/picture.tcl,$(PICTURES)/pce_bank_route.log)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(PICTURES)
