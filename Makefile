@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all bank top synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank \
-	abstract-bank-place synth-top floorplan-top place-top pictures clean FORCE
+	abstract-bank-place equiv-bank synth-top floorplan-top place-top equiv-top pictures clean FORCE
 
 all: place-bank abstract-bank pictures
 
@@ -180,5 +180,31 @@ $(PICTURES)/pce_bank_route.png: $(PICTURES)/pce_bank_route.sha256
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BANK_FLOW)/final.def PICTURE_PNG=$@ \
 	  $(call picture,flow/picture.tcl,$(PICTURES)/pce_bank_route.log)
 
+# EQUIVALENCE
+# The last netlist of each level's flow is proved against the RTL, with the stages of its synthesis as hints. The
+# top's banks are black boxes, proved at their own level.
+EQUIV := $(BUILD)/equiv
+EQUIV_THREADS := 6
+$(EQUIV)/%: THREADS = $(EQUIV_THREADS)
+TOP_LAST_DB ?= $(TOP_RESULTS)/3_place.odb
+EQUIV_TOOLS := tools/equivalence.yaml tools/drop_outputs.py tools/tools.mk
+
+equiv-bank: $(EQUIV)/pce_bank/passed
+equiv-top: $(EQUIV)/pce_top/passed
+
+$(eval $(call stamp,$(EQUIV)/pce_bank.sha256,$(RTL) $(BANK_SYNTH)/synth.v $(BANK_FLOW)/final.def $(BANK_FLOW)/final.v \
+	$(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
+$(EQUIV)/pce_bank/passed: $(EQUIV)/pce_bank.sha256
+	$(call equivalence,pce_bank,$(RTL),$(BANK_FLOW)/final.v,$(BANK_SYNTH)/stages,$(EQUIV)/pce_bank,)
+	touch $@
+
+$(eval $(call stamp,$(EQUIV)/pce_top.sha256,$(RTL) $(TOP_SYNTH)/synth.v $(TOP_LAST_DB) flow/export_netlist.tcl \
+	$(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
+$(EQUIV)/pce_top/passed: $(EQUIV)/pce_top.sha256
+	LAYOUT_DB=$(TOP_LAST_DB) LAYOUT_NETLIST=$(EQUIV)/pce_top_netlist.v \
+	  $(call layout_script,flow/export_netlist.tcl,$(EQUIV)/pce_top_netlist.log)
+	$(call equivalence,pce_top,$(RTL),$(EQUIV)/pce_top_netlist.v,$(TOP_SYNTH)/stages,$(EQUIV)/pce_top,pce_bank)
+	touch $@
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(PICTURES)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(PICTURES)
