@@ -134,9 +134,12 @@ TOP_THREADS := 6
 $(TOP_SYNTH)/% $(TOP_FLOW)/%: THREADS = $(TOP_THREADS)
 TOP_SETTINGS = $(TOOL_VERSIONS) threads $(TOP_THREADS)
 
+.PHONY: cts-top grt-top
 synth-top: $(TOP_SYNTH)/synth.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
 $(eval $(call stamp,$(TOP_SYNTH)/inputs.sha256,$(RTL) $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef tools/synth.tcl \
 	tools/tools.mk,$(TOP_SETTINGS)))
@@ -156,6 +159,20 @@ $(eval $(call stamp,$(TOP_FLOW)/place.sha256,$(TOP_RESULTS)/2_floorplan.odb $(TO
 $(TOP_RESULTS)/3_place.odb: $(TOP_FLOW)/place.sha256
 	rm -f $(TOP_RESULTS)/3_*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,place) > $(TOP_FLOW)/place.log 2>&1
+
+# The trunk, the H-tree and the taps are built ahead of the tree builder. The taps are balanced and timing is
+# repaired after it, against the bank's timing views.
+$(eval $(call stamp,$(TOP_FLOW)/cts.sha256,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) \
+	flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl tools/tools.mk,$(TOP_SETTINGS)))
+$(TOP_RESULTS)/4_cts.odb: $(TOP_FLOW)/cts.sha256
+	rm -f $(TOP_RESULTS)/4_*
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,cts) > $(TOP_FLOW)/cts.log 2>&1
+
+# Global routing is a stage of its own, so that congestion can be judged before the detailed routing.
+$(eval $(call stamp,$(TOP_FLOW)/grt.sha256,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) tools/tools.mk,$(TOP_SETTINGS)))
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/grt.sha256
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,grt) > $(TOP_FLOW)/grt.log 2>&1
 
 # PICTURES
 PICTURES := $(BUILD)/pictures

@@ -32,6 +32,15 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 
+# CLOCK TREE
+# The trunk, the H-tree and the taps come from the top's own hook. Timing is repaired in the next hook, after the
+# constraints are read again against the built tree.
+export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CONSTRAINTS = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -183,8 +183,10 @@ remove_rows [$core xMin] $north_y $west_x $north_top
 remove_rows $east_x $south_y [$core xMax] $spine_y
 remove_rows $east_x $north_y [$core xMax] $north_top
 
-# The timestamp stations at the ends of the central channels are sized for their cells at half density.
-set station_length [snap_up [expr {2 * [cell_area [instances_of u_ts_station1]] / $channel}] $row_height]
+# The timestamp stations at the ends of the central channels are sized for their cells at a quarter density. The
+# rest is for the hold buffers of the ts_south and ts_north paths, about three a bit, which join the fence
+# because they sit beside the station's flops.
+set station_length [snap_up [expr {4 * [cell_area [instances_of u_ts_station1]] / $channel}] $row_height]
 for {set column 0} {$column < 3} {incr column} {
     set x1 [expr {$west_x + $column * $column_pitch + $bank_width}]
     set x2 [expr {$x1 + $channel}]
