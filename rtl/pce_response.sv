@@ -45,7 +45,7 @@ module pce_response
   assign chain_data = {{(EST_WORD - 24){1'b0}}, word_line[DELAY-1]};
 
   // ASSERTIONS
-  response_slot_free: assert property (@(posedge clk) disable iff (!reset_n)
+  response_slot_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(rsp_valid && beat_valid));
 
 endmodule

@@ -117,11 +117,11 @@ module pce_station
   end
 
   // ASSERTIONS
-  chain_slot_free: assert property (@(posedge clk) disable iff (!reset_n)
+  chain_slot_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(bank_word && chain_valid_in));
-  one_bank_reports: assert property (@(posedge clk) disable iff (!reset_n)
+  one_bank_reports: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(south_est_valid && north_est_valid));
-  read_leads_beat: assert property (@(posedge clk) disable iff (!reset_n)
+  read_leads_beat: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     beat_valid |-> $past(rd_valid, 2));
 
 endmodule
