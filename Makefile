@@ -134,12 +134,14 @@ TOP_THREADS := 6
 $(TOP_SYNTH)/% $(TOP_FLOW)/%: THREADS = $(TOP_THREADS)
 TOP_SETTINGS = $(TOOL_VERSIONS) threads $(TOP_THREADS)
 
-.PHONY: cts-top grt-top
+.PHONY: cts-top grt-top route-top final-top
 synth-top: $(TOP_SYNTH)/synth.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP_FLOW)/final.def
 
 $(eval $(call stamp,$(TOP_SYNTH)/inputs.sha256,$(RTL) $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef tools/synth.tcl \
 	tools/tools.mk,$(TOP_SETTINGS)))
@@ -174,6 +176,22 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/grt.sha256
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,grt) > $(TOP_FLOW)/grt.log 2>&1
 
+$(eval $(call stamp,$(TOP_FLOW)/route.sha256,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) tools/tools.mk,$(TOP_SETTINGS)))
+$(TOP_RESULTS)/5_route.odb: $(TOP_FLOW)/route.sha256
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,route) > $(TOP_FLOW)/route.log 2>&1
+
+# The final database, its DEF, netlist and GDS, with the bank's GDS merged. The final report times both corners
+# on the extracted wires. Sign-off takes the copies beside the stage folders.
+$(eval $(call stamp,$(TOP_FLOW)/final.sha256,$(TOP_RESULTS)/5_route.odb $(BANK_FLOW)/final.gds $(TOP_CONFIG) \
+	flow/pce_top/final_report.tcl flow/pce_top/final_timing.tcl tools/tools.mk,$(TOP_SETTINGS)))
+$(TOP_FLOW)/final.def: $(TOP_FLOW)/final.sha256
+	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW)/final.def $(TOP_FLOW)/final.gds $(TOP_FLOW)/final.v
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,finish) > $(TOP_FLOW)/final.log 2>&1
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FLOW)/final.v
+	cp $(TOP_RESULTS)/6_final.def $@
+
 # PICTURES
 PICTURES := $(BUILD)/pictures
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SYNTH_VT), \
@@ -196,6 +214,16 @@ $(PICTURES)/pce_bank_route.png: $(PICTURES)/pce_bank_route.sha256
 	mkdir -p $(PICTURES)
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BANK_FLOW)/final.def PICTURE_PNG=$@ \
 	  $(call picture,flow/picture.tcl,$(PICTURES)/pce_bank_route.log)
+
+# The routed top is drawn at 0.5 um a pixel, about 1,200 pixels wide.
+pictures: $(PICTURES)/pce_top_route.png
+
+$(eval $(call stamp,$(PICTURES)/pce_top_route.sha256,$(TOP_FLOW)/final.def $(BANK_VIEWS)/pce_bank.lef \
+	flow/picture.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+$(PICTURES)/pce_top_route.png: $(PICTURES)/pce_top_route.sha256
+	mkdir -p $(PICTURES)
+	PICTURE_LEFS="$(PICTURE_LEFS) $(BANK_VIEWS)/pce_bank.lef" PICTURE_DEF=$(TOP_FLOW)/final.def PICTURE_PNG=$@ \
+	  PICTURE_RESOLUTION=0.5 $(call picture,flow/picture.tcl,$(PICTURES)/pce_top_route.log)
 
 # EQUIVALENCE
 # The last netlist of each level's flow is proved against the RTL, with the stages of its synthesis as hints. The

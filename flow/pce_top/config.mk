@@ -47,3 +47,4 @@ export MAX_ROUTING_LAYER = M7
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_DIR)/final_timing.tcl
