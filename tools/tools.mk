@@ -38,6 +38,12 @@ picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 
 # SIMULATION
 SIMULATE = poppy sim
 
+# The project's own simulations run in four states from an unknown start, with zero delay and a pinned thread
+# count, so that every run repeats exactly.
+# $(call simulate,TOP,SOURCES AND PLUSARGS,LOG)
+simulate = $(SIMULATE) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --repeat -nospecify --top $(1) $(2) \
+	> $(3) 2>&1
+
 # EQUIVALENCE
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the real folder of
 # WORK, with the reference, the netlist and the synthesis stages one folder below. The scan outputs are taken off
