@@ -90,7 +90,7 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_FLOW)/route.sha256
 $(eval $(call stamp,$(BANK_FLOW)/final.sha256,$(BANK_RESULTS)/5_route.odb $(BANK_CONFIG) tools/tools.mk, \
 	$(BANK_SETTINGS)))
 $(BANK_FLOW)/final.def: $(BANK_FLOW)/final.sha256
-	rm -f $(BANK_RESULTS)/6_* $(BANK_FLOW)/final.*
+	rm -f $(BANK_RESULTS)/6_* $(BANK_FLOW)/final.def $(BANK_FLOW)/final.gds $(BANK_FLOW)/final.v
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,finish) > $(BANK_FLOW)/final.log 2>&1
 	cp $(BANK_RESULTS)/6_final.gds $(BANK_FLOW)/final.gds
 	cp $(BANK_RESULTS)/6_final.v $(BANK_FLOW)/final.v

@@ -242,8 +242,10 @@ grows by about a tenth through taps, the clock tree and repair, so the outline i
 trial synthesis area, counted with scan flops, times 1.1. The cell area is an estimate until then,
 and the outline is fixed at RTL freeze by the same sum.
 
-- The SRAM band is 84.0 um tall (two SRAMs of 42.0 um per column) along the edge away from the
-  spine, with SRAM m of every triple in memory column m. Each column is a back-to-back pair (MY
+- The SRAM band is 84.27 um tall (two SRAMs of 42.0 um per column, one cell row apart) along the
+  edge away from the spine, with SRAM m of every triple in memory column m. The rows cannot abut,
+  because the SRAM's lowest pin (``rd_out[0]``) lies 0.048 um above its edge and M4 needs 0.072 um
+  beside the wide obstruction of the SRAM below. Each column is a back-to-back pair (MY
   and R0) whose pin edges face a pin channel. Six SRAMs and three channels of 12 um would need
   136.32 um, and the core is wider, so the channels take the rest, (142.992 - 6 x 16.72) / 3 =
   14.224 um each at the estimate.

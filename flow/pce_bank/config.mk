@@ -27,7 +27,9 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(BANK_DIR)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# Cells fill under a third of the rows. At a target density of 0.60 the placer packed the lanes' multipliers so
+# tightly that an M2 edge overflowed in global routing, and 0.55 spreads them enough.
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/scan_stitch.tcl
 
 # CLOCK TREE

@@ -12,6 +12,11 @@ set sram [[ord::get_db] findMaster fakeram_256x64]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set channel [expr {($core_ux - $core_lx - 6 * $sram_width) / 3}]
+
+# The rows of SRAMs stand one cell row apart. The lowest pin of the SRAM (rd_out[0]) lies 0.048 um above its
+# edge, and M4 must keep 0.072 um from the obstruction of the SRAM below.
+set row_gap 0.27
+
 set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $sram} continue
@@ -21,7 +26,7 @@ foreach inst [$block getInsts] {
     }
     lassign $indexes triple column
     set x [expr {$core_lx + $column * (2 * $sram_width + $channel)}]
-    set y [expr {$core_ly + ($triple / 2) * $sram_height}]
+    set y [expr {$core_ly + ($triple / 2) * ($sram_height + $row_gap)}]
     if {$triple % 2 == 0} {
         set orientation MY
     } else {
