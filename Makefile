@@ -231,7 +231,6 @@ $(PICTURES)/pce_top_route.png: $(PICTURES)/pce_top_route.sha256
 EQUIV := $(BUILD)/equiv
 EQUIV_THREADS := 6
 $(EQUIV)/%: THREADS = $(EQUIV_THREADS)
-TOP_LAST_DB ?= $(TOP_RESULTS)/3_place.odb
 EQUIV_TOOLS := tools/equivalence.yaml tools/drop_outputs.py tools/tools.mk
 
 equiv-bank: $(EQUIV)/pce_bank/passed
@@ -243,12 +242,10 @@ $(EQUIV)/pce_bank/passed: $(EQUIV)/pce_bank.sha256
 	$(call equivalence,pce_bank,$(RTL),$(BANK_FLOW)/final.v,$(BANK_SYNTH)/stages,$(EQUIV)/pce_bank,)
 	touch $@
 
-$(eval $(call stamp,$(EQUIV)/pce_top.sha256,$(RTL) $(TOP_SYNTH)/synth.v $(TOP_LAST_DB) flow/export_netlist.tcl \
+$(eval $(call stamp,$(EQUIV)/pce_top.sha256,$(RTL) $(TOP_SYNTH)/synth.v $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v \
 	$(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
 $(EQUIV)/pce_top/passed: $(EQUIV)/pce_top.sha256
-	LAYOUT_DB=$(TOP_LAST_DB) LAYOUT_NETLIST=$(EQUIV)/pce_top_netlist.v \
-	  $(call layout_script,flow/export_netlist.tcl,$(EQUIV)/pce_top_netlist.log)
-	$(call equivalence,pce_top,$(RTL),$(EQUIV)/pce_top_netlist.v,$(TOP_SYNTH)/stages,$(EQUIV)/pce_top,pce_bank)
+	$(call equivalence,pce_top,$(RTL),$(TOP_FLOW)/final.v,$(TOP_SYNTH)/stages,$(EQUIV)/pce_top,pce_bank)
 	touch $@
 
 clean:
