@@ -517,7 +517,8 @@ if {$level eq "pce_bank"} {
             [span $widths] "12.0..16.0"
     }
 
-    # The band lies along the south edge, away from the pins on the north edge.
+    # The band lies along the south edge, away from the pins on the north edge. Its two SRAM rows stand about one
+    # cell row apart, so the lowest pin of an upper SRAM keeps its M4 spacing to the SRAM below.
     item sram_band_um {
         set core [$block getCoreArea]
         set bottom [lowest [lmap macro $macros {[$macro getBBox] yMin}]]
@@ -525,8 +526,10 @@ if {$level eq "pce_bank"} {
         set height [um [expr {$top - $bottom}]]
         set planned [expr {2 * [um [[[lindex $macros 0] getMaster] getHeight]]}]
         set offset [um [expr {$bottom - [$core yMin]}]]
-        result sram_band_um [expr {abs($height - $planned) < 0.001 && $offset >= 0 && $offset < 0.5}] \
-            [format "%.3f@%.3f" $height $offset] [format "%.3f@0..0.5_from_south_core_edge" $planned]
+        set gap [expr {$height - $planned}]
+        result sram_band_um [expr {$gap >= 0.27 && $gap < 0.54 && $offset >= 0 && $offset < 0.5}] \
+            [format "%.3f@%.3f" $height $offset] \
+            [format "%.3f+0.27..0.54@0..0.5_from_south_core_edge" $planned]
     }
 
     item pins_north_m5 {
