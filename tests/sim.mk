@@ -149,7 +149,7 @@ endef
 sim-selftest: $(SIM_CELLS)
 	$(call sim_expect_failure,scan_missing_netlist,FAIL input_file missing $(SIM_CASES)/no_such.v, \
 		$(SIM_MAKE) sim-scan-bank SIM_BANK_NETLIST=$(SIM_CASES)/no_such.v \
-		SIM_DIR=$(SIM_DIR) SIM_CELLS=$(SIM_CELLS))
+		SIM_DIR=$(SIM_CASES)/scan_missing_netlist SIM_CELLS=$(SIM_CELLS))
 	$(call sim_expect_failure,scan_chain_cut,FAIL scan_chain_2 pattern_not_intact_at_scan_out, \
 		python3 tests/cases/cut_chain.py $(SIM_BANK_NETLIST) --top pce_bank --chain 2 --flop 100 \
 		-o $(SIM_CASES)/bank_chain_cut.v && \
