@@ -95,6 +95,8 @@ proc fence_free_x {x width} {
     return $x
 }
 
+# A buffer and the net that it drives take different names, because a parasitics reader takes a node of a net
+# for a pin of the instance of the same name.
 proc trunk_buffer {name x input} {
     global spine_y site_width row_height trunk_master
     set block [ord::get_db_block]
@@ -103,7 +105,7 @@ proc trunk_buffer {name x input} {
     set x [expr {max([$core xMin], [fence_free_x [expr {$x - $width / 2}] $width])}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
     set y [expr {[$core yMin] + (($spine_y - [$core yMin]) / $row_height) * $row_height}]
-    set inst [odb::dbInst_create $block $trunk_master $name]
+    set inst [odb::dbInst_create $block $trunk_master ${name}_buffer]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input

@@ -54,13 +54,13 @@ set block [ord::get_db_block]
 set delay_masters [lmap name {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {[ord::get_db] findMaster $name}]
 set taps {}
 foreach net [$block getNets] {
-    if {[regexp {^clk_tap_\w+$} [$net getName]]} {
+    if {[regexp {^clk_tap_(\d+|centre)$} [$net getName]]} {
         dict set taps [$net getName] [tap_registers $net]
     }
 }
 set latest [tcl::mathfunc::max {*}[lmap pins [dict values $taps] {mean_arrival $pins}]]
 dict for {tap pins} $taps {
-    set tap_buffer [$block findInst $tap]
+    set tap_buffer [[[$block findNet $tap] getFirstOutput] getInst]
     set before [mean_arrival $pins]
     set arrival $before
     set count 0
