@@ -250,3 +250,8 @@ $(EQUIV)/pce_top/passed: $(EQUIV)/pce_top.sha256
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(PICTURES)
+
+# CHECKS, SIMULATIONS AND CONTINUOUS INTEGRATION
+include scripts/checks.mk
+include tests/sim.mk
+include scripts/ci.mk

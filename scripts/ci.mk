@@ -1,0 +1,147 @@
+# Where the fragment is included ahead of the main targets, it hands the choice of the default goal back to them.
+CI_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# CONTINUOUS INTEGRATION
+# Every step writes its log and a result line, and never stops make, so one run reports every failure. The
+# summary at the end fails the run if any step failed.
+CI_DIR := build/ci
+SIGNOFF_RUN := signoff run
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
+# PLACED LAYOUTS
+# The early sign-off run and the floorplan check read each level as it was placed.
+BANK_PLACED_DEF := $(BANK_FLOW)/placed.def
+TOP_PLACED_DEF := $(TOP_FLOW)/placed.def
+
+.PHONY: placed-def-bank placed-def-top
+
+placed-def-bank: $(BANK_PLACED_DEF)
+placed-def-top: $(TOP_PLACED_DEF)
+
+$(eval $(call stamp,$(BANK_FLOW)/placed_def.sha256,$(BANK_RESULTS)/3_place.odb flow/export_def.tcl tools/tools.mk, \
+	$(TOOL_VERSIONS)))
+$(BANK_PLACED_DEF): $(BANK_FLOW)/placed_def.sha256
+	LAYOUT_DB=$(BANK_RESULTS)/3_place.odb LAYOUT_DEF=$@ \
+	  $(call layout_script,flow/export_def.tcl,$(BANK_FLOW)/placed_def.log)
+
+$(eval $(call stamp,$(TOP_FLOW)/placed_def.sha256,$(TOP_RESULTS)/3_place.odb flow/export_def.tcl tools/tools.mk, \
+	$(TOOL_VERSIONS)))
+$(TOP_PLACED_DEF): $(TOP_FLOW)/placed_def.sha256
+	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_DEF=$@ \
+	  $(call layout_script,flow/export_def.tcl,$(TOP_FLOW)/placed_def.log)
+
+CI_BANK_TARGETS := final-bank abstract-bank placed-def-bank
+CI_TOP_TARGETS := final-top placed-def-top
+
+CI_STEPS := function-top function-bank flow-bank flow-top early-bank early-top layout-bank layout-top \
+	floorplan-bank floorplan-top vt-bank vt-top cells selftest equiv-bank equiv-top scan-bank scan-top xcheck \
+	latency-netlist sim-selftest
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# $(call ci_step,NAME,COMMAND)
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/$(1).result
+	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then \
+	  echo "PASS $(1)" > $(CI_DIR)/$(1).result; \
+	else \
+	  echo "FAIL $(1), see $(CI_DIR)/$(1).log" > $(CI_DIR)/$(1).result; \
+	fi
+	@tail -n 3 $(CI_DIR)/$(1).log
+	@cat $(CI_DIR)/$(1).result
+endef
+
+ci: $(addprefix ci-,$(CI_STEPS))
+	@cat $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).result)
+	@passed=$$(cat $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).result) | grep -c '^PASS' || true); \
+	failed=$$(cat $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).result) | grep -c '^FAIL' || true); \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$failed" -eq 0
+
+# FUNCTION
+# The bench, its design description and the mutants at both levels. The bank is tested where it stands.
+ci-function-top:
+	$(call ci_step,function-top,$(SIGNOFF_RUN) signoff/pce_top.toml --only $(CI_FUNCTION_CHECKS) \
+		--out $(CI_DIR)/signoff/function_top)
+
+ci-function-bank:
+	$(call ci_step,function-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --only $(CI_FUNCTION_CHECKS) \
+		--out $(CI_DIR)/signoff/function_bank)
+
+# FLOW
+# Both levels at full size, as far as the flow goes.
+ci-flow-bank:
+	$(call ci_step,flow-bank,$(MAKE) --no-print-directory $(CI_BANK_TARGETS))
+
+ci-flow-top: ci-flow-bank
+	$(call ci_step,flow-top,$(MAKE) --no-print-directory $(CI_TOP_TARGETS))
+
+# CONSTRAINTS BEFORE ROUTING
+ci-early-bank: ci-flow-bank
+	$(call ci_step,early-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --early $(BANK_PLACED_DEF) \
+		--out $(CI_DIR)/signoff/early_bank)
+
+ci-early-top: ci-flow-top
+	$(call ci_step,early-top,$(SIGNOFF_RUN) signoff/pce_top.toml --early $(TOP_PLACED_DEF) \
+		--out $(CI_DIR)/signoff/early_top)
+
+# LAYOUT AND SLACK
+# Illegal macros, unconnected supplies, unrouted nets, router violations and negative slack, each failing unless
+# signoff/pending lists it.
+CI_LAYOUT_CHECKS := placement,macros,grid,routing,slack
+
+ci-layout-bank: ci-flow-bank
+	$(call ci_step,layout-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --only $(CI_LAYOUT_CHECKS) \
+		--out $(CI_DIR)/signoff/layout_bank)
+
+ci-layout-top: ci-flow-top
+	$(call ci_step,layout-top,$(SIGNOFF_RUN) signoff/pce_top.toml --only $(CI_LAYOUT_CHECKS) \
+		--out $(CI_DIR)/signoff/layout_top)
+
+# OWN CHECKS
+ci-floorplan-bank: ci-flow-bank
+	$(call ci_step,floorplan-bank,$(MAKE) --no-print-directory check-floorplan-bank)
+
+ci-floorplan-top: ci-flow-top
+	$(call ci_step,floorplan-top,$(MAKE) --no-print-directory check-floorplan-top)
+
+ci-vt-bank: ci-flow-bank
+	$(call ci_step,vt-bank,$(MAKE) --no-print-directory check-vt-bank)
+
+ci-vt-top: ci-flow-top
+	$(call ci_step,vt-top,$(MAKE) --no-print-directory check-vt-top)
+
+ci-cells: ci-flow-top
+	$(call ci_step,cells,$(MAKE) --no-print-directory check-cells)
+
+ci-selftest: ci-flow-top
+	$(call ci_step,selftest,$(MAKE) --no-print-directory check-selftest)
+
+# EQUIVALENCE
+# The last netlist of each level's flow against the RTL.
+ci-equiv-bank: ci-flow-bank
+	$(call ci_step,equiv-bank,$(MAKE) --no-print-directory equiv-bank)
+
+ci-equiv-top: ci-flow-top
+	$(call ci_step,equiv-top,$(MAKE) --no-print-directory equiv-top)
+
+# NETLIST SIMULATIONS
+# Scan shift through every chain, no unknown control output after reset, and each bank's latency on the final
+# netlists.
+ci-scan-bank: ci-flow-bank
+	$(call ci_step,scan-bank,$(MAKE) --no-print-directory sim-scan-bank)
+
+ci-scan-top: ci-flow-top
+	$(call ci_step,scan-top,$(MAKE) --no-print-directory sim-scan-top)
+
+ci-xcheck: ci-flow-top
+	$(call ci_step,xcheck,$(MAKE) --no-print-directory sim-xcheck)
+
+ci-latency-netlist: ci-flow-top
+	$(call ci_step,latency-netlist,$(MAKE) --no-print-directory sim-latency-netlist)
+
+ci-sim-selftest: ci-flow-top
+	$(call ci_step,sim-selftest,$(MAKE) --no-print-directory sim-selftest)
+
+.DEFAULT_GOAL := $(CI_DEFAULT_GOAL)
