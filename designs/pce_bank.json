@@ -2,6 +2,7 @@
   "top": "pce_bank",
   "files": [
     "rtl/pce_pkg.sv",
+    "rtl/pce_check_enable.sv",
     "rtl/pce_sram_256x64.sv",
     "rtl/pce_clock_gate.sv",
     "rtl/pce_triple.sv",

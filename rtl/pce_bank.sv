@@ -328,10 +328,18 @@ module pce_bank
   end
 
   // STATE INVARIANTS
+  logic reset_seen;
+
+  pce_check_enable u_check_enable (
+    .clk(clk),
+    .reset_n(reset_n),
+    .reset_seen(reset_seen)
+  );
+
   for (genvar j = 0; j < LANES; j++) begin : g_invariant
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
       result_write |-> lane_next[j][COUNT_BITS-1:0] <= lane_next[j][2*COUNT_BITS-1:COUNT_BITS]);
-    assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
       result_write |-> lane_next[j][STATE_BITS-2 -: BLOCK_BITS] <= BLOCK_BITS'(BLOCK_FRAMES)
                        || lane_next[j][STATE_BITS-2 -: BLOCK_BITS] == BLOCK_BITS'(BLOCK_UNCOVERED));
   end

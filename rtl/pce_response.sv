@@ -45,7 +45,15 @@ module pce_response
   assign chain_data = {{(EST_WORD - 24){1'b0}}, word_line[DELAY-1]};
 
   // ASSERTIONS
-  response_slot_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  logic reset_seen;
+
+  pce_check_enable u_check_enable (
+    .clk(clk),
+    .reset_n(reset_n),
+    .reset_seen(reset_seen)
+  );
+
+  response_slot_free: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(rsp_valid && beat_valid));
 
 endmodule

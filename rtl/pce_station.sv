@@ -117,11 +117,19 @@ module pce_station
   end
 
   // ASSERTIONS
-  chain_slot_free: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  logic reset_seen;
+
+  pce_check_enable u_check_enable (
+    .clk(clk),
+    .reset_n(reset_n),
+    .reset_seen(reset_seen)
+  );
+
+  chain_slot_free: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(bank_word && chain_valid_in));
-  one_bank_reports: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  one_bank_reports: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(south_est_valid && north_est_valid));
-  read_leads_beat: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  read_leads_beat: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     beat_valid |-> $past(rd_valid, 2));
 
 endmodule

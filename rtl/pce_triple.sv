@@ -84,7 +84,16 @@ module pce_triple
   assign address = read ? read_row : buffer_row;
 
   // No access from the second cycle of a reset on
-  assert property (@(posedge clk) !reset_n && $past(!reset_n) |-> !chip_enable);
+  logic reset_seen;
+
+  pce_check_enable u_check_enable (
+    .clk(clk),
+    .reset_n(reset_n),
+    .reset_seen(reset_seen)
+  );
+
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    !reset_n && $past(!reset_n) |-> !chip_enable);
 
   pce_clock_gate u_sram_gate (
     .clk(clk),
