@@ -42,3 +42,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The bank's own bench drives its ports directly, where its reset and its latched configuration show.
+[[extra_bench]]
+top = "bank_tb"
+files = ["tests/bank_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=long"]
