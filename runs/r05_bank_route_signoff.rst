@@ -3,7 +3,7 @@ R05: bank routed and signed off
 =====================================
 
 The bank went from placement through scan stitching, clock tree, repair, routing and GDS, and then through
-two whole sign-off runs. The first failed its gate-level simulation, and the second, at commit 8c1c8f5
+two whole sign-off runs. The first (commit 158508d) failed its gate-level simulation, and the second, at commit 2330c06
 with the layout unchanged, gave SIGNOFF PASS.
 
 Flow
