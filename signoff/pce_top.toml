@@ -21,6 +21,7 @@ name = "pce_bank"
 lef = "build/views/pce_bank/pce_bank.lef"
 gds = "build/flow/pce_bank/final.gds"
 lib = { slow = "build/views/pce_bank/pce_bank_slow.lib", fast = "build/views/pce_bank/pce_bank_fast.lib", typical = "build/views/pce_bank/pce_bank_typical.lib" }
+report = "build/signoff/pce_bank/report.json"
 
 [[mode]]
 name = "func"
