@@ -35,7 +35,7 @@ CI_TOP_TARGETS := final-top placed-def-top
 
 CI_STEPS := function-top function-bank flow-bank flow-top early-bank early-top layout-bank layout-top \
 	floorplan-bank floorplan-top vt-bank vt-top cells selftest equiv-bank equiv-top scan-bank scan-top xcheck \
-	latency-netlist sim-selftest
+	latency-netlist sim-selftest flat
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -143,5 +143,26 @@ ci-latency-netlist: ci-flow-top
 
 ci-sim-selftest: ci-flow-top
 	$(call ci_step,sim-selftest,$(MAKE) --no-print-directory sim-selftest)
+
+
+# FLAT TIMING
+ci-flat: ci-flow-top
+	$(call ci_step,flat,$(MAKE) --no-print-directory flat-timing flat-selftest)
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on the bank and then on the top, which finds the
+# bank's run in its default folder, and the project's own scripts. It runs outside CI.
+.PHONY: signoff signoff-bank signoff-top signoff-scripts
+
+signoff: signoff-top signoff-scripts
+
+signoff-bank: final-bank abstract-bank
+	$(SIGNOFF_RUN) signoff/pce_bank.toml
+
+signoff-top: signoff-bank final-top
+	$(SIGNOFF_RUN) signoff/pce_top.toml
+
+signoff-scripts: final-top placed-def-bank placed-def-top
+	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest flat-timing flat-selftest
 
 .DEFAULT_GOAL := $(CI_DEFAULT_GOAL)
