@@ -107,6 +107,11 @@ buffer is needed, and the lanes write the result back to the same triple.
 - After a malformed frame two reads of one triple can fall within four cycles. The bank must then
   neither hang nor lose a write that belongs to a legal sequence, and the invariants must still
   hold.
+- Every beat at the top follows its read command. A beat at the bank ports without a read
+  command two cycles before it is still processed and gives its estimate word when ``seg_report``
+  is set, but nothing is written back. It starts from an all-zero state when its row-valid bit is
+  clear, and its word is otherwise unspecified. A read command without a beat only loads the
+  read-data register of its triple.
 
 The platform's simulation model of ``fakeram_256x64`` ORs each write into the old word and reads X
 after a cycle without a read. We therefore use our own model (the LEF's pins, an ordinary
@@ -120,7 +125,9 @@ Pixel rules
 
 Every stabilized pixel is visited exactly once per frame, with its bit p and coverage bit c. The
 bank latches the cap and the threshold on the first segment of each frame, so a frame is processed
-with one setting throughout. All table values are integers in units of 1/512.
+with one setting throughout. From reset until the first beat with ``seg_sof`` the bank uses the
+registers' reset values, a cap of 511 and a threshold of 4096 (8.0). All table values are integers
+in units of 1/512.
 
 1. Update.
 
