@@ -136,6 +136,7 @@ module bank_tb;
   // SEGMENT SCHEDULE
   typedef struct {
     bit valid;
+    bit paired;
     bit checked;
     bit [7:0] row;
     bit [1:0] segment;
@@ -168,7 +169,15 @@ module bank_tb;
     end
   endtask
 
-  // The model applies each beat in arrival order, which is the order the bank must keep.
+  // Rows and segments addressed by a beat or read without its partner, until read again
+  bit unpaired_mark [256][4];
+  int unpaired_beats = 0;
+  int unpaired_words = 0;
+  int unpaired_reads = 0;
+  int unpaired_read_back = 0;
+
+  // The model applies each beat in arrival order, which is the order the bank must keep. A beat without its
+  // read writes nothing back.
   function automatic void model_beat(input segment_t item);
     expected_t entry;
     entry.cycle = cycle + LATENCY;
@@ -184,8 +193,18 @@ module bank_tb;
         state = '{0, 0, 0, 1'b0};
       end
       update(state, item.pixels[j], item.covered[j], item.cap, item.threshold, item.block_end, estimate, length);
-      model[item.row][item.segment][j] = state;
+      if (item.paired) begin
+        model[item.row][item.segment][j] = state;
+      end
       entry.word[j*EST_FIELD +: EST_FIELD] = {9'(length), 12'(estimate)};
+    end
+    if (!item.paired) begin
+      unpaired_beats++;
+      unpaired_words += int'(item.report && item.checked);
+      unpaired_mark[item.row][item.segment] = 1'b1;
+    end else if (unpaired_mark[item.row][item.segment]) begin
+      unpaired_read_back += int'(item.row_valid && item.checked);
+      unpaired_mark[item.row][item.segment] = 1'b0;
     end
     if (item.report) begin
       expected.push_back(entry);
@@ -274,25 +293,28 @@ module bank_tb;
     endcase
   endfunction
 
-  // Drives one cycle: an optional read command, and the beat of the read two cycles back.
+  // Drives one cycle: an optional read command, and the beat of the cycle two back. The item's beat follows
+  // two cycles later whether or not it has a read, and its row and segment are driven in either case.
   task automatic step(input bit read, input segment_t item);
     @(negedge clk);
     seg_rd = read;
-    seg_rd_row = read ? item.row : 8'($urandom);
-    seg_rd_seg = read ? item.segment : 2'($urandom);
+    seg_rd_row = read || item.valid ? item.row : 8'($urandom);
+    seg_rd_seg = read || item.valid ? item.segment : 2'($urandom);
     if (read) begin
-      beat_queue.push_back(item);
       if (cycle - last_row_read[item.row][item.segment] <= 8) begin
         rereads[cycle - last_row_read[item.row][item.segment]]++;
       end
       last_row_read[item.row][item.segment] = cycle;
       last_read[item.segment] = cycle;
-      last_issue = cycle;
-    end else begin
-      segment_t idle;
-      idle.valid = 1'b0;
-      beat_queue.push_back(idle);
     end
+    if (read && !item.valid) begin
+      unpaired_reads++;
+      unpaired_mark[item.row][item.segment] = 1'b1;
+    end
+    if (item.valid) begin
+      last_issue = cycle;
+    end
+    beat_queue.push_back(item);
     cfg_cap = 9'($urandom);
     cfg_threshold = 16'($urandom);
     seg_valid = 1'b0;
@@ -349,6 +371,7 @@ module bank_tb;
                                             input bit frame_start, input bit block_end);
     segment_t item;
     item.valid = 1'b1;
+    item.paired = 1'b1;
     item.checked = 1'b1;
     item.row = 8'(row);
     item.segment = 2'(segment);
@@ -364,6 +387,33 @@ module bank_tb;
     end
     return item;
   endfunction
+
+  // A beat of a pool row without its read command, or a read without its beat. The beat's estimate is only
+  // defined with the row-valid bit clear, so that is the usual case. The row and segment they address are
+  // read again later, where anything written back would show.
+  task automatic unpaired(input bit block_end);
+    segment_t none;
+    segment_t item;
+    int row;
+    none.valid = 1'b0;
+    row = pool[$urandom_range(0, POOL_ROWS - 1)];
+    item = make_segment(row, $urandom_range(0, 3), $urandom_range(0, 3) == 0, 1'b0, block_end);
+    item.paired = 1'b0;
+    item.checked = !item.row_valid;
+    item.report = $urandom_range(0, 3) != 0;
+    if ($urandom_range(0, 1) == 0) begin
+      while (cycle + 1 - last_issue < BEATS) begin
+        step(1'b0, none);
+      end
+      step(1'b0, item);
+    end else begin
+      item.valid = 1'b0;
+      while (cycle + 1 - last_read[item.segment] < 4) begin
+        step(1'b0, none);
+      end
+      step(1'b1, item);
+    end
+  endtask
 
   // One frame over the row pool, starting at row offset, as the top sends it: the row-valid bit is sampled
   // at the first segment of a row and set when its last segment is issued.
@@ -390,6 +440,9 @@ module bank_tb;
         issue(make_segment(row, s, row_valid, i == 0 && s == 0, block_end), idle_percent);
         if (s == 3) begin
           row_map[row] = 1'b1;
+        end
+        if (test == "random" && $urandom_range(0, 24) == 0) begin
+          unpaired(block_end);
         end
       end
     end
@@ -473,6 +526,80 @@ module bank_tb;
     clear_map();
   endtask
 
+  // SETTINGS BEFORE THE FIRST FRAME
+  localparam int RESET_CAP = 511;
+  localparam int RESET_THRESHOLD = 4096;
+  localparam int RESET_PASSES = 512;
+
+  // Finds the shortest window whose block-end test gives exactly the LLR asked for, and which covered frames
+  // can build: the count before the last block must fit the length before it.
+  function automatic bit find_window(input int llr, output int count, output int length, output int block);
+    for (int l = 17; l < 450; l++) begin
+      for (int k = 0; k <= 16; k++) begin
+        for (int c = k; c <= l - 16 + k; c++) begin
+          int test_llr;
+          test_llr = term_table[k] + 16 * (log_table[l] - log_table[l - c]) - k * (log_table[c] - log_table[l - c]);
+          if (test_llr == llr) begin
+            count = c;
+            length = l;
+            block = k;
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Segments after reset and before any seg_sof must use the reset cap and threshold, while cfg_cap and
+  // cfg_threshold carry other values. Lanes 0 and 1 stay dark and bright and grow to the cap, so a lower cap
+  // shows in L. Lanes 2 and 3 build windows whose last test gives exactly the threshold and one more, so any
+  // other threshold turns one of them, and they are uncovered at the block ends before it to skip the tests.
+  task automatic before_first_frame();
+    int row;
+    int next_cap;
+    int next_threshold;
+    int count [2];
+    int length [2];
+    int block [2];
+    int last_block [2];
+    row = pool[$urandom_range(0, POOL_ROWS - 1)];
+    next_cap = frame_cap;
+    next_threshold = frame_threshold;
+    frame_cap = RESET_CAP;
+    frame_threshold = RESET_THRESHOLD;
+    for (int n = 0; n < 2; n++) begin
+      if (!find_window(RESET_THRESHOLD + n, count[n], length[n], block[n])) begin
+        fail($sformatf("no window gives an LLR of %0d", RESET_THRESHOLD + n));
+      end
+      last_block[n] = 16 * ((length[n] - 16 + 14) / 15);
+    end
+    for (int t = 0; t < RESET_PASSES; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        segment_t item;
+        item = make_segment(row, s, t > 0, 1'b0, t % 16 == 15);
+        item.report = 1'b1;
+        item.pixels[1:0] = 2'b10;
+        item.covered[1:0] = 2'b11;
+        for (int n = 0; n < 2; n++) begin
+          int built;
+          built = t - t / 16;
+          if (t < last_block[n]) begin
+            item.covered[2+n] = t % 16 != 15 && built < length[n] - 16;
+            item.pixels[2+n] = t % 16 != 15 && built < count[n] - block[n];
+          end else begin
+            item.covered[2+n] = 1'b1;
+            item.pixels[2+n] = t - last_block[n] < block[n];
+          end
+        end
+        issue(item, 0);
+      end
+    end
+    row_map[row] = 1'b1;
+    frame_cap = next_cap;
+    frame_threshold = next_threshold;
+  endtask
+
   // Reset in mid-traffic: words in flight are lost, inputs in reset are ignored, and a read comes in the first
   // cycle that the bank allows.
   task automatic reset_in_traffic();
@@ -504,6 +631,7 @@ module bank_tb;
     last_read = '{-100, -100, -100, -100};
     last_issue = -100;
     step(1'b0, none);
+    before_first_frame();
   endtask
 
   // MAIN
@@ -524,9 +652,12 @@ module bank_tb;
       end
     end
     clear_map();
-    repeat (4) @(negedge clk);
+
+    // Seven cycles of reset start the bank's invariant assertions.
+    repeat (10) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
+    before_first_frame();
 
     for (int f = 0; f < frames; f++) begin
       int rows;
@@ -553,6 +684,11 @@ module bank_tb;
              tests, restarts, full_scale);
     $display("rows read again 1 to 8 cycles later: %0d %0d %0d %0d %0d %0d %0d %0d", rereads[1], rereads[2],
              rereads[3], rereads[4], rereads[5], rereads[6], rereads[7], rereads[8]);
+    $display("unpaired: %0d beats, %0d of their words checked, %0d reads, %0d read back", unpaired_beats,
+             unpaired_words, unpaired_reads, unpaired_read_back);
+    if (test == "random" && (unpaired_words == 0 || unpaired_reads == 0 || unpaired_read_back == 0)) begin
+      fail("no unpaired beat or read was checked");
+    end
     if (errors == 0 && expected.size() == 0) begin
       $display("BENCH PASS");
     end else begin
