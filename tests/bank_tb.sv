@@ -271,11 +271,12 @@ module bank_tb;
   endfunction
 
   function automatic int pick_threshold();
-    case ($urandom_range(0, 6))
+    case ($urandom_range(0, 7))
       0: return 0;
       1: return $urandom_range(1, 200);
       2: return 4096;
       3: return 16'hffff;
+      4: return $urandom_range(32768, 34816);
       default: return $urandom_range(0, 12000);
     endcase
   endfunction
