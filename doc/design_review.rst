@@ -17,113 +17,123 @@ Design review
      - high
      - A coverage bit goes with every pixel. An uncovered pixel keeps C and L and sets k = 31,
        which skips that block's test.
-     - bench run shifts (planned)
+     - Bench run shifts passes (run R04).
    * - DR-2
      - The platform's SRAM model ORs writes into the old word (k from 1 to 2 reads back 3) and
        reads X after a cycle without a read.
      - high
      - Our own model of ``fakeram_256x64`` overwrites, and the read-data registers load only in the
        cycle after a read.
-     - every bench run, and ``tests/sram_model_tb.sv`` (both planned)
+     - Every bench run passes (runs R04, R05). ``tests/sram_model_tb.sv`` passes in Verilator and
+       in the four-state simulator, and fails with the platform's model. It was run by hand, since
+       no make target runs it yet.
    * - DR-3
      - A block-end frame that stops after 600 segments leaves k = 17, and a restart at C = 17,
        L = 16 wraps L - C to 511.
      - high
      - A short or long frame sets a sticky flag, and the next frame starts as after a clear. The
        bank asserts k <= 16 or 31, C <= L and L <= 511.
-     - bench run malformed, with the bank's assertions (planned)
+     - Bench runs malformed and random (seeds 3 and 4) pass (run R04). The bank's assertions on the
+       invariants hold in every run (runs R04, R05).
    * - DR-4
      - 62% taken over the core less the macros gives a 16,500 um2 core, which utilisation_pct reads
        as 73% to 82%.
      - high
-     - Utilization counts cells, taps and macros over the core, as sign-off does. The bank grows to
-       about 145 um square (145.152 x 145.26 um at the estimate).
-     - the project's floorplan check, and the bank's placement and global-route runs (planned)
+     - Utilization counts cells, taps and macros over the core, as sign-off does. The bank outline
+       is 140.454 x 140.670 um (run R05).
+     - The project's floorplan check passes on both levels, with 61.38% utilization on the routed
+       bank (run R05).
    * - DR-5
      - At cap = 16 a restart writes L = 16 with sat clear, so L passes the cap and wraps (a
        lowered cap fails the same way).
      - medium
      - sat = (L >= cap) after every update and every restart. A window longer than the cap
        restarts at its next block end.
-     - bench run cap (planned)
+     - Bench runs cap and window pass (run R04).
    * - DR-6
      - dx = -8 with an idle cycle inside a row builds stabilized segment 0 from the idle word.
      - medium
      - The shifter is driven by ``in_valid`` and emits segment s when segment s + 1 has arrived.
        The planned latency becomes 15 cycles.
-     - bench run shifts (planned)
+     - Bench run shifts passes (run R04).
    * - DR-7
      - After reset, with frame 0 at dy = 10 and frame 1 at dy = 9, frame 1 reads row 9 before its
        row-valid bit is set.
      - medium
      - The top samples a row's bit at its first segment and sets it when the row's last segment is
        issued. A clear bit reads as zeros over the bypass.
-     - bench run rows (planned)
+     - Bench run rows passes (run R04).
    * - DR-8
      - A cap written between frames reaches the column-3 lanes while they still process the
        previous frame.
      - medium
      - Each bank latches cap and threshold on the first segment of every frame.
-     - bench run cap (planned)
+     - Bench run cap passes (run R04).
    * - DR-9
      - About 320 east-west wires cross each column boundary, and a 12 um spine has about 220
        usable tracks.
      - medium
      - The spine is the top's own region, sized from its wires (28.08 um for 351). The 12 um limit
        applies to the channels between the partitions of a row.
-     - the project's floorplan check, and the top's placement and global-route runs (planned)
+     - The project's floorplan check passes on the top, with a spine of 28.08 um and channels of
+       11.61 um (run R03). The top's global route after placement leaves 10 edges over by one track,
+       all with free tracks beside them (run R03). The routed top has no run record yet.
    * - DR-10
      - 96 SRAMs at 2 mW, on top of 1.345 pJ per clock edge, give about 1 W/mm2 before logic, and a
        2.0% and 1.0% split gave the margin to the wrong level.
      - medium
      - Top 2.2% and bank 0.8%. Each SRAM triple's clock is gated by its accesses.
-     - sign-off's ir check at both levels (not yet run)
+     - Sign-off's ir check on the bank gives 0.32% against 0.8% (run R05). The top's ir check is not
+       yet run.
    * - DR-11
      - A scanned port register on ``scan_en`` stops every bank chain, and the first two reads after
        reset meet a bank still in reset.
      - medium
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the bank. Each
        bank's reset ends at least two cycles before its first read command.
-     - bench run reset (planned), and the scan shift simulation through every chain (not yet
-       written)
+     - Bench run reset passes (run R04). The scan shift simulation through every chain passes
+       (``make sim-scan-bank sim-scan-top``) on the 4 bank chains of 772, 770, 770 and 770 flops
+       and the 32 top chains of 868 to 872 flops.
    * - DR-12
      - An 8 um pin channel keeps 336 um2 of rows, and its registers, multiplexers and hold buffers
        fill 61% of it before repair.
      - low
-     - The pin channels are at least 12 um wide (14.2 um at the estimate).
-     - the bank's placement and global-route runs (planned)
+     - The pin channels are at least 12 um wide (12.658 um as built, run R02).
+     - The bank's placement and routing leave no global-route overflow and 0 router violations
+       (runs R02, R05).
    * - DR-13
      - At dy = 3 and f = 0 the first word is t = 12 from bank 4, so a receiver that counts from
        ``est_sof`` as t = 0 misplaces every word.
      - low
      - The interface states that the first word has t = 4 (dy mod 256) and comes from bank
        (t + f) mod 8.
-     - the bench's scoreboard in every run, with dy other than 0 in shifts and rows (planned)
+     - The bench's scoreboard places every word by this rule, with dy other than 0 in workload,
+       shifts, rows and random, and every run passes (run R04).
    * - SR-1
      - One photon restarts any frozen dark window, because ln 0 taken as a large negative constant
        makes the LLR of C = 0, k = 1 huge.
      - high
      - ln 0 is taken as ln(1/2) in the test only. C = 0, L = 511, k = 1 now gives LLR = 1633,
        below the threshold's reset value of 4096.
-     - bench run llr (planned)
+     - Bench run llr passes (run R04).
    * - SR-2
      - An over-cap window whose block had an uncovered frame could restart with C = 31, L = 16,
        which breaks C <= L.
      - high
      - Such a window restarts empty (C = 0, L = 0, k = 0, sat = 0).
-     - bench run cap (planned)
+     - Bench run cap passes (run R04).
    * - SR-3
      - The word reported on a frame with a restart could carry the state before or after the
        restart.
      - medium
      - The word carries C and L after this frame's update and before any restart.
-     - bench run llr (planned)
+     - Bench run llr passes (run R04).
    * - SR-4
      - The shift of a frame without a shift packet was undefined.
      - medium
      - dx and dy hold until a shift packet replaces them. Reset sets them to 0, and a clear keeps
        them.
-     - bench run noshift (planned)
+     - Bench run noshift passes (run R04).
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults they could show, DR-1 to
@@ -131,7 +141,8 @@ DR-13. A second review of the corrected plan found SR-1 to SR-4, all in the pixe
 shift rule. Every fix is part of the specification (``plan.rst``) and the
 interface (``interface.rst``).
 
-None of the covering runs has been made yet, so every one is marked planned or not yet written.
-The bench runs are those of the self-checking testbench (workload, shifts, rows, cap, llr,
-registers, malformed, reset, noshift, random). The seeded random run mixes all of the cases above.
-The ir check waits for the bump pitch of the power plan, which sets its feed points.
+The bench runs are the twelve runs of the self-checking testbench: workload, shifts, rows, cap,
+llr, window, registers, malformed, reset, noshift, and random with seeds 3 and 4. The random runs
+mix all of the cases above. All twelve pass on the RTL (run R04), and on the bank's netlists in its
+sign-off, 24 of 24 (run R05). The top has no sign-off run yet, so its ir check, fed at the bump
+array of the power plan, is not yet run.
