@@ -6,8 +6,10 @@ Obihiro-PCE estimates the photon flux of every pixel of a 256 x 256 SPAD imager 
 one-bit frames. It runs on one clock, ``clk``, at 1.41 GHz (709 ps) in ASAP7. The design is a
 top level, ``pce_top``, with eight copies of one hardened bank partition, ``pce_bank``, placed in
 two rows of four on a horizontal spine. Each bank keeps 24 bits of state for 8,192 pixels in 12
-single-port SRAMs (``fakeram_256x64``, 256 words of 64 bits), so the design holds 96 SRAMs and
-about 310,000 placed cells (36,000 in each bank and 20,000 in the top, both estimates).
+single-port SRAMs (``fakeram_256x64``, 256 words of 64 bits), so the design holds 96 SRAMs. The
+specification estimates about 310,000 placed cells, 36,000 in each bank and 20,000 in the top.
+Synthesis gives 21,046 cells in a bank and 8,997 in the top outside the banks (run R01), and the routed bank holds
+25,248 (run R05).
 
 A frame arrives as 256 rows of four 64-pixel segments, one segment a cycle, so a frame takes
 1,024 cycles. Every segment updates 64 pixels and produces one 168-bit output word with the
@@ -65,10 +67,15 @@ pixel is reported once in every eight frames whatever the shifts do.
 Bank partition
 ==============
 
-A bank has ``LANES`` lanes, a package constant (planned 8, range 4 to 8). The RTL supports 8 and
-4. At 4 lanes each lane takes two pixels and the input must leave every other cycle empty, so the
-frame rate halves. The bank holds no bank number. Everything that differs between copies arrives
-on its ports.
+A bank has ``LANES`` lanes, a package constant (range 4 to 8). The RTL supports 8 and 4. At 4
+lanes each lane takes two pixels and the input must leave every other cycle empty, so the frame
+rate halves. The bank holds no bank number. Everything that differs between copies arrives on its
+ports.
+
+We set ``LANES`` = 8 after the first synthesis (run R01). It is the only size that keeps one frame
+per 1,024 cycles. At 4 lanes a frame takes 2,048 cycles and the bank latency grows to 6, which
+puts the top at exactly the 16-cycle limit. Both sizes stay well below the specification's 36,000
+cells (21,046 at 8 lanes, 12,594 at 4, run R01), so the cell count does not decide it.
 
 State word
 ----------
@@ -216,6 +223,10 @@ row holds banks 4 to 7 mirrored about the x axis (MX), so their pins face the sp
 spine between the rows holds the stations and all top logic. It is the region given to the top
 logic and not a channel between partitions.
 
+Both outlines are built, and from here on they are fixed (RTL freeze). The bank is 140.454 x
+140.670 um (runs R02, R05) and the die 617.382 x 329.940 um (run R03). The derivations below give
+the figures as built.
+
 =========================  =========================================================
 edge                       what
 =========================  =========================================================
@@ -229,46 +240,48 @@ Bank outline
 ------------
 
 Utilization is counted as sign-off's utilisation_pct counts it on the routed bank: standard
-cells (taps included, fill and decap excluded) and macros over the core area.
+cells (taps included, fill and decap excluded) and macros over the core area. The outline is sized
+from the synthesized bank (run R02), with flops counted as the scan flops that replace them and a
+fifth added for taps, placement repair, the clock tree and the hold buffers at the SRAM inputs.
 
 ==============================  ===============  ==========================================
 item                            um2              basis
 ==============================  ===============  ==========================================
-12 SRAMs                        8,427            16.72 x 42.0 um each
-standard cells                  4,140            36,000 cells at 0.115 um2 (estimate)
-taps                            100              about 3,500 taps of 0.029 um2 (estimate)
-total                           12,667
-core at 62%                     20,431           12,667 / 0.62, 142.94 um square
-core as snapped                 20,462           142.992 x 143.1 um, 61.9% at the estimate
+12 SRAMs                        8,426.9          16.72 x 42.0 um each
+standard cells                  2,858.5          synthesized, as scan flops (run R02)
+growth                          571.7            a fifth of the standard cells
+total                           11,857.1
+core at 62%                     19,124.4         11,857.1 / 0.62, 138.29 um square
+core as snapped                 19,155.1         138.294 x 138.510 um (run R02)
 ==============================  ===============  ==========================================
 
-The core width is snapped up to the 0.054 um site and the height to 530 rows of 0.27 um, an even
-count so that R0 and MX copies keep the rail order. The outline adds 1.08 um on every side to keep
-the pins off the core's supply straps, which gives 145.152 x 145.26 um. The synthesized cell area
-grows by about a tenth through taps, the clock tree and repair, so the outline is sized from the
-trial synthesis area, counted with scan flops, times 1.1. The cell area is an estimate until then,
-and the outline is fixed at RTL freeze by the same sum.
+The core width is snapped up to the 0.054 um site and the height up to the 0.27 um row, which gives
+2,561 sites by 513 rows. The outline adds 1.08 um on every side to keep the pins off the core's
+supply straps, so the bank is 140.454 x 140.670 um (runs R02, R05). The routed bank fills 61.38% of
+its core (run R05). The row count is odd, which is harmless, because the top meets a bank only at
+its symmetric M6 straps and keeps its own rows 2 um clear of the banks.
 
-- The SRAM band is 84.27 um tall (two SRAMs of 42.0 um per column, one cell row apart) along the
-  edge away from the spine, with SRAM m of every triple in memory column m. The rows cannot abut,
-  because the SRAM's lowest pin (``rd_out[0]``) lies 0.048 um above its edge and M4 needs 0.072 um
-  beside the wide obstruction of the SRAM below. Each column is a back-to-back pair (MY
-  and R0) whose pin edges face a pin channel. Six SRAMs and three channels of 12 um would need
-  136.32 um, and the core is wider, so the channels take the rest, (142.992 - 6 x 16.72) / 3 =
-  14.224 um each at the estimate.
+- The SRAM band lies along the edge away from the spine, with SRAM m of every triple in memory
+  column m. It holds two rows of SRAMs of 42.0 um, one cell row (0.27 um) apart. The rows cannot
+  abut, because the SRAM's lowest pin (``rd_out[0]``) lies 0.048 um above its edge and M4 needs
+  0.072 um beside the wide obstruction of the SRAM below (run R05). Each column is a back-to-back
+  pair (MY and R0) whose pin edges face a pin channel. Six SRAMs and three channels of 12 um would
+  need 136.32 um, and the core is wider, so the channels take the rest, (138.294 - 6 x 16.72) / 3 =
+  12.658 um each (run R02).
 - The pin channels hold the read-data registers, the write multiplexers and the hold buffers that
-  the SRAM inputs need.
-- The logic band between the SRAMs and the spine edge is about 59 um tall. Lane j sits beside
-  the memory column that holds most of its bits (lanes 0 to 2 by column 0, 3 and 4 by column 1, 5
-  to 7 by column 2). The port registers sit along the spine edge.
+  the SRAM inputs need. Their rows are narrower than 14 um, where the stock tap insertion places
+  no tap inside a row beside a macro. Each such row still ends in a tap cell on both sides, which
+  the platform uses as its end cap.
+- The logic band between the SRAMs and the spine edge is about 54 um tall. Lane j is best placed
+  beside the memory column that holds most of its bits (lanes 0 to 2 by column 0, 3 and 4 by
+  column 1, 5 to 7 by column 2). The floorplan gives the lanes, the control and the port registers
+  no region, and the placer places them from their nets and the pins.
 - All signal pins (64 inputs, 173 outputs) lie on the spine edge on M5, in lane order, with the
   shared control, configuration, clock and scan pins between lanes 3 and 4. An output register
   then sits near its lane, and each station's bit slice sits above its pins. A mirrored copy keeps
   the same x positions.
 - The M6 supply straps are symmetric about the bank's horizontal centre line, so the same top
   grid meets them in R0 and in MX.
-- The rows of the pin channels are narrower than 14 um. The stock tap insertion leaves such rows
-  beside a macro without taps, so the floorplan places their taps itself.
 
 Spine height
 ------------
@@ -293,8 +306,8 @@ of the M2 tracks, since the cells' pins and rails take the rest, and half of the
 after the router's reserve, the supply via stacks and the turns into the bank pins. That gives
 6.94 + 10.42 + 7.81 = 25.17 tracks per um. The through wires may fill half of them, so that the
 local nets of the top logic keep the other half, 12.59 per um. The spine then needs
-351 / 12.59 = 27.9 um, and we take 28.08 um (104 rows). The top's global-route overflow will
-confirm it.
+351 / 12.59 = 27.9 um, and we take 28.08 um (104 rows, run R03). The first global route of the
+placed top left 10 edges over by one track, all with free tracks beside them (run R03).
 
 Channels, edge bands and die
 ----------------------------
@@ -303,11 +316,10 @@ Channels between the partitions of a row are at most 12 um wide by the specifica
 are placed on a 0.432 um grid in x (the common multiple of the site width and the M5 pitch), so
 that their M5 pins fall on the top's tracks.
 
-- Every channel is 11.664 um wide, the column pitch of 145.152 + 12 um snapped down to the grid.
-  The central channel of each row carries the timestamp bus on M3, M5 and M7, which give
-  324 + 243 + 182 = 749 tracks, so the 256 wires use 34%. Timestamp stations 1 and 3 sit at its
-  ends, and the side channels hold no cells. The central channel's rows are narrower than 14 um,
-  so the floorplan places their taps itself, as in the bank's pin channels.
+- The column pitch is 140.454 + 12 um snapped down to the grid, 152.064 um, so every channel is
+  11.61 um wide (run R03). The central channel of each row carries the timestamp bus on M3, M5 and
+  M7, which give 322 + 241 + 181 = 744 tracks, so the 256 wires use 34%. Timestamp stations 1 and
+  3 sit at its ends, and the side channels hold no cells.
 - The ``ts_south`` and ``ts_north`` pins are spread over the middle 200 um of their edges. An edge
   band along the south and the north edge carries half of the bus from each side into the central
   channel, 128 wires, which by the spine's rule need 128 / 12.59 = 10.2 um, so the band is 10.26
@@ -315,12 +327,11 @@ that their M5 pins fall on the top's tracks.
   and east edges.
 - The top's core lies two rows (0.54 um) inside the die.
 
-The die is 2 x 10.368 + 3 x 156.816 + 145.152 = 636.336 um wide and
-10.26 + 145.26 + 28.08 + 145.26 + 10.26 = 339.12 um tall (0.216 mm2, 1.88 to 1). The bank columns
-start at x = 10.368, 167.184, 324.0 and 480.816 um. The south row starts at y = 10.26 um, the
-spine at 155.52 um and the north row at 183.6 um. The central channel runs from x = 312.336 to
-324.0 um, inside the middle 200 um (218.168 to 418.168 um). The die outline follows the bank
-outline and is fixed with it at RTL freeze.
+The die is 2 x 10.368 + 3 x 152.064 + 140.454 = 617.382 um wide and
+10.26 + 140.67 + 28.08 + 140.67 + 10.26 = 329.94 um tall (0.204 mm2, 1.87 to 1, run R03). The bank
+columns start at x = 10.368, 162.432, 314.496 and 466.56 um. The south row starts at y = 10.26 um,
+the spine at 150.93 um and the north row at 179.01 um. The central channel runs from x = 302.886
+to 314.496 um, inside the middle 200 um (208.691 to 408.691 um).
 
 The west and east pins lie within the spine's height on M4 and M6 (103 pins on the west, 203 on
 the east), and the clock pin sits on the spine's centre line.
@@ -349,8 +360,10 @@ output is a short wire, a buffer, the station's three-way multiplexer, setup and
 against 300 ps. The bank keeps 709 - 300 - 25 = 384 ps on each side for one buffer and its port
 register. The minimums leave hold to each side's own repair. The top holds its inputs to the
 bank stable for 20 ps after the mean clock arrival, and the bank's outputs change no earlier than
-the mean arrival. In ``shift`` the scan ports take 2.5 ns of the 5 ns period on each side. These
-figures are estimates until the bank's timing view and the flat timing run exist.
+the mean arrival. In ``shift`` the scan ports take 2.5 ns of the 5 ns period on each side. The
+routed bank meets these budgets in its sign-off, with +22.4 ps of setup slack and its port
+registers within 7.1 ps of the mean clock arrival (run R05). The top's side stays an estimate until
+the top is signed off.
 
 The top's own ports take the specification's delays: ``in_`` 285 ps and ``ts_south`` 390 ps on
 inputs, ``est_`` 355 ps and ``ts_north`` 320 ps on outputs, minimum 0, with the same driver and
@@ -363,8 +376,8 @@ Latency
 -------
 
 Latency is counted from the edge that samples a segment at the west pins to the edge at which a
-receiver samples its word at the east pins, with no idle cycles. The figures are planned, and
-the testbench measures them per bank.
+receiver samples its word at the east pins, with no idle cycles. The testbench measures 15 cycles
+for every bank, 0 to 7 (run R04).
 
 =======================================  ===========
 stage                                    cycles
@@ -390,8 +403,10 @@ IR drop, threshold voltages and layers
   because the drops add. The top's grid carries the current of all eight banks from the bumps,
   while a bank's path from its M6 straps to its cells is short. Each SRAM counts 2 mW on top of
   its Liberty power, 192 mW for the 96, or about 0.9 W/mm2 of the die before any logic. The top's
-  grid is M8 and M9, joined through M7 to the banks' M6 straps and to the spine's rows, and fed
-  from a regular bump array on M9 whose pitch is fixed in the power plan.
+  grid is M8 and M9, joined through M7 to the banks' M6 straps and to the spine's rows. It is fed
+  from a bump array on M9 in which VDD and VSS columns alternate 27 um apart, so that each net has
+  a bump every 54 um in both directions. The bank's drop is 0.32% (run R05), and the top's is not
+  yet measured.
 - SLVT cells may be at most 32% of the cells of each level. Synthesis uses LVT, RVT and SLVT.
 - The bank routes signals and supply on M1 to M6, the top routes signals up to M7, and the top's
   supply is on M8 and M9.
@@ -399,16 +414,24 @@ IR drop, threshold voltages and layers
 Sizes
 =====
 
-===========================  ==============================  ===========================
+The outlines, the spine, the edge bands and the channels are fixed from RTL freeze on. The
+specification's cell estimates stay as they are, beside the counts that the runs give.
+
+===========================  ==============================  =================================
 size                         value                           status
-===========================  ==============================  ===========================
-bank outline                 145.152 x 145.26 um             estimate, fixed at RTL freeze
-die outline                  636.336 x 339.12 um             estimate, fixed at RTL freeze
-spine height                 28.08 um                        fixed at RTL freeze
-edge bands                   10.26 um                        fixed at RTL freeze
-channels                     11.664 um                       fixed at RTL freeze
-bank cells                   36,000                          estimate, set by synthesis
-top cells                    20,000                          estimate, set by synthesis
-bank utilization             61.9%                           estimate, set by synthesis
-latency                      15 cycles                       planned
-===========================  ==============================  ===========================
+===========================  ==============================  =================================
+lanes per bank               8                               set by run R01
+bank outline                 140.454 x 140.670 um            built, fixed (runs R02, R05)
+bank core                    138.294 x 138.510 um            built, fixed (run R02)
+SRAM pin channels            12.658 um                       built, fixed (run R02)
+die outline                  617.382 x 329.940 um            built, fixed (run R03)
+column pitch                 152.064 um                      built, fixed (run R03)
+channels                     11.61 um                        built, fixed (run R03)
+spine height                 28.08 um                        built, fixed (run R03)
+edge bands                   10.26 um                        built, fixed (from run R03)
+bank cells                   21,046 synthesized              run R01 (36,000 estimated)
+bank cells, routed           25,248                          run R05
+top cells                    8,997 synthesized               run R01 (20,000 estimated)
+bank utilization             61.38%                          routed bank, run R05
+latency                      15 cycles                       measured on RTL, run R04
+===========================  ==============================  =================================
