@@ -4,13 +4,13 @@ Chip integration
 
 Obihiro-PCE is handed to chip integration as one hard block, ``pce_top``, with the eight
 ``pce_bank`` partitions inside it. The block has one clock, ``clk``, at 709 ps, a scan shift mode
-at 5 ns, and one supply pair on its own M8 and M9 grid. Its outline is about 636 x 339 um
-(an estimate until RTL freeze) with the frame input on the west edge, the estimates on the east
-edge and the timestamp bus in the middle 200 um of the south and north edges. The ports,
+at 5 ns, and one supply pair on its own M8 and M9 grid. Its outline is 617.382 x 329.940 um
+(run R03), fixed from RTL freeze on, with the frame input on the west edge, the estimates on the
+east edge and the timestamp bus in the middle 200 um of the south and north edges. The ports,
 registers and protocol are specified in ``interface.rst``.
 
-The block is not signed off yet. Nothing below has been routed, extracted or checked by
-sign-off, and every figure in this note is the specification's.
+The bank is routed and signed off (run R05). The top's flow runs through routing to a GDS with the
+banks merged, but the top has no sign-off run yet, so the block as a whole is not signed off.
 
 Hand-off views
 ==============
@@ -18,27 +18,36 @@ Hand-off views
 The Makefile builds every view under ``build/``. The bank's views are built first, because the
 top's synthesis and layout read them.
 
-=====================  =============================================  =======================
-view                   where                                          status
-=====================  =============================================  =======================
-bank LEF               ``build/views/pce_bank/pce_bank.lef``          built by
-                                                                      ``make abstract-bank``
-bank Liberty           ``build/views/pce_bank/pce_bank_slow.lib``,    built by
-                       ``pce_bank_fast.lib``                          ``make abstract-bank``
-bank Liberty, typical  ``build/views/pce_bank/pce_bank_typical.lib``  planned
-synthesized netlists   ``build/synth/pce_bank/``,                     built by ``make
-                       ``build/synth/pce_top/``                       synth-bank``, ``make
-                                                                      synth-top``
-routed netlists        ``build/flow/LEVEL/``                          planned
-GDS                    ``build/flow/LEVEL/final.gds``                 planned
-SPEF, slow and fast    ``build/flow/LEVEL/``                          planned
-top LEF and Liberty    ``build/views/pce_top/``                       planned
-SDC, by mode           ``constraints/pce_top_func.sdc``,              in the repository
+=====================  ===============================================  ===========================
+view                   where                                            built by
+=====================  ===============================================  ===========================
+bank LEF               ``build/views/pce_bank/pce_bank.lef``            ``make abstract-bank``
+bank Liberty           ``build/views/pce_bank/pce_bank_slow.lib``,      ``make abstract-bank``
+                       ``pce_bank_typical.lib``, ``pce_bank_fast.lib``
+synthesized netlists   ``build/synth/pce_bank/synth.v``,                ``make synth-bank``,
+                       ``build/synth/pce_top/synth.v``                  ``make synth-top``
+routed netlists        ``build/flow/pce_bank/final.v``,                 ``make final-bank``,
+                       ``build/flow/pce_top/final.v``                    ``make final-top``
+DEF                    ``build/flow/LEVEL/final.def``                   ``make final-bank``,
+                                                                        ``make final-top``
+GDS                    ``build/flow/pce_bank/final.gds``,               ``make final-bank``,
+                       ``build/flow/pce_top/final.gds`` (banks merged)  ``make final-top``
+SPEF                   ``build/flat/pce_bank.spef``,                    ``make flat-spef``
+                       ``build/flat/pce_top.spef``
+SDC, by mode           ``constraints/pce_top_func.sdc``,                in the repository
                        ``constraints/pce_top_shift.sdc``
-=====================  =============================================  =======================
+top LEF and Liberty    none                                             not built yet
+=====================  ===============================================  ===========================
 
-The bank's views are taken from placement until the bank routes. A hand-off is made from the
-routed database of each level, with the views regenerated from it.
+The bank's LEF and its three Liberty views are written from the routed bank, each corner in a
+session of its own, and the Liberty views are timed on its extracted wires and its built clock
+tree. The typical view serves the top's power and drop analysis. ``make abstract-bank-place``
+writes the same views from the placed bank into ``build/views/pce_bank/place/``, so that the top
+can start before the bank is routed.
+
+``make flat-spef`` extracts each level once from its final layout with the platform's rules, for
+the project's flat timing, and the top's file holds each bank as its abstract. Sign-off extracts
+its own parasitics for each corner into its own folder, and no make target writes SPEF per corner.
 
 Port timing
 ===========
@@ -61,6 +70,15 @@ is asynchronous and needs no timing from the chip, but it must be free of glitch
 across at least one rising edge. In ``shift`` the scan ports take 1.5 ns of the 5 ns period
 outside the block.
 
+Clock
+=====
+
+The top's tree runs a trunk from the ``clk`` pin to the die centre and an H-tree along the spine
+to one tap per column. It is balanced against the bank's own insertion delay, so that the
+registers on both sides of every bank port are aligned. In the routed bank the mean clock arrival
+at the registers is 225.6 ps at the slow corner and 120.4 ps at the fast corner (run R05). The
+top's insertion delay at its ``clk`` pin is not yet recorded.
+
 Timestamp bus
 =============
 
@@ -75,10 +93,16 @@ Power
 =====
 
 The block's supply grid is on M8 and M9, joined through M7 to the banks' M6 straps. It is fed from
-a regular bump array on M9, whose pitch will be fixed in the power plan and given to sign-off as
-the feed points. Static IR drop is limited to 3% per rail, 2.2% in the top and 0.8% inside the
-banks. Each of the 96 SRAMs is taken as 2 mW on top of its Liberty power. The block's power has not
-been measured yet.
+a bump array on M9 in which VDD and VSS columns alternate 27 um apart, so that each net has a bump
+every 54 um in both directions, and each bump stands on an M9 strap of its own net. The top's
+power grid script writes the feed points, three along the strap under each bump, and the top's
+sign-off configuration takes them as its supply sources. Static IR drop is limited to 3% per rail,
+2.2% in the top and 0.8% inside the banks. Each of the 96 SRAMs is taken as 2 mW on top of its
+Liberty power.
+
+A bank draws 59.0 mW in the workload run, 48.6 mW of it in its SRAMs, and its drop is 0.32%
+(run R05). Both figures rest on the SRAM's typical-only view with 2 mW added, so they are
+estimates. The top's power and drop are not yet measured.
 
 The block uses every layer up to M9 (signals to M7, supply on M8 and M9), so the chip routes
 nothing across it.
@@ -87,16 +111,27 @@ Scan
 ====
 
 The block has 32 scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 200 MHz with
-``scan_en`` = 1. Chains 4b to 4b + 3 pass through bank b and a share of the top's registers. In
-shift mode the clock gates are forced on and every SRAM is disabled. The reset synchronizer is not
-scanned. The chain lengths are set when the chains are stitched in layout and are not known yet.
+``scan_en`` = 1. Chains 4b to 4b + 3 pass through the four chains of bank b and a share of the
+top's registers. In shift mode the clock gates are forced on and every SRAM is disabled. The reset
+synchronizer is not scanned.
+
+=========  ======  ==============================================
+level      chains  flops per chain
+=========  ======  ==============================================
+pce_bank   4       772, 770, 770, 770
+pce_top    32      868 to 872, each one bank chain and a top share
+=========  ======  ==============================================
+
+These lengths come from the scan shift simulation through every chain on the routed netlists
+(``make sim-scan-bank sim-scan-top``), which passes. ASAP7's scan flop has only an inverting
+output, so every stage inverts. Every chain is even, so no chain inverts from ``scan_in`` to
+``scan_out``.
 
 Open items
 ==========
 
-- Routing, extraction and GDS at both levels, and the views built from them.
-- Sign-off at both levels, flat timing with extracted parasitics across the hierarchy, and the
-  latency measured per bank in the netlist testbench.
-- The power plan with the bump pitch, and the IR-drop check at both levels.
-- The scan shift simulation through every chain.
-- The outline, which is fixed at RTL freeze from the trial synthesis area.
+- Sign-off of the top, with its ir check, and then of the block as a whole.
+- Flat timing with extracted parasitics across the hierarchy, and the latency per bank in the
+  netlist testbench on the top's routed netlist, both still to be recorded in a run.
+- The top's LEF and Liberty views, which no make target builds yet.
+- The top's power.
