@@ -289,5 +289,7 @@ Every port except ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` is register
 operation. When ``rst_n`` at the bank pin is high from cycle m on, the top sends ``seg_rd`` no
 earlier than cycle m + 2. During reset ``est_valid`` is 0 and no SRAM is enabled. After a
 malformed frame two reads of one triple may fall within four cycles, and the bank must then
-neither hang nor lose a write of a legal sequence. The port budgets are derived in the
-specification (``plan.rst``, *Bank port budgets*).
+neither hang nor lose a write of a legal sequence. A beat without its read command, a read
+command without a beat, and the cap and threshold that the bank uses before its first ``seg_sof``
+are specified in ``plan.rst`` (*Memory organization* and *Pixel rules*). The port budgets are
+derived in the specification (``plan.rst``, *Bank port budgets*).
