@@ -35,7 +35,7 @@ CI_TOP_TARGETS := final-top placed-def-top
 
 CI_STEPS := function-top function-bank flow-bank flow-top early-bank early-top layout-bank layout-top \
 	floorplan-bank floorplan-top vt-bank vt-top cells selftest equiv-bank equiv-top scan-bank scan-top xcheck \
-	latency-netlist sim-selftest flat
+	latency-netlist sim-selftest flat sram-model
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -129,6 +129,9 @@ ci-equiv-top: ci-flow-top
 # NETLIST SIMULATIONS
 # Scan shift through every chain, no unknown control output after reset, and each bank's latency on the final
 # netlists.
+ci-sram-model:
+	$(call ci_step,sram-model,$(MAKE) --no-print-directory sim-sram-model)
+
 ci-scan-bank: ci-flow-bank
 	$(call ci_step,scan-bank,$(MAKE) --no-print-directory sim-scan-bank)
 

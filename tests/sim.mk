@@ -18,10 +18,10 @@ SIM_TOP_NETLIST ?= $(firstword $(wildcard build/flow/pce_top/final.v \
 SIM_BANK_SOURCES = $(SIM_NETLIST_MODELS) $(SIM_BANK_NETLIST)
 SIM_TOP_SOURCES = $(SIM_BANK_SOURCES) $(SIM_TOP_NETLIST)
 
-.PHONY: sim sim-scan-bank sim-scan-top sim-xcheck sim-xcheck-rtl sim-xcheck-netlist sim-latency-netlist \
+.PHONY: sim sim-sram-model sim-scan-bank sim-scan-top sim-xcheck sim-xcheck-rtl sim-xcheck-netlist sim-latency-netlist \
 	sim-selftest
 
-sim: sim-scan-bank sim-scan-top sim-xcheck sim-latency-netlist
+sim: sim-scan-bank sim-scan-top sim-xcheck sim-latency-netlist sim-sram-model
 
 # CELL MODELS
 # The standard cells are modelled from the kit's Liberty, which covers every threshold voltage. Function does
@@ -42,6 +42,22 @@ sim_require = for file in $(1); do \
 
 # $(call sim_elapsed,NAME,START)
 sim_elapsed = echo "$(1): $$(( $$(date +%s) - $(2) )) s"
+
+# SRAM MODEL
+# The direct test of the macro's model passes only on its closing line, since it reports each error with a
+# plain line. The kit's own model, which ORs writes into the old word, is its bad input.
+SRAM_MODEL ?= models/fakeram_256x64.v
+
+sim-sram-model:
+	@mkdir -p $(SIM_DIR)/sram_model
+	@$(call sim_require,$(SRAM_MODEL)); \
+	$(call simulate,sram_model_tb,$(SRAM_MODEL) tests/sram_model_tb.sv,$(SIM_DIR)/sram_model/run.log); \
+	if grep -q 'BENCH FAIL' $(SIM_DIR)/sram_model/run.log || \
+	  [ "$$(grep 'BENCH' $(SIM_DIR)/sram_model/run.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  grep 'BENCH' $(SIM_DIR)/sram_model/run.log | head -n 5; \
+	  echo "FAIL sram_model $(SRAM_MODEL)"; echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	echo "PASS sram_model $(SRAM_MODEL)"; echo "1 passed, 0 failed"
 
 # SCAN SHIFT
 # The chains are traced in the netlist first, which gives the shift length. The shift run then shows each
@@ -160,6 +176,9 @@ sim-selftest: $(SIM_CELLS)
 		-o $(SIM_CASES)/rtl_reset_removed && \
 		$(SIM_MAKE) sim-xcheck-rtl SIM_DIR=$(SIM_CASES)/xcheck_reset_removed \
 		SIM_RTL="$(patsubst rtl/%,$(SIM_CASES)/rtl_reset_removed/%,$(SIM_RTL))")
+	$(call sim_expect_failure,sram_model_ors_writes,FAIL sram_model, \
+		$(SIM_MAKE) sim-sram-model SRAM_MODEL=$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
+		SIM_DIR=$(SIM_CASES)/sram_model_ors_writes)
 	$(call sim_expect_failure,latency_over_limit,FAIL latency_bank_6 17_cycles <=16, \
 		python3 scripts/bench_latency.py tests/cases/latency_over_limit.log --status 0)
 
