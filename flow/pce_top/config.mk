@@ -27,6 +27,7 @@ export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/pce_bank/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/rows.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
