@@ -150,7 +150,7 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256
 
 $(eval $(call stamp,$(TOP_FLOW)/floorplan.sha256,$(TOP_SYNTH)/synth.v $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) \
 	flow/pce_top/floorplan.tcl flow/pce_bank/scan_swap.tcl flow/pce_top/pdn.tcl flow/pce_top/rows.tcl \
-	tools/tools.mk,$(TOP_SETTINGS)))
+	tools/router_top.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOW)/floorplan.sha256
 	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
 	$(call flow_start,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,constraints/pce_top_func.sdc)

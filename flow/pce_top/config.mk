@@ -29,6 +29,9 @@ export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/rows.tcl
 
+# The router's own settings, which tools/ holds.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/tools/router_top.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
