@@ -260,3 +260,15 @@ set spine_high [um [expr {$spine_top - $row_height}]]
 set_io_pin_constraint -pin_names [port_names {in_* rst_n scan_en scan_in*}] -region left:$spine_low-$spine_high
 set_io_pin_constraint -pin_names [port_names {est_* scan_out*}] -region right:$spine_low-$spine_high
 place_pins -hor_layers {M4 M6} -ver_layers M5
+
+# RESET SYNCHRONIZER
+# The synchronizer has a fence of two rows at the west end of the spine, beside the rst_n pin. Left free, the
+# placer drew it toward the output stage at the east end, which its output also resets, and the path from rst_n,
+# which has one period from the mean clock arrival, spent 300 ps of buffers on the way there.
+set reset_pin [lindex [[$block findBTerm rst_n] getBPins] 0]
+set reset_y [expr {([[$reset_pin getBBox] yMin] + [[$reset_pin getBBox] yMax]) / 2}]
+set synchronizer [instances_of u_reset_sync]
+set width [snap_up [expr {4 * [cell_area $synchronizer] / (2 * $row_height)}] $site_width]
+set y [snap_down [expr {$reset_y - $row_height}] $row_height]
+set y [expr {min(max($y, $spine_y), $spine_top - 2 * $row_height)}]
+fence reset_sync $synchronizer [$core xMin] $y [expr {[$core xMin] + $width}] [expr {$y + 2 * $row_height}]
