@@ -122,12 +122,13 @@ proc pin_centre {iterm} {
 }
 
 # PORT PATHS
-# Placement left only buffers between a bank's scan_out pin and its port. They go, and the port gets a buffer
-# of its own beside its pin, like every other port.
+# Placement left only buffers and pairs of inverters between a bank's scan_out pin and its port. They go, and the
+# port gets a buffer of its own beside its pin, like every other port.
 proc port_path {bterm} {
     set net [$bterm getNet]
     set nets {}
     set buffers {}
+    set inverters 0
     while {1} {
         lappend nets $net
         set drivers {}
@@ -141,7 +142,13 @@ proc port_path {bterm} {
         }
         set driver [lindex $drivers 0]
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inverters
+        } elseif {![string match BUF* $master]} {
+            if {$inverters % 2} {
+                error "the path to [$bterm getName] has an odd number of inverters"
+            }
             return [list $driver $nets $buffers]
         }
         lappend buffers $inst
