@@ -183,9 +183,7 @@ remove_rows [$core xMin] $north_y $west_x $north_top
 remove_rows $east_x $south_y [$core xMax] $spine_y
 remove_rows $east_x $north_y [$core xMax] $north_top
 
-# The timestamp stations at the ends of the central channels are sized for their cells at a quarter density. The
-# rest is for the hold buffers of the ts_south and ts_north paths, about three a bit, which join the fence
-# because they sit beside the station's flops.
+# The timestamp stations at the ends of the central channels are sized for their cells at a quarter density.
 set station_length [snap_up [expr {4 * [cell_area [instances_of u_ts_station1]] / $channel}] $row_height]
 for {set column 0} {$column < 3} {incr column} {
     set x1 [expr {$west_x + $column * $column_pitch + $bank_width}]
@@ -204,31 +202,43 @@ for {set column 0} {$column < 3} {incr column} {
 # of the central channel, the spine at the die centre and the north end of the channel. Each column station
 # stands across the spine at the middle of its column, at half density, so that the rest of the top logic keeps
 # the spine on both sides of it.
-proc fence {name insts x1 y1 x2 y2} {
+proc fence {name insts boxes} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $insts {
         $group addInst $inst
     }
-    puts [format "Fence %s: %d cells in %.3f %.3f %.3f %.3f" $name [llength $insts] [um $x1] [um $y1] [um $x2] \
-        [um $y2]]
+    puts [format "Fence %s: %d cells in %s" $name [llength $insts] \
+        [join [lmap box $boxes {format "%.3f %.3f %.3f %.3f" {*}[lmap value $box {um $value}]}] ", "]]
 }
 
+# The hold buffers of the timestamp bits join the fence of their station, and at the fast corner the ts_south
+# inputs need about six LVT buffers a bit, which filled station 1's part of the channel to 80%. So stations 1 and
+# 3 also take the edge band beside the end of the channel, one channel width on either side.
 set channel_x [expr {$west_x + $column_pitch + $bank_width}]
-fence ts_station1 [instances_of u_ts_station1] $channel_x [$core yMin] [expr {$channel_x + $channel}] \
-    [expr {[$core yMin] + $station_length}]
-fence ts_station2 [instances_of u_ts_station2] $channel_x $spine_y [expr {$channel_x + $channel}] $spine_top
-fence ts_station3 [instances_of u_ts_station3] $channel_x [expr {[$core yMax] - $station_length}] \
-    [expr {$channel_x + $channel}] [$core yMax]
+set south_boxes [list [list $channel_x [$core yMin] [expr {$channel_x + $channel}] \
+    [expr {[$core yMin] + $station_length}]]]
+set north_boxes [list [list $channel_x [expr {[$core yMax] - $station_length}] [expr {$channel_x + $channel}] \
+    [$core yMax]]]
+foreach x [list [expr {$channel_x - $channel}] [expr {$channel_x + $channel}]] {
+    lappend south_boxes [list $x [$core yMin] [expr {$x + $channel}] $south_y]
+    lappend north_boxes [list $x $north_top [expr {$x + $channel}] [$core yMax]]
+}
+fence ts_station1 [instances_of u_ts_station1] $south_boxes
+fence ts_station2 [instances_of u_ts_station2] [list [list $channel_x $spine_y [expr {$channel_x + $channel}] \
+    $spine_top]]
+fence ts_station3 [instances_of u_ts_station3] $north_boxes
 
 for {set column 0} {$column < 4} {incr column} {
     set station [instances_of "g_station\[$column\].u_station"]
     set width [snap_up [expr {2 * [cell_area $station] / ($spine_top - $spine_y)}] $site_width]
     set x [snap_down [expr {$west_x + $column * $column_pitch + ($bank_width - $width) / 2}] $site_width]
-    fence column_station$column $station $x $spine_y [expr {$x + $width}] $spine_top
+    fence column_station$column $station [list [list $x $spine_y [expr {$x + $width}] $spine_top]]
 }
 
 # PINS
@@ -271,4 +281,5 @@ set synchronizer [instances_of u_reset_sync]
 set width [snap_up [expr {4 * [cell_area $synchronizer] / (2 * $row_height)}] $site_width]
 set y [snap_down [expr {$reset_y - $row_height}] $row_height]
 set y [expr {min(max($y, $spine_y), $spine_top - 2 * $row_height)}]
-fence reset_sync $synchronizer [$core xMin] $y [expr {[$core xMin] + $width}] [expr {$y + 2 * $row_height}]
+fence reset_sync $synchronizer \
+    [list [list [$core xMin] $y [expr {[$core xMin] + $width}] [expr {$y + 2 * $row_height}]]]
