@@ -163,16 +163,19 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_FLOW)/place.sha256
 	rm -f $(TOP_RESULTS)/3_*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,place) > $(TOP_FLOW)/place.log 2>&1
 
-# The trunk, the H-tree and the taps are built ahead of the tree builder. The taps are balanced and timing is
-# repaired after it, against the bank's timing views.
+# The trunk, the H-tree and the taps are built ahead of the tree builder. After it the taps are balanced on
+# global routes, against the mean clock arrival of the bank's registers by its timing views, and timing is
+# repaired.
 $(eval $(call stamp,$(TOP_FLOW)/cts.sha256,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) \
-	flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl tools/tools.mk,$(TOP_SETTINGS)))
+	flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl flow/pce_top/clock_groups.tcl tools/tools.mk, \
+	$(TOP_SETTINGS)))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_FLOW)/cts.sha256
 	rm -f $(TOP_RESULTS)/4_*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,cts) > $(TOP_FLOW)/cts.log 2>&1
 
 # Global routing is a stage of its own, so that congestion can be judged before the detailed routing.
-$(eval $(call stamp,$(TOP_FLOW)/grt.sha256,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) tools/tools.mk,$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP_FLOW)/grt.sha256,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_SDC) \
+	flow/pce_top/route_constraints.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/grt.sha256
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,grt) > $(TOP_FLOW)/grt.log 2>&1

@@ -4,7 +4,7 @@
 set_wire_rc -clock -layer M5
 
 # The flow sources this file inside a procedure, so the values that the procedures below share are global.
-global spine_y site_width row_height trunk_master
+global spine_y site_width row_height trunk_master sinks
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
@@ -20,40 +20,6 @@ proc um {value} {
 
 proc box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# BANK INSERTION DELAY
-# The bank's timing view gives the delay of its own tree from its clock pin to its registers as the clock tree
-# path of pin clk, early and late, by the slew at the pin. The tree builder reads it from there and starts each
-# bank that much ahead of the top's registers on the same tap. It is printed here for the record, at the
-# sharpest slew.
-proc clock_tree_path {lib_file} {
-    set file [open $lib_file]
-    set text [read $file]
-    close $file
-    set start [string first {pin("clk")} $text]
-    if {$start < 0} {
-        error "no pin clk in $lib_file"
-    }
-    set end [string first {pin(} $text [expr {$start + 1}]]
-    set pin [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    set delays {}
-    foreach kind {min max} {
-        if {![regexp "timing_type : ${kind}_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\[,\"\]" $pin -> delay]} {
-            error "no ${kind}_clock_tree_path on pin clk in $lib_file"
-        }
-        lappend delays $delay
-    }
-    return $delays
-}
-
-foreach corner {SLOW FAST} {
-    foreach lib_file $::env(${corner}_LIB_FILES) {
-        if {[string match *pce_bank* [file tail $lib_file]]} {
-            lassign [clock_tree_path $lib_file] early late
-            puts [format "Bank insertion delay, %s view: %.1f to %.1f ps" [string tolower $corner] $early $late]
-        }
-    }
 }
 
 # TAPS
@@ -80,8 +46,8 @@ for {set column 0} {$column < 4} {incr column} {
 set centre_x [expr {([lindex $tap_x 1] + [lindex $tap_x 2]) / 2}]
 
 # BUFFERS
-# A buffer that would fall inside a station's fence stands just west of it, because the fence takes only the
-# station's own cells.
+# A buffer that would fall inside a station's fence on the spine stands just west of it, because the fence takes
+# only the station's own cells.
 proc fence_free_x {x width} {
     global spine_y site_width
     foreach region [[ord::get_db_block] getRegions] {
@@ -97,14 +63,13 @@ proc fence_free_x {x width} {
 
 # A buffer and the net that it drives take different names, because a parasitics reader takes a node of a net
 # for a pin of the instance of the same name.
-proc trunk_buffer {name x input} {
-    global spine_y site_width row_height trunk_master
+proc trunk_buffer {name x y input} {
+    global site_width row_height trunk_master
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set width [$trunk_master getWidth]
-    set x [expr {max([$core xMin], [fence_free_x [expr {$x - $width / 2}] $width])}]
+    set x [expr {max([$core xMin], $x - [$trunk_master getWidth] / 2)}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-    set y [expr {[$core yMin] + (($spine_y - [$core yMin]) / $row_height) * $row_height}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
     set inst [odb::dbInst_create $block $trunk_master ${name}_buffer]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -115,14 +80,21 @@ proc trunk_buffer {name x input} {
     return $output
 }
 
+proc spine_buffer {name x input} {
+    global spine_y trunk_master
+    set x [fence_free_x [expr {$x - [$trunk_master getWidth] / 2}] [$trunk_master getWidth]]
+    return [trunk_buffer $name [expr {$x + [$trunk_master getWidth] / 2}] $spine_y $input]
+}
+
 # SINKS
-# Every sink leaves the port's net first. The timestamp stations belong to the centre. Each bank and every other
+# Every sink leaves the port's net first. Each timestamp station has a tap of its own. Each bank and every other
 # register go to the tap of their column, split halfway between neighbouring taps.
+set stations {1 south 2 centre 3 north}
 set sinks [dict create]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match {u_ts_station*} [$inst getName]]} {
-        set group centre
+    if {[regexp {^u_ts_station(\d)} [$inst getName] -> station]} {
+        set group [dict get $stations $station]
     } else {
         if {[[$inst getMaster] isBlock]} {
             lassign [box_centre [$iterm getBBox]] x
@@ -148,21 +120,27 @@ set pin_x [lindex [box_centre [[lindex [$clock_port getBPins] 0] getBBox]] 0]
 set stages [expr {int(ceil(double($centre_x - $pin_x) / $step))}]
 set net $clock_net
 for {set stage 0} {$stage < $stages} {incr stage} {
-    set net [trunk_buffer clk_trunk_$stage [expr {$pin_x + $stage * ($centre_x - $pin_x) / $stages}] $net]
+    set net [spine_buffer clk_trunk_$stage [expr {$pin_x + $stage * ($centre_x - $pin_x) / $stages}] $net]
 }
-set centre_net [trunk_buffer clk_centre $centre_x $net]
+set centre_net [spine_buffer clk_centre $centre_x $net]
 
 # H-TREE
 # From the die centre a branch runs to the middle of each half, and from there to the two taps of that half, so
-# every column tap is the same length of wire and the same number of buffers from the centre. The timestamp
-# stations' tap stands at the centre behind two buffers as well.
-set west_net [trunk_buffer clk_west [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] $centre_net]
-set east_net [trunk_buffer clk_east [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}] $centre_net]
-set middle_net [trunk_buffer clk_middle $centre_x $centre_net]
-set tap_nets {}
-foreach group {0 1 2 3 centre} branch [list $west_net $west_net $east_net $east_net $middle_net] \
-    x [concat $tap_x [list $centre_x]] {
-    set net [trunk_buffer clk_tap_$group $x $branch]
+# every column tap is the same length of wire and the same number of buffers from the centre. Two more branches
+# run down and up the central channels to the taps of stations 1 and 3, and a short one feeds station 2. Each long
+# branch has a driver of its own at the centre, so that no buffer drives two long wires, whose delay the router's
+# extraction and sign-off's then read up to 30 ps apart.
+set west_net [spine_buffer clk_west [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}] \
+    [spine_buffer clk_west_arm $centre_x $centre_net]]
+set east_net [spine_buffer clk_east [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}] \
+    [spine_buffer clk_east_arm $centre_x $centre_net]]
+set station_nets [dict create \
+    south [spine_buffer clk_south_arm $centre_x $centre_net] \
+    centre [spine_buffer clk_middle $centre_x $centre_net] \
+    north [spine_buffer clk_north_arm $centre_x $centre_net]]
+
+proc connect_sinks {group net} {
+    global sinks
     set banks 0
     foreach iterm [dict get $sinks $group] {
         $iterm connect $net
@@ -170,9 +148,37 @@ foreach group {0 1 2 3 centre} branch [list $west_net $west_net $east_net $east_
             incr banks
         }
     }
-    puts [format "Clock tap %s at %.1f um: %d banks, %d registers" $group [um $x] $banks \
+    puts [format "Clock tap %s: %d banks, %d registers" $group $banks \
         [expr {[llength [dict get $sinks $group]] - $banks}]]
-    lappend tap_nets [$net getName]
+    return [$net getName]
+}
+
+set tap_nets {}
+foreach group {0 1 2 3} branch [list $west_net $west_net $east_net $east_net] x $tap_x {
+    lappend tap_nets [connect_sinks $group [spine_buffer clk_tap_$group $x $branch]]
+}
+
+# Stations 1 and 3 stand about 150 um from the spine, at the ends of the central channels. Their taps stand in
+# the middle of their fences, which the tap buffers join, so that a trunk buffer drives each long wire down the
+# channel and the tree builder makes only the local tree of each station. Left to the tree builder, that wire
+# hung on a small buffer and came out 20 ps later routed than estimated.
+foreach {station group} $stations {
+    set box [lindex [[$block findRegion ts_station$station] getBoundaries] 0]
+    set net [trunk_buffer clk_tap_$group {*}[box_centre $box] [dict get $station_nets $group]]
+    [$block findGroup ts_station$station] addInst [[$net getFirstOutput] getInst]
+    lappend tap_nets [connect_sinks $group $net]
+}
+
+# WIDE WIRES
+# The trunk and the H-tree run up to 150 um without a buffer. Sign-off's extraction takes such a wire as one
+# lumped piece, which read the arm down the central channel 20 ps slower than the router's own extraction did, at
+# both corners, so the taps of the timestamp stations came out late. Wires of five times the least width on M6
+# and M7, and the next legal width on M4 and M5, cut the arms' resistance and that difference about fivefold.
+create_ndr -name clock_trunk -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+foreach net [$block getNets] {
+    if {[regexp {^clk_(trunk_\d+|centre|west|east|middle|\w+_arm)$} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
 }
 
 # TREE

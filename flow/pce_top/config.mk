@@ -43,11 +43,18 @@ export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+
+# Setup and hold are repaired 30 ps past zero, for what the routed and extracted wires take off the global
+# routes: up to 20 ps of hold at the port registers at the fast corner, and the 10 ps of setup by which flat timing
+# reads the timestamp inputs tighter, since the banks' registers, which set its mean clock arrival, come a little
+# later than the top's.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 30
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_constraints.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl
