@@ -185,13 +185,24 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_FLOW)/route.sha256
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,route) > $(TOP_FLOW)/route.log 2>&1
 
-# The final database, its DEF, netlist and GDS, with the bank's GDS merged. The final report times both corners
-# on the extracted wires. Sign-off takes the copies beside the stage folders.
+# The final database, its DEF, netlist and GDS, with the bank's GDS merged. The clock tree is trimmed first on
+# the routed wires as sign-off extracts them. The final report times both corners on the extracted wires.
+# Sign-off takes the copies beside the stage folders.
+TOP_EXTRACT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BANK_VIEWS)/pce_bank.lef
+
 $(eval $(call stamp,$(TOP_FLOW)/final.sha256,$(TOP_RESULTS)/5_route.odb $(BANK_FLOW)/final.gds $(TOP_CONFIG) \
-	flow/pce_top/final_report.tcl flow/pce_top/final_timing.tcl tools/tools.mk,$(TOP_SETTINGS)))
+	$(TOP_SDC) $(TOP_BANK_VIEWS) flow/export_def.tcl scripts/flat_extract.tcl flow/pce_top/clock_trim.tcl \
+	flow/pce_top/clock_groups.tcl flow/pce_top/final_report.tcl flow/pce_top/final_timing.tcl tools/tools.mk, \
+	$(TOP_SETTINGS)))
 $(TOP_FLOW)/final.def: $(TOP_FLOW)/final.sha256
-	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW)/final.def $(TOP_FLOW)/final.gds $(TOP_FLOW)/final.v
-	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,finish) > $(TOP_FLOW)/final.log 2>&1
+	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW)/final.def $(TOP_FLOW)/final.gds $(TOP_FLOW)/final.v $(TOP_FLOW)/route.*
+	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$(TOP_FLOW)/route.def \
+	  $(call layout_script,flow/export_def.tcl,$(TOP_FLOW)/route_def.log)
+	FLOW_HOME=$(FLOW_HOME) FLAT_LEFS="$(TOP_EXTRACT_LEFS)" FLAT_DEF=$(TOP_FLOW)/route.def \
+	  FLAT_SPEF=$(TOP_FLOW)/route.spef $(call extract,scripts/flat_extract.tcl,$(TOP_FLOW)/route_extract.log)
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,finish) \
+	  CLOCK_TRIM_SPEF=$(CURDIR)/$(TOP_FLOW)/route.spef > $(TOP_FLOW)/final.log 2>&1
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FLOW)/final.v
 	cp $(TOP_RESULTS)/6_final.def $@
