@@ -270,3 +270,4 @@ clean:
 include scripts/checks.mk
 include tests/sim.mk
 include scripts/ci.mk
+include scripts/flat.mk
