@@ -263,7 +263,8 @@ item scan_flops {
 
 # SCAN CHAINS
 # A chain runs from a scan_in port through scan flops, and at the top through one chain of a bank, to a
-# scan_out port. Buffers and inverters on the way are looked through.
+# scan_out port. Buffers and inverters on the way, clock inverters that repair uses as buffers too, are looked
+# through.
 proc scan_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
@@ -287,7 +288,7 @@ proc scan_source {net} {
         set inst [$driver getInst]
         set master [$inst getMaster]
         set pin [[$driver getMTerm] getName]
-        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
             set net [[$inst findITerm A] getNet]
             continue
         }
