@@ -158,7 +158,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOW)/floorplan.sha256
 
 # The scan chains are stitched after global placement, by location.
 $(eval $(call stamp,$(TOP_FLOW)/place.sha256,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) \
-	flow/pce_top/scan_stitch.tcl tools/tools.mk,$(TOP_SETTINGS)))
+	flow/pce_top/scan_stitch.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/3_place.odb: $(TOP_FLOW)/place.sha256
 	rm -f $(TOP_RESULTS)/3_*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,place) > $(TOP_FLOW)/place.log 2>&1
@@ -167,15 +167,15 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_FLOW)/place.sha256
 # global routes, against the mean clock arrival of the bank's registers by its timing views, and timing is
 # repaired.
 $(eval $(call stamp,$(TOP_FLOW)/cts.sha256,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) \
-	flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl flow/pce_top/clock_groups.tcl tools/tools.mk, \
-	$(TOP_SETTINGS)))
+	flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl flow/pce_top/clock_groups.tcl \
+	flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_FLOW)/cts.sha256
 	rm -f $(TOP_RESULTS)/4_*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,cts) > $(TOP_FLOW)/cts.log 2>&1
 
 # Global routing is a stage of its own, so that congestion can be judged before the detailed routing.
 $(eval $(call stamp,$(TOP_FLOW)/grt.sha256,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_SDC) \
-	flow/pce_top/route_constraints.tcl tools/tools.mk,$(TOP_SETTINGS)))
+	flow/pce_top/route_constraints.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/grt.sha256
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,grt) > $(TOP_FLOW)/grt.log 2>&1

@@ -34,6 +34,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/tools/router_top.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/data_cells.tcl
+export PRE_RESIZE_TCL = $(TOP_DIR)/data_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 
 # CLOCK TREE

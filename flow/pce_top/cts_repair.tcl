@@ -373,6 +373,7 @@ unset_case_analysis [get_ports scan_en]
 # corner than at the fast one, against 1.7 to 1.8 times, and the hold buffers of the timestamp inputs, which have
 # to stay inside the window between setup at the slow corner and hold at the fast one, filled it in RVT.
 set_dont_use [get_lib_cells */BUFx*_ASAP7_75t_R]
+source [file join [file dirname [info script]] data_cells.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

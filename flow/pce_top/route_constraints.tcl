@@ -11,3 +11,4 @@ unset_case_analysis [get_ports scan_en]
 
 # Repairs keep to LVT and SLVT buffers, as at the tree.
 set_dont_use [get_lib_cells */BUFx*_ASAP7_75t_R]
+source [file join [file dirname [info script]] data_cells.tcl]
