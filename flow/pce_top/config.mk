@@ -46,12 +46,13 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CONSTRAINTS = $(SDC_FILE)
 
-# Setup and hold are repaired 30 ps past zero, for what the routed and extracted wires take off the global
-# routes: up to 20 ps of hold at the port registers at the fast corner, and the 10 ps of setup by which flat timing
-# reads the timestamp inputs tighter, since the banks' registers, which set its mean clock arrival, come a little
-# later than the top's.
-export SETUP_SLACK_MARGIN = 30
-export HOLD_SLACK_MARGIN = 30
+# Global routes read the long wires of the top's ports, from the timestamp and scan pins to their registers and
+# banks, slower than sign-off's extraction does: 25 to 40 ps of setup at the slow corner and 10 to 15 ps of hold
+# at the fast corner went the other way once routed. Every other path has over 60 ps of setup, so setup is
+# repaired only 5 ps past zero and hold 35 ps. A hold margin that the setup margin leaves no room for stops the
+# repair of that end altogether.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 35
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

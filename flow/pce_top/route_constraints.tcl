@@ -12,3 +12,7 @@ unset_case_analysis [get_ports scan_en]
 # Repairs keep to LVT and SLVT buffers, as at the tree.
 set_dont_use [get_lib_cells */BUFx*_ASAP7_75t_R]
 source [file join [file dirname [info script]] data_cells.tcl]
+
+# The repair on global routes keeps an eighth of each slew limit in hand. On the long wires to the ts_north pins
+# the routed slew came out 11% over the limit, where the global routes had read it under.
+set ::env(SLEW_MARGIN) 12
