@@ -61,6 +61,15 @@ input_ns = [0.0, 1.500]
 name = "scan_out*"
 output_ns = [0.0, 1.500]
 
+# In functional mode scan_en holds every scan flop on its functional input, so the scan inputs are never
+# sampled and their setup is not timed. They carry data only in shift mode, where they are timed.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_bank[*].u_bank.scan_in"]
+modes = ["func"]
+reason = "scan data moves only in shift mode; in functional mode scan_en is held low and no scan input is sampled"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

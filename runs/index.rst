@@ -1,0 +1,121 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner for setup and at the fast
+corner for hold, in ps; overflow is the global router's count of edges over capacity after its last
+pass; DRC is the router's violation count after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - R01
+     - ec3bb2e
+     - bank, top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank 10,889.5 um2 of cells and SRAMs
+   * - R02
+     - ec3bb2e
+     - bank
+     - placement, ideal clock
+     - -37.2
+     - -68.7
+     - -9.9
+     - 0 (trial)
+     - n/a
+     - die 140.454 x 140.670 um
+   * - R03
+     - ecae266
+     - top
+     - placement, ideal clock
+     - +63.8
+     - 0
+     - -4.2
+     - 10 edges over by one
+     - n/a
+     - die 617.382 x 329.940 um
+   * - R04
+     - 158508d
+     - top (RTL)
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R05
+     - 2330c06
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - die 19,758 um2, utilization 61.38%
+   * - R06
+     - d3d090a
+     - bank (RTL)
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R07
+     - 4bafd93
+     - top
+     - routed, partial sign-off
+     - +5.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - die 617.382 x 329.940 um
+   * - R08
+     - 1fbb11c
+     - top
+     - routed, partial sign-off, flat timing
+     - +23.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 17,308 placed cells, 2,384 um2
+   * - R09
+     - 0730dfb
+     - both
+     - CI on a fresh clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R10
+     - 1fbb11c
+     - top
+     - sign-off, SIGNOFF FAIL (crossings, ir, drc)
+     - +23.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - die 203,699 um2, 493.7 mW
