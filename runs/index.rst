@@ -119,3 +119,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - die 203,699 um2, 493.7 mW
+   * - R11
+     - 8aefe73
+     - both
+     - RTL freeze
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - outlines as in R05 and R10
