@@ -129,3 +129,13 @@ pass; DRC is the router's violation count after detailed routing.
      - n/a
      - n/a
      - outlines as in R05 and R10
+   * - R12
+     - 0730dfb
+     - both
+     - scan shift, unknown outputs, netlist latency, flat timing
+     - +21.7 (flat)
+     - 0
+     - +10.0 (flat)
+     - n/a
+     - n/a
+     - n/a
