@@ -4,20 +4,37 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
+
+# BUMP COLUMNS
+# VDD and VSS bump columns alternate 27 um apart and are centred on the die, so that each net has a bump every
+# 54 um in both directions.
+set pad 16.0
+set bump_pitch 54.0
+set columns [expr {int(floor(($die_width - $pad) / ($bump_pitch / 2))) + 1}]
+set column_x [expr {($die_width - ($columns - 1) * $bump_pitch / 2) / 2}]
+
 # TOP GRID
-# The rows are joined straight to the M7 straps. With a VDD and a VSS strap every 10.8 um, the drop along the M1
-# and M2 rails stays near 1 mV. Over the banks the same M7 straps meet the banks' M6 straps. M8 and M9 carry the
-# supply from the bumps.
-set strap_pitch 10.8
+# The rows are joined straight to the M7 straps, a VDD and a VSS strap every 10.8 um. M8 and M9 carry only the
+# supply, so their straps take the widest metal that the rules allow (2 um, with 1 um to the next strap), and
+# every third M9 strap of a net lies under a bump column of that net.
+set m7_pitch 10.8
+set strap_width 2.0
+set strap_pitch 6.0
+set m9_offset [expr {$column_x - $core_x - floor(($column_x - $core_x) / $strap_pitch) * $strap_pitch}]
+
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] -pitch $strap_pitch \
-    -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
-    -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] -pitch $strap_pitch \
-    -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -pitch $strap_pitch -offset 1.5
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -pitch $strap_pitch -offset $m9_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
@@ -26,45 +43,47 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GRID
-# The banks bring their supply on M6 straps that are symmetric about their centre line, so the same M7 straps
-# serve both rows. The cuts between M6 and M7 are spread to 78 nm, because the default arrays break the via
-# spacing rule.
-define_pdn_grid -name bank -voltage_domains CORE -macro -cells pce_bank -orient {R0 MX}
+# The banks bring their supply on M6 straps that are symmetric about their centre line, so one set of M7 straps
+# serves both rows. The drop analysis takes a bank's whole current at the middle of its M6 straps, so a VDD and a
+# VSS strap stand as a close pair astride the centre line, and the others alternate every 5.4 um on either side.
+# Without the pair the M6 straps carried each bank's current up to 6 um sideways and read 10 mV of drop.
+# The cuts between M6 and M7 are spread to 78 nm, because the default arrays break the via spacing rule.
+set bank [[ord::get_db] findMaster pce_bank]
+set bank_middle [expr {double([$bank getWidth]) / $dbu / 2}]
+set pair_gap 0.1
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells pce_bank -orient {R0 MX} -starts_with POWER
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing $pair_gap -pitch $m7_pitch \
+    -offset [expr {$bank_middle - (0.544 + $pair_gap) / 2}] -number_of_straps 1
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch \
+    -offset [expr {fmod($bank_middle - $m7_pitch / 4, $m7_pitch)}] -starts_with GROUND
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8}
 
-# BUMPS
-# The supply comes from a bump array on M9. VDD and VSS columns alternate 27 um apart, so that each net has a bump
-# every 54 um in both directions, and every bump stands on an M9 strap of its own net. Sign-off feeds each bump at
-# three points along that strap, which are written out for its configuration.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
-set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set first_vdd [expr {double([[$block getCoreArea] xMin]) / $dbu + 2.7}]
-set bump_pitch [expr {5 * $strap_pitch}]
-set pad 16.0
-
-set column_x [expr {$first_vdd + ceil(($pad / 2 - $first_vdd) / $strap_pitch) * $strap_pitch}]
+# BUMP PADS
+# A bump lands on a 16 um pad above M9, which meets the three M9 straps of its own net beneath it. Sign-off
+# feeds each pad at five points along each of those straps, which are written out for its configuration.
 set rows [expr {int(floor(($die_height - $pad) / $bump_pitch)) + 1}]
 set row_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 set sources(VDD) {}
 set sources(VSS) {}
-for {set column 0} {$column_x + $column * $bump_pitch / 2 <= $die_width - $pad / 2} {incr column} {
+for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$column_x + $column * $bump_pitch / 2}]
     set net [expr {$column % 2 ? "VSS" : "VDD"}]
     for {set row 0} {$row < $rows} {incr row} {
         set y [expr {$row_y + $row * $bump_pitch}]
-        foreach offset [list [expr {-$strap_pitch / 2}] 0 [expr {$strap_pitch / 2}]] {
-            lappend sources($net) [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        foreach dx [list -$strap_pitch 0 $strap_pitch] {
+            foreach dy {-6.0 -3.0 0.0 3.0 6.0} {
+                lappend sources($net) [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+            }
         }
     }
 }
 
 set feed [open $::env(REPORTS_DIR)/power_sources.toml w]
-puts $feed "# Written by flow/pce_top/pdn.tcl: the bump array's feed points, for the \[power\] table of the top."
+puts $feed "# Written by flow/pce_top/pdn.tcl: the bump pads' feed points, for the \[power\] table of the top."
 foreach net {VDD VSS} {
     puts $feed "sources.$net = \[[join $sources($net) {, }]\]"
 }
 close $feed
-puts "Bumps: [expr {[llength $sources(VDD)] / 3}] VDD, [expr {[llength $sources(VSS)] / 3}] VSS, every\
+puts "Bumps: [expr {[llength $sources(VDD)] / 15}] VDD, [expr {[llength $sources(VSS)] / 15}] VSS, every\
     $bump_pitch um for each net"
