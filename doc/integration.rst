@@ -93,16 +93,16 @@ Power
 =====
 
 The block's supply grid is on M8 and M9, joined through M7 to the banks' M6 straps. It is fed from
-a bump array on M9 in which VDD and VSS columns alternate 27 um apart, so that each net has a bump
-every 54 um in both directions, and each bump stands on an M9 strap of its own net. The top's
-power grid script writes the feed points, three along the strap under each bump, and the top's
-sign-off configuration takes them as its supply sources. Static IR drop is limited to 3% per rail,
-2.2% in the top and 0.8% inside the banks. Each of the 96 SRAMs is taken as 2 mW on top of its
-Liberty power.
+a bump array in which VDD and VSS columns alternate 27 um apart, so that each net has a bump every
+54 um in both directions. Each bump lands on a 16 um pad above M9, which meets the three M9 straps
+of its own net beneath it. The top's power grid script writes the feed points, five along each of
+those straps, and the top's sign-off configuration takes them as its supply sources. Static IR
+drop is limited to 3% per rail, 2.2% in the top and 0.8% inside the banks. Each of the 96 SRAMs is
+taken as 2 mW on top of its Liberty power.
 
 A bank draws 59.0 mW in the workload run, 48.6 mW of it in its SRAMs, and its drop is 0.32%
-(run R05). Both figures rest on the SRAM's typical-only view with 2 mW added, so they are
-estimates. The top's power and drop are not yet measured.
+(run R05). The whole block draws 494 mW, and the top's drop is 1.51% on VDD and 1.37% on VSS.
+These figures rest on the SRAM's typical-only view with 2 mW added, so they are estimates.
 
 The block uses every layer up to M9 (signals to M7, supply on M8 and M9), so the chip routes
 nothing across it.

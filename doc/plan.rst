@@ -402,11 +402,22 @@ IR drop, threshold voltages and layers
 - Static IR drop is limited to 3% per rail, shared as 2.2% in the top and 0.8% in the bank,
   because the drops add. The top's grid carries the current of all eight banks from the bumps,
   while a bank's path from its M6 straps to its cells is short. Each SRAM counts 2 mW on top of
-  its Liberty power, 192 mW for the 96, or about 0.9 W/mm2 of the die before any logic. The top's
-  grid is M8 and M9, joined through M7 to the banks' M6 straps and to the spine's rows. It is fed
-  from a bump array on M9 in which VDD and VSS columns alternate 27 um apart, so that each net has
-  a bump every 54 um in both directions. The bank's drop is 0.32% (run R05), and the top's is not
-  yet measured.
+  its Liberty power, 192 mW for the 96, or about 0.9 W/mm2 of the die before any logic. With the
+  logic the block draws 494 mW in the workload run, about 2.4 W/mm2.
+- The block sits on the logic die of a stacked sensor, whose face is bonded to the sensor die, so
+  its supply can come in through bumps over the whole area rather than from the die's edge. We
+  use bumps on 16 um pads in a regular array on M9, in which VDD and VSS columns alternate 27 um
+  apart, so that each net has a bump every 54 um in both directions. Micro-bumps of this size on
+  this pitch are common between stacked dies, and a hybrid bond could be finer still, so the array
+  asks nothing unusual of the stack.
+- The top's grid is M8 and M9, joined through M7 to the banks' M6 straps and to the spine's rows.
+  M8 and M9 carry only the supply, so their straps are 2 um wide, the widest that the rules
+  allow, with a strap of each net every 6 um. Each pad meets the three M9 straps of its own net
+  beneath it. The drop analysis takes a bank's whole current at the middle of its M6 straps, so a
+  VDD and a VSS strap on M7 stand as a close pair astride every bank's centre line.
+- The bank's drop is 0.32% (run R05). The top's is 1.51% on VDD and 1.37% on VSS, and is set by
+  the M1 and M2 rails of the top's rows between two M7 straps, under the dense repair buffers of
+  the timestamp stations.
 - SLVT cells may be at most 32% of the cells of each level. Synthesis uses LVT, RVT and SLVT.
 - The bank routes signals and supply on M1 to M6, the top routes signals up to M7, and the top's
   supply is on M8 and M9.
