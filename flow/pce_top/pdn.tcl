@@ -37,7 +37,9 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$strap_pi
     -pitch $strap_pitch -offset $m9_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacked arrays from the rails up to M7 take the same 78 nm cut pitch, because their V6 cuts broke the
+# via spacing rule along the spine.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # The default cut arrays between M8 and M9 stand too close for the GDS rules.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
