@@ -134,7 +134,7 @@ TOP_THREADS := 6
 $(TOP_SYNTH)/% $(TOP_FLOW)/%: THREADS = $(TOP_THREADS)
 TOP_SETTINGS = $(TOOL_VERSIONS) threads $(TOP_THREADS)
 
-.PHONY: cts-top grt-top route-top final-top
+.PHONY: cts-top grt-top route-top final-top eco-top
 synth-top: $(TOP_SYNTH)/synth.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
@@ -142,6 +142,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_FLOW)/final.def
+eco-top: $(TOP_FLOW)/final.def
 
 $(eval $(call stamp,$(TOP_SYNTH)/inputs.sha256,$(RTL) $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef tools/synth.tcl \
 	tools/tools.mk,$(TOP_SETTINGS)))
@@ -185,9 +186,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_FLOW)/route.sha256
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,route) > $(TOP_FLOW)/route.log 2>&1
 
-# The final database, its DEF, netlist and GDS, with the bank's GDS merged. The clock tree is trimmed first on
-# the routed wires as sign-off extracts them. The final report times both corners on the extracted wires.
-# Sign-off takes the copies beside the stage folders.
+# The final database. The clock tree is trimmed first on the routed wires as sign-off extracts them, and the final
+# report times both corners on the extracted wires.
 TOP_EXTRACT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BANK_VIEWS)/pce_bank.lef
 
@@ -195,17 +195,33 @@ $(eval $(call stamp,$(TOP_FLOW)/final.sha256,$(TOP_RESULTS)/5_route.odb $(BANK_F
 	$(TOP_SDC) $(TOP_BANK_VIEWS) flow/export_def.tcl scripts/flat_extract.tcl flow/pce_top/clock_trim.tcl \
 	flow/pce_top/clock_groups.tcl flow/pce_top/final_report.tcl flow/pce_top/final_timing.tcl tools/tools.mk, \
 	$(TOP_SETTINGS)))
-$(TOP_FLOW)/final.def: $(TOP_FLOW)/final.sha256
-	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW)/final.def $(TOP_FLOW)/final.gds $(TOP_FLOW)/final.v $(TOP_FLOW)/route.*
+$(TOP_RESULTS)/6_final.odb: $(TOP_FLOW)/final.sha256
+	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW)/route.*
 	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$(TOP_FLOW)/route.def \
 	  $(call layout_script,flow/export_def.tcl,$(TOP_FLOW)/route_def.log)
 	FLOW_HOME=$(FLOW_HOME) FLAT_LEFS="$(TOP_EXTRACT_LEFS)" FLAT_DEF=$(TOP_FLOW)/route.def \
 	  FLAT_SPEF=$(TOP_FLOW)/route.spef $(call extract,scripts/flat_extract.tcl,$(TOP_FLOW)/route_extract.log)
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,finish) \
 	  CLOCK_TRIM_SPEF=$(CURDIR)/$(TOP_FLOW)/route.spef > $(TOP_FLOW)/final.log 2>&1
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/final.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_FLOW)/final.v
-	cp $(TOP_RESULTS)/6_final.def $@
+
+# ECO
+# The final database is repaired on the same extracted wires, by changes of threshold voltage alone, and its DEF,
+# netlist and GDS, with the bank's GDS merged, are written in a flow variant of their own. Sign-off takes the
+# copies beside the stage folders.
+TOP_ECO_RESULTS = $(patsubst %/base,%/eco,$(TOP_RESULTS))
+
+$(eval $(call stamp,$(TOP_FLOW)/eco.sha256,$(TOP_RESULTS)/6_final.odb $(BANK_FLOW)/final.gds $(TOP_CONFIG) \
+	$(TOP_SDC) $(TOP_BANK_VIEWS) flow/pce_top/eco.tcl tools/tools.mk,$(TOP_SETTINGS)))
+$(TOP_FLOW)/final.def: $(TOP_FLOW)/eco.sha256
+	rm -rf $(TOP_ECO_RESULTS) $(subst /results/,/logs/,$(TOP_ECO_RESULTS)) $(TOP_FLOW)/final.gds $(TOP_FLOW)/final.v
+	mkdir -p $(subst /results/,/logs/,$(TOP_ECO_RESULTS))
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,run) RUN_SCRIPT=$(CURDIR)/flow/pce_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco ECO_SPEF=$(CURDIR)/$(TOP_FLOW)/route.spef ECO_RESULTS=$(CURDIR)/$(TOP_ECO_RESULTS) \
+	  > $(TOP_FLOW)/eco.log 2>&1
+	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,do-gds) FLOW_VARIANT=eco > $(TOP_FLOW)/eco_gds.log 2>&1
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FLOW)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_FLOW)/final.v
+	cp $(TOP_ECO_RESULTS)/6_final.def $@
 
 # PICTURES
 PICTURES := $(BUILD)/pictures
