@@ -139,3 +139,13 @@ pass; DRC is the router's violation count after detailed routing.
      - n/a
      - n/a
      - n/a
+   * - R13
+     - 870859b
+     - top
+     - sign-off, SIGNOFF FAIL (slack -5.6 ps, one slew pin)
+     - -5.6
+     - -52.9
+     - +19.4
+     - 0
+     - 0
+     - 17,812 placed cells, 494.4 mW, IR 1.76%
