@@ -223,6 +223,53 @@ $(TOP_FLOW)/final.def: $(TOP_FLOW)/eco.sha256
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_FLOW)/final.v
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
 
+# HAND-OFF VIEWS
+# The top's LEF and its timing view of each corner come from the repaired final database, each corner in a session
+# of its own. The hand-off folder then gathers every view that chip integration takes.
+TOP_VIEWS := $(BUILD)/views/pce_top
+HANDOFF := $(BUILD)/handoff
+VIEW_PLATFORM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# $(call view_liberty,PROCESS_CORNER,BANK_CORNER)
+view_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIEW_PLATFORM)/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(BANK_VIEWS)/pce_bank_$(2).lib
+
+.PHONY: abstract-top handoff
+abstract-top: $(TOP_VIEWS)/pce_top.lef
+
+$(eval $(call stamp,$(TOP_VIEWS)/inputs.sha256,$(TOP_FLOW)/final.def $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef \
+	flow/views.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+$(TOP_VIEWS)/pce_top.lef: $(TOP_VIEWS)/inputs.sha256
+	rm -f $(TOP_VIEWS)/pce_top*
+	mkdir -p $(TOP_VIEWS)
+	for view in "slow SS" "fast FF" "typical TT"; do \
+	  set -- $$view; \
+	  case $$1 in \
+	    slow) libs="$(call view_liberty,SS,slow)";; \
+	    fast) libs="$(call view_liberty,FF,fast)";; \
+	    typical) libs="$(call view_liberty,TT,typical)";; \
+	  esac; \
+	  $(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$1 VIEW_NAME=pce_top VIEW_CORNER=$$1 VIEW_LIBS="$$libs" \
+	    VIEW_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) \
+	    > $(TOP_VIEWS)/views_$$1.log 2>&1 || exit 1; \
+	done
+
+handoff: abstract-top abstract-bank flat-spef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/pce_top $(HANDOFF)/pce_bank
+	cp $(TOP_FLOW)/final.gds $(HANDOFF)/pce_top/pce_top.gds
+	cp $(TOP_FLOW)/final.v $(HANDOFF)/pce_top/pce_top.v
+	cp $(TOP_VIEWS)/pce_top.lef $(TOP_VIEWS)/pce_top_*.lib $(HANDOFF)/pce_top/
+	cp build/flat/pce_top.spef $(HANDOFF)/pce_top/pce_top.spef
+	cp $(TOP_SDC) $(HANDOFF)/pce_top/
+	cp $(BANK_FLOW)/final.gds $(HANDOFF)/pce_bank/pce_bank.gds
+	cp $(BANK_FLOW)/final.v $(HANDOFF)/pce_bank/pce_bank.v
+	cp $(BANK_VIEWS)/pce_bank.lef $(BANK_VIEWS)/pce_bank_*.lib $(HANDOFF)/pce_bank/
+	cp build/flat/pce_bank.spef $(HANDOFF)/pce_bank/pce_bank.spef
+	cp $(BANK_SDC) $(HANDOFF)/pce_bank/
+	ls -l $(HANDOFF)/pce_top $(HANDOFF)/pce_bank
+
 # PICTURES
 PICTURES := $(BUILD)/pictures
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SYNTH_VT), \
