@@ -9,8 +9,9 @@ at 5 ns, and one supply pair on its own M8 and M9 grid. Its outline is 617.382 x
 east edge and the timestamp bus in the middle 200 um of the south and north edges. The ports,
 registers and protocol are specified in ``interface.rst``.
 
-The bank is routed and signed off (run R05). The top's flow runs through routing to a GDS with the
-banks merged, but the top has no sign-off run yet, so the block as a whole is not signed off.
+The bank is routed and signed off (run R05). The top is routed, repaired after routing by a
+scripted stage of its own, and merged with the banks into one GDS, and its latest sign-off run is
+recorded in run R14.
 
 Hand-off views
 ==============
@@ -36,8 +37,15 @@ SPEF                   ``build/flat/pce_bank.spef``,                    ``make f
                        ``build/flat/pce_top.spef``
 SDC, by mode           ``constraints/pce_top_func.sdc``,                in the repository
                        ``constraints/pce_top_shift.sdc``
-top LEF and Liberty    none                                             not built yet
+top LEF and Liberty    ``build/views/pce_top/pce_top.lef``,             ``make abstract-top``
+                       ``pce_top_slow.lib``, ``pce_top_typical.lib``,
+                       ``pce_top_fast.lib``
 =====================  ===============================================  ===========================
+
+``make handoff`` builds all of these and gathers them, with the constraints, in
+``build/handoff/pce_top`` and ``build/handoff/pce_bank``. The constraints take their port delays
+from the mean clock arrival through the sign-off command's ``at_mean_arrival`` (``sdc.tcl``), so a
+chip flow without that command needs the delays written as numbers against its own clock tree.
 
 The bank's LEF and its three Liberty views are written from the routed bank, each corner in a
 session of its own, and the Liberty views are timed on its extracted wires and its built clock
@@ -76,8 +84,9 @@ Clock
 The top's tree runs a trunk from the ``clk`` pin to the die centre and an H-tree along the spine
 to one tap per column. It is balanced against the bank's own insertion delay, so that the
 registers on both sides of every bank port are aligned. In the routed bank the mean clock arrival
-at the registers is 225.6 ps at the slow corner and 120.4 ps at the fast corner (run R05). The
-top's insertion delay at its ``clk`` pin is not yet recorded.
+at the registers is 225.6 ps at the slow corner and 120.4 ps at the fast corner (run R05). At the top,
+the mean clock arrival at the top's own registers is 526 ps at the slow corner (run R13), because
+the top's tree waits for the bank's insertion delay.
 
 Timestamp bus
 =============

@@ -149,3 +149,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - 17,812 placed cells, 494.4 mW, IR 1.76%
+   * - R14
+     - 3cee667
+     - top
+     - sign-off, SIGNOFF PASS
+     - +19.1
+     - 0
+     - +18.7
+     - 0
+     - 0
+     - 17,812 placed cells, 494.5 mW, IR 1.76%

@@ -20,11 +20,11 @@ pce_top,core_area_um2,202677
 pce_top,die_area_um2,203699
 pce_top,excepted_endpoints,72
 pce_top,exceptions,6
-pce_top,hold_slack_ns,0.019399
+pce_top,hold_slack_ns,0.018715
 pce_top,max_delays_ns,0.709
 pce_top,period_ns,0.709
-pce_top,power_mw,494.402
-pce_top,setup_slack_ns,-0.005595
+pce_top,power_mw,494.45
+pce_top,setup_slack_ns,0.019113
 pce_top,synth_cells,9055
 pce_top,timed_endpoints,14428
 pce_top,wire_length_um,400466
