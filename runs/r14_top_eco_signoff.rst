@@ -41,7 +41,10 @@ placed cells                       17,812              17,812
 DRC, router violations             0, 0                0, 0
 =================================  ==================  ==================
 
-The deck ran on a sample of the die's windows, as in every top run. Mutants at the top caught 27 of 30
-and 19 of 20; survivor 97 (the shifter reloading an unchanged ``pending_row`` on idle cycles) changes no
-value and has no test that can show it. CI on a fresh clone of 3cee667, with an empty home folder, passed
+The deck ran on 410 of the die's 2,046 windows, as in every top run. Mutants at the top caught 27 of 30
+and 19 of 20. Survivors 21, 25 and 29 (a bank's reset value of its latched cap, and a bank's reset held
+inactive) show only at a bank's own ports, where the bank's bench catches them in the bank's run (R06).
+Survivor 97 (the shifter reloading ``pending_row`` on idle cycles) reloads the value the input register
+already holds, so no test at the ports can show it, although the command could not prove that in its
+time. CI on a fresh clone of 3cee667, with an empty home folder, passed
 all 24 steps in 26 min 28 s.
