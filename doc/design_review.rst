@@ -77,14 +77,16 @@ Design review
        applies to the channels between the partitions of a row.
      - The project's floorplan check passes on the top, with a spine of 28.08 um and channels of
        11.61 um (run R03). The top's global route after placement leaves 10 edges over by one track,
-       all with free tracks beside them (run R03). The routed top has no run record yet.
+       all with free tracks beside them (run R03), and the routed top has no overflow and no router
+       violation (runs R07, R14).
    * - DR-10
      - 96 SRAMs at 2 mW, on top of 1.345 pJ per clock edge, give about 1 W/mm2 before logic, and a
        2.0% and 1.0% split gave the margin to the wrong level.
      - medium
      - Top 2.2% and bank 0.8%. Each SRAM triple's clock is gated by its accesses.
-     - Sign-off's ir check on the bank gives 0.32% against 0.8% (run R05). The top's ir check is not
-       yet run.
+     - Sign-off's ir check on the bank gives 0.32% against 0.8% (run R05), and on the top 1.76%
+       against 2.2% (run R14), after the top's grid was widened and its bumps modelled as pads
+       (run R13).
    * - DR-11
      - A scanned port register on ``scan_en`` stops every bank chain, and the first two reads after
        reset meet a bank still in reset.
@@ -144,5 +146,5 @@ interface (``interface.rst``).
 The bench runs are the twelve runs of the self-checking testbench: workload, shifts, rows, cap,
 llr, window, registers, malformed, reset, noshift, and random with seeds 3 and 4. The random runs
 mix all of the cases above. All twelve pass on the RTL (run R04), and on the bank's netlists in its
-sign-off, 24 of 24 (run R05). The top has no sign-off run yet, so its ir check, fed at the bump
-array of the power plan, is not yet run.
+sign-off, 24 of 24 (run R05), and on the top's netlists in its sign-off, 24 of 24 (run R14). The
+top's ir check, fed at the bump pads of the power plan, passes at 1.76% (run R14).

@@ -8,13 +8,13 @@ with LVT, RVT and SLVT cells, registers kept and the clock at 709 ps.
 Counts
 ======
 
-==========================  ==========  ===========  ==========  ===================
-design                      cells       registers    area (um2)  specification
-==========================  ==========  ===========  ==========  ===================
-pce_bank, LANES = 8         21,046      3,082        10,889.5    36,000 (estimate)
-pce_bank, LANES = 4 (trial) 12,594      n/a          9,773.9     n/a
-pce_top, bank as a box      8,997       3,154        n/a         20,000 (estimate)
-==========================  ==========  ===========  ==========  ===================
+============================  ==========  ===========  ==========  ===================
+design                        cells       registers    area (um2)  specification
+============================  ==========  ===========  ==========  ===================
+pce_bank, LANES = 8           21,046      3,082        10,889.5    36,000 (estimate)
+pce_bank, LANES = 4 (trial)   12,594      n/a          9,773.9     n/a
+pce_top, bank as a box        8,997       3,154        n/a         20,000 (estimate)
+============================  ==========  ===========  ==========  ===================
 
 The bank counts include its 12 SRAMs (8,255.7 um2 by their Liberty). The LANES = 4 figure comes from a
 trial synthesis of the same RTL with the package constant changed in a build copy. By Vt the eight-lane

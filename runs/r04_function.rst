@@ -26,20 +26,21 @@ mutants caught, control draw             19 of 20 (95%)
 
 The survivors and what they need:
 
-======  =====================================================  ==========================================
-mutant  change                                                 why no test at the top catches it
-======  =====================================================  ==========================================
-21, 25  bit 4 of the bank's reset value of ``frame_cap``       the cap is latched on every frame's first
-                                                               segment before it is used, and the top
-                                                               always sends that segment first
-29      bank 6's registered reset stuck inactive               the top holds ``est_valid`` low until the
-                                                               banks have drained, and the row-valid map
-                                                               hides any write the bank makes in reset;
-                                                               it shows only from unknown start states
-97      the shifter reloads ``pending_row`` on idle cycles      the input register holds the same row
-                                                               value on idle cycles, so the reload
-                                                               changes nothing
-======  =====================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test at the top catches it
+   * - 21, 25
+     - bit 4 of the bank's reset value of ``frame_cap``
+     - the cap is latched on every frame's first segment before it is used, and the top always sends that segment first
+   * - 29
+     - bank 6's registered reset stuck inactive
+     - the top holds ``est_valid`` low until the banks have drained, and the row-valid map hides any write the bank makes in reset; it shows only from unknown start states
+   * - 97
+     - the shifter reloads ``pending_row`` on idle cycles
+     - the input register holds the same row value on idle cycles, so the reload changes nothing
 
 Survivor 106 (a bank that never latched its threshold) was caught after the ``llr`` run was changed so
 that the threshold decides restarts in every bank. The bank's own unit bench (tests/bank_tb.sv) drives

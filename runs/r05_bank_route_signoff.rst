@@ -51,25 +51,24 @@ Second sign-off run
     PASS  gatesim      24 of 24 items passed, 536 s
     SIGNOFF PASS pce_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-=========================  ===================  =========================
-figure                     value                limit
-=========================  ===================  =========================
-setup slack, SS            +22.4 ps             0
-hold slack, FF             +10.0 ps             0
-clock skew                 19.5 ps              n/a
-port register skew         7.1 ps               35 ps (sign-off 30 ps)
-clock slew, TT             31.5 ps              60 ps
-utilization                61.38%               62%
-static IR drop             0.32% (2.2 mV)       0.8%
-power, workload            59.0 mW              n/a (48.6 mW in SRAMs)
-router violations          0                    0
-DRC violations             0                    0 beyond a stock block
-die                        140.454 x 140.670 um n/a
-cells placed               25,248               n/a
-mutants caught             100% and 95%         85% and 70%
-coverage                   100% lines, 100%     90%
-                           branches
-=========================  ===================  =========================
+==================  ========================  ======================
+figure              value                     limit
+==================  ========================  ======================
+setup slack, SS     +22.4 ps                  0
+hold slack, FF      +10.0 ps                  0
+clock skew          19.5 ps                   n/a
+port register skew  7.1 ps                    35 ps (sign-off 30 ps)
+clock slew, TT      31.5 ps                   60 ps
+utilization         61.38%                    62%
+static IR drop      0.32% (2.2 mV)            0.8%
+power, workload     59.0 mW                   n/a (48.6 mW in SRAMs)
+router violations   0                         0
+DRC violations      0                         0 beyond a stock block
+die                 140.454 x 140.670 um      n/a
+cells placed        25,248                    n/a
+mutants caught      100% and 95%              85% and 70%
+coverage            100% lines and branches   90%
+==================  ========================  ======================
 
 The SRAM timing and power rest on the macro's typical-only view with a 10% derate and 2 mW added per
 SRAM, so those figures are estimates. The DRC deck ran on 45 of the die's 225 windows. Mutant 94 (the

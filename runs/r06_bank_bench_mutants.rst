@@ -17,15 +17,24 @@ read-data register), and which cap and threshold it uses from reset until the fi
 
 Each new check was seen to fail on a broken copy of the RTL, made in a build folder and never committed:
 
-==============================================  =================  ==================
-broken copy                                     bench before       bench after
-==============================================  =================  ==================
-``result_read`` forced to 1 in triple 2         passes             fails (random runs)
-write-back not gated by the beat                passes             fails (random runs)
-``frame_cap`` reset value 510, 495, 255 or none passes             fails (every run)
-``frame_threshold`` reset 0x1001, 0x3000,       passes             fails (every run)
-0x9000 or none
-==============================================  =================  ==================
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - bench before
+     - bench after
+   * - ``result_read`` forced to 1 in triple 2
+     - passes
+     - fails (random runs)
+   * - write-back not gated by the beat
+     - passes
+     - fails (random runs)
+   * - ``frame_cap`` reset value 510, 495, 255 or none
+     - passes
+     - fails (every run)
+   * - ``frame_threshold`` reset 0x1001, 0x3000, 0x9000 or none
+     - passes
+     - fails (every run)
 
 A sign-off run of design, bench and mutants on the bank then caught 30 of 30 mutants in the general draw
 and 20 of 20 in the control draw. The bank bench does not count at a release; by the top-level bench

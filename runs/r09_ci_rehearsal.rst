@@ -1,6 +1,6 @@
-=====================
+========================
 R09: CI on a fresh clone
-=====================
+========================
 
 Commit 0730dfb, cloned into an empty folder with an empty home folder and only the machine's
 environment, and run as CI runs it (``.ci/run``, which calls ``make ci``). It took 18 min 41 s of wall

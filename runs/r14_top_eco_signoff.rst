@@ -1,6 +1,6 @@
-=======================================
+=========================================
 R14: repair after routing, top signed off
-=======================================
+=========================================
 
 Commits 765294e and 3cee667. The top's flow gained a scripted stage after routing (``make eco-top``,
 which ``make final-top`` builds): it reads the routed database with the parasitics extracted as sign-off
