@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .PHONY: all bank top synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank \
 	abstract-bank-place equiv-bank synth-top floorplan-top place-top equiv-top pictures clean FORCE
 
-all: place-bank abstract-bank pictures
+all: handoff pictures
 
 RTL := rtl/pce_pkg.sv $(filter-out rtl/pce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
