@@ -195,11 +195,15 @@ Clocks, resets and modes
 ========================
 
 - One clock, ``clk``, enters on the west edge beside the spine. The top's tree runs a trunk to
-  the die centre and an H-tree along the spine to a tap per column. Each tap drives its station,
-  the two bank clock pins of its column and, at the centre, the timestamp stations. The top's
-  tree is balanced against the bank's own insertion delay, taken from the bank's timing view, so
-  that registers on both sides of each bank port are aligned. Port registers lie within 35 ps of
-  the mean clock arrival at each level.
+  the die centre and an H-tree along the spine to a tap per column. Each tap drives its station
+  and, behind a branch buffer, the two bank clock pins of its column. Each timestamp station has
+  a tap of its own inside its fence, fed from the die centre on wide wires, because small buffers
+  on the 150 um wires down the channels made stations 1 and 3 late. The top's tree is balanced
+  against the bank's own insertion delay, aimed at the middle of the early and late clock paths of
+  the bank's timing view, where the bank's registers sit, so that registers on both sides of each
+  bank port are aligned. The taps are trimmed after routing by the threshold voltage of their
+  buffers alone (run R08). Port registers lie within 35 ps of the mean clock arrival at each
+  level (7.1 ps in the bank, 8.0 ps at the top, runs R05 and R14).
 - ``rst_n`` is asynchronous and active low at the top. It is synchronized behind
   ``pce_reset_sync`` (two flops, asserted at once, released on the second edge) and then
   distributed as a synchronous reset, pipelined through the stations. Each bank's reset ends at
