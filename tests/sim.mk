@@ -180,6 +180,6 @@ sim-selftest: $(SIM_CELLS)
 		$(SIM_MAKE) sim-sram-model SRAM_MODEL=$(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
 		SIM_DIR=$(SIM_CASES)/sram_model_ors_writes)
 	$(call sim_expect_failure,latency_over_limit,FAIL latency_bank_6 17_cycles <=16, \
-		python3 scripts/bench_latency.py tests/cases/latency_over_limit.log --status 0)
+		python3 scripts/bench_latency.py tests/cases/latency_over_limit.txt --status 0)
 
 .DEFAULT_GOAL := $(SIM_DEFAULT_GOAL)
