@@ -159,3 +159,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - 17,812 placed cells, 494.5 mW, IR 1.76%
+   * - R15
+     - 3cee667, 7b28334
+     - both
+     - CI and make signoff on a fresh clone
+     - +19.1
+     - 0
+     - +18.7
+     - 0
+     - 0
+     - as in R14
