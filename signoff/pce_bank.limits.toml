@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline fixed at RTL freeze: 140.454 x 140.670 um
+[[goal]]
+figure = "die_area_um2"
+min = 19757
+max = 19758.5

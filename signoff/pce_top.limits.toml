@@ -53,3 +53,9 @@ max = 1024
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 617.382 x 329.940 um
+[[goal]]
+figure = "die_area_um2"
+min = 203698
+max = 203700
