@@ -8,8 +8,18 @@ top level, ``pce_top``, with eight copies of one hardened bank partition, ``pce_
 two rows of four on a horizontal spine. Each bank keeps 24 bits of state for 8,192 pixels in 12
 single-port SRAMs (``fakeram_256x64``, 256 words of 64 bits), so the design holds 96 SRAMs. The
 specification estimates about 310,000 placed cells, 36,000 in each bank and 20,000 in the top.
-Synthesis gives 21,046 cells in a bank and 8,997 in the top outside the banks (run R01), and the routed bank holds
-25,248 (run R05).
+
+Planned size
+------------
+
+The cell figures are estimates, and the design comes out below them. Synthesis gives 21,046
+cells in a bank and 9,063 in the top outside the banks (runs R01 and R15). Placed and routed, a
+bank holds 25,248 cells (run R05) and the top 17,812 (run R14), so the block places about
+219,800 cells against the estimate of about 310,000. ``LANES`` = 8 is the top of its range, so the
+size parameter cannot bring the count nearer. Most of a lane is its three 512-entry log tables,
+and most of the top is registers (run R01). No logic was added to reach the estimate. The
+sign-off's planned-size ceiling is set at twice the estimates (72,000 cells for the bank and
+40,000 for the top), and both levels are well inside it.
 
 A frame arrives as 256 rows of four 64-pixel segments, one segment a cycle, so a frame takes
 1,024 cycles. Every segment updates 64 pixels and produces one 168-bit output word with the

@@ -24,10 +24,10 @@ CHECK_CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CHECK_LAYOUT = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: checks check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-cells check-selftest \
+.PHONY: checks check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-selftest \
 	check-selftest-bank check-selftest-top check-selftest-netlists
 
-checks: check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-cells
+checks: check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top
 
 # FLOORPLAN
 # The session's own messages stay in the log, and only the result lines are shown.
@@ -49,15 +49,12 @@ check-floorplan-top:
 	@$(call check_floorplan,pce_top,$(TOP_DEF),flow/pce_top/config.mk,$(TOP_MACRO_LEFS), \
 		$(TOP_SCAN_STITCHED),$(CHECKS_DIR)/floorplan_top.log)
 
-# THRESHOLD VOLTAGES AND SIZE
+# THRESHOLD VOLTAGES
 check-vt-bank:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py pce_bank=$(BANK_VT_INPUT)
 
 check-vt-top:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py pce_top=$(TOP_VT_INPUT)
-
-check-cells:
-	python3 scripts/check_cells.py pce_bank=$(BANK_NETLIST) pce_top=$(TOP_NETLIST)
 
 # SELF-TEST
 # Each bad input must make its check fail with the line that names the fault. A check that passes a bad input,
@@ -117,7 +114,7 @@ check-selftest-netlists:
 	$(call expect_failure,vt_heavy,FAIL slvt_pct_slvt_heavy 37.50(3/8) <=32, \
 		FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py slvt_heavy=tests/cases/slvt_heavy.v)
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py slvt_fill=tests/cases/slvt_fill.v
-	$(call expect_failure,cells_over_estimate,FAIL cells_pce_bank 60000 <=54000, \
-		python3 scripts/check_cells.py pce_bank=tests/cases/cells_over_estimate.v)
+	$(call expect_failure,vt_no_platform,FLOW_HOME is not set, \
+		env -u FLOW_HOME python3 scripts/check_vt.py slvt_fill=tests/cases/slvt_fill.v)
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

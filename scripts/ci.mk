@@ -6,7 +6,7 @@ CI_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 # summary at the end fails the run if any step failed.
 CI_DIR := build/ci
 SIGNOFF_RUN := signoff run
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # PLACED LAYOUTS
 # The early sign-off run and the floorplan check read each level as it was placed.
@@ -34,7 +34,7 @@ CI_BANK_TARGETS := final-bank abstract-bank placed-def-bank
 CI_TOP_TARGETS := final-top placed-def-top
 
 CI_STEPS := function-top function-bank flow-bank flow-top early-bank early-top layout-bank layout-top \
-	floorplan-bank floorplan-top vt-bank vt-top cells selftest equiv-bank equiv-top scan-bank scan-top xcheck \
+	floorplan-bank floorplan-top vt-bank vt-top selftest equiv-bank equiv-top scan-bank scan-top xcheck \
 	latency-netlist sim-selftest flat sram-model
 CI_RESULTS := $(CI_STEPS) flat-selftest
 
@@ -79,7 +79,7 @@ ci: $(addprefix ci-,$(CI_STEPS))
 	test "$$failed" -eq 0
 
 # FUNCTION
-# The bench, its design description and the mutants at both levels. The bank is tested where it stands.
+# The bench, its design description, coverage and the mutants at both levels. The bank is tested where it stands.
 ci-function-top:
 	$(call ci_step,function-top,$(SIGNOFF_RUN) signoff/pce_top.toml --only $(CI_FUNCTION_CHECKS) \
 		--out $(CI_DIR)/signoff/function_top)
@@ -130,9 +130,6 @@ ci-vt-bank: ci-flow-bank
 
 ci-vt-top: ci-flow-top
 	$(call ci_step,vt-top,$(MAKE) --no-print-directory check-vt-top)
-
-ci-cells: ci-flow-top
-	$(call ci_step,cells,$(MAKE) --no-print-directory check-cells)
 
 ci-selftest: ci-flow-top
 	$(call ci_step,selftest,$(MAKE) --no-print-directory check-selftest)

@@ -9,7 +9,9 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-
 
 
 def platform_lefs():
-    lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    if not os.environ.get("FLOW_HOME"):
+        raise SystemExit("FAIL cells: FLOW_HOME is not set, so the platform's cell LEFs cannot be found")
+    lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     return [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
 
 
