@@ -341,3 +341,4 @@ include scripts/checks.mk
 include tests/sim.mk
 include scripts/ci.mk
 include scripts/flat.mk
+include scripts/budgets.mk
