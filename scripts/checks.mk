@@ -24,10 +24,10 @@ CHECK_CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CHECK_LAYOUT = openroad -exit -no_init -no_splash -threads 1
 
-.PHONY: checks check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-selftest \
-	check-selftest-bank check-selftest-top check-selftest-netlists
+.PHONY: checks check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-power-sources check-selftest \
+	check-selftest-bank check-selftest-top check-selftest-netlists check-selftest-power-sources
 
-checks: check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top
+checks: check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-power-sources
 
 # FLOORPLAN
 # The session's own messages stay in the log, and only the result lines are shown.
@@ -56,6 +56,19 @@ check-vt-bank:
 check-vt-top:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py pce_top=$(TOP_VT_INPUT)
 
+# FEED POINTS
+# Sign-off feeds the top's grid at the points that the power grid script writes. The configuration includes a
+# committed copy of that list, which must equal the list of the grid as built.
+TOP_POWER_SOURCES ?= $(TOP_FLOW)/reports/asap7/pce_top/base/power_sources.toml
+# $(call compare_power_sources,BUILT,COMMITTED)
+compare_power_sources = if [ ! -s $(1) ]; then echo "FAIL power_sources missing $(1)"; exit 1; fi; \
+	if cmp -s $(1) $(2); then echo "PASS power_sources $(2) equals $(1)"; \
+	else diff $(1) $(2) | head -c 400; echo; \
+	echo "FAIL power_sources $(2) differs from $(1): copy the built list after a grid change"; exit 1; fi
+
+check-power-sources:
+	@$(call compare_power_sources,$(TOP_POWER_SOURCES),signoff/pce_top.power_sources.toml)
+
 # SELF-TEST
 # Each bad input must make its check fail with the line that names the fault. A check that passes a bad input,
 # or fails it for another reason, fails the self-test.
@@ -76,7 +89,7 @@ endef
 mutated_def = MUTATION=$(strip $(1)) MUTATE_IN=$(strip $(2)) MUTATE_LEFS="$(CHECK_CELL_LEFS) $(strip $(3))" \
 	MUTATE_OUT=$(strip $(4)) $(CHECK_LAYOUT) tests/cases/mutate_def.tcl > $(strip $(4)).log 2>&1
 
-check-selftest: check-selftest-bank check-selftest-top check-selftest-netlists
+check-selftest: check-selftest-bank check-selftest-top check-selftest-netlists check-selftest-power-sources
 
 check-selftest-bank:
 	$(call expect_failure,bank_missing_def,FAIL input_file missing, \
@@ -116,5 +129,12 @@ check-selftest-netlists:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_vt.py slvt_fill=tests/cases/slvt_fill.v
 	$(call expect_failure,vt_no_platform,FLOW_HOME is not set, \
 		env -u FLOW_HOME python3 scripts/check_vt.py slvt_fill=tests/cases/slvt_fill.v)
+
+# A grid whose bumps moved by half a column pitch.
+check-selftest-power-sources:
+	$(call expect_failure,power_sources_moved,FAIL power_sources, \
+		python3 tests/cases/move_feed_points.py $(TOP_POWER_SOURCES) --dx 27 \
+		-o $(CHECKS_DIR)/cases/power_sources_moved.toml && \
+		$(call compare_power_sources,$(CHECKS_DIR)/cases/power_sources_moved.toml,signoff/pce_top.power_sources.toml))
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -34,7 +34,7 @@ CI_BANK_TARGETS := final-bank abstract-bank placed-def-bank
 CI_TOP_TARGETS := final-top placed-def-top
 
 CI_STEPS := function-top function-bank flow-bank flow-top early-bank early-top layout-bank layout-top \
-	floorplan-bank floorplan-top vt-bank vt-top selftest equiv-bank equiv-top scan-bank scan-top xcheck \
+	floorplan-bank floorplan-top vt-bank vt-top power-sources selftest equiv-bank equiv-top scan-bank scan-top xcheck \
 	latency-netlist sim-selftest flat sram-model
 CI_RESULTS := $(CI_STEPS) flat-selftest
 
@@ -130,6 +130,9 @@ ci-vt-bank: ci-flow-bank
 
 ci-vt-top: ci-flow-top
 	$(call ci_step,vt-top,$(MAKE) --no-print-directory check-vt-top)
+
+ci-power-sources: ci-flow-top
+	$(call ci_step,power-sources,$(MAKE) --no-print-directory check-power-sources)
 
 ci-selftest: ci-flow-top
 	$(call ci_step,selftest,$(MAKE) --no-print-directory check-selftest)

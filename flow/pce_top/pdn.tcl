@@ -83,6 +83,7 @@ for {set column 0} {$column < $columns} {incr column} {
 
 set feed [open $::env(REPORTS_DIR)/power_sources.toml w]
 puts $feed "# Written by flow/pce_top/pdn.tcl: the bump pads' feed points, for the \[power\] table of the top."
+puts $feed "\[power\]"
 foreach net {VDD VSS} {
     puts $feed "sources.$net = \[[join $sources($net) {, }]\]"
 }
