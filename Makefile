@@ -29,7 +29,8 @@ BANK_FLOW := $(BUILD)/flow/pce_bank
 BANK_CONFIG := flow/pce_bank/config.mk
 BANK_RESULTS := $(call flow_results,$(BANK_CONFIG),$(BANK_FLOW))
 BANK_VIEWS := $(BUILD)/views/pce_bank
-BANK_SDC := constraints/pce_bank.sdc constraints/pce_bank_func.sdc constraints/pce_bank_shift.sdc
+BANK_SDC := constraints/pce_bank.sdc constraints/pce_bank_func.sdc constraints/pce_bank_shift.sdc \
+	constraints/signoff_helper.tcl
 
 # The layout steps give the same result only at the same thread count, so the bank's count is fixed and stamped.
 BANK_THREADS := 6
@@ -127,7 +128,8 @@ TOP_SYNTH := $(BUILD)/synth/pce_top
 TOP_FLOW := $(BUILD)/flow/pce_top
 TOP_CONFIG := flow/pce_top/config.mk
 TOP_RESULTS := $(call flow_results,$(TOP_CONFIG),$(TOP_FLOW))
-TOP_SDC := constraints/pce_top.sdc constraints/pce_top_func.sdc constraints/pce_top_shift.sdc
+TOP_SDC := constraints/pce_top.sdc constraints/pce_top_func.sdc constraints/pce_top_shift.sdc \
+	constraints/signoff_helper.tcl
 TOP_BANK_VIEWS := $(BANK_VIEWS)/pce_bank.lef $(BANK_VIEWS)/pce_bank_slow.lib $(BANK_VIEWS)/pce_bank_fast.lib
 
 TOP_THREADS := 6

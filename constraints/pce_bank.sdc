@@ -14,7 +14,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# MEAN CLOCK ARRIVAL
+source [file join [file dirname [info script]] signoff_helper.tcl]
+source $signoff_sdc_helper
 set outside [at_mean_arrival clk]
 
 # SEGMENT AND CONFIGURATION INPUTS

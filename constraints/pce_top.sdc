@@ -18,7 +18,9 @@ if {[llength $sram_cells]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# MEAN CLOCK ARRIVAL
+source [file join [file dirname [info script]] signoff_helper.tcl]
+source $signoff_sdc_helper
 set outside [at_mean_arrival clk]
 
 # FRAME INPUT
