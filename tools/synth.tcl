@@ -27,7 +27,9 @@ set_design_rules -same_polarity
 # DESIGN
 set_thread_count $env(SYNTH_THREADS)
 read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_SOURCES)
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+# The constraints source the sign-off helper from its installed folder, which the setting beside them names.
+source [file join [file dirname $env(SYNTH_SDC)] signoff_helper.tcl]
+read_sdc -read_dir [file dirname $signoff_sdc_helper] $env(SYNTH_SDC)
 
 synthesize -stages $env(SYNTH_REPORTS)/stages
 write_netlist $env(SYNTH_NETLIST)
