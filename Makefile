@@ -225,18 +225,17 @@ $(TOP_FLOW)/final.def: $(TOP_FLOW)/eco.sha256
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_FLOW)/final.v
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
 
-# HAND-OFF VIEWS
+# TOP VIEWS
 # The top's LEF and its timing view of each corner come from the repaired final database, each corner in a session
-# of its own. The hand-off folder then gathers every view that chip integration takes.
+# of its own. scripts/handoff.mk gathers them with every other view that chip integration takes.
 TOP_VIEWS := $(BUILD)/views/pce_top
-HANDOFF := $(BUILD)/handoff
 VIEW_PLATFORM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # $(call view_liberty,PROCESS_CORNER,BANK_CORNER)
 view_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIEW_PLATFORM)/asap7sc7p5t_, \
 	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(BANK_VIEWS)/pce_bank_$(2).lib
 
-.PHONY: abstract-top handoff
+.PHONY: abstract-top
 abstract-top: $(TOP_VIEWS)/pce_top.lef
 
 $(eval $(call stamp,$(TOP_VIEWS)/inputs.sha256,$(TOP_FLOW)/final.def $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef \
@@ -256,21 +255,6 @@ $(TOP_VIEWS)/pce_top.lef: $(TOP_VIEWS)/inputs.sha256
 	    VIEW_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) \
 	    > $(TOP_VIEWS)/views_$$1.log 2>&1 || exit 1; \
 	done
-
-handoff: abstract-top abstract-bank flat-spef
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/pce_top $(HANDOFF)/pce_bank
-	cp $(TOP_FLOW)/final.gds $(HANDOFF)/pce_top/pce_top.gds
-	cp $(TOP_FLOW)/final.v $(HANDOFF)/pce_top/pce_top.v
-	cp $(TOP_VIEWS)/pce_top.lef $(TOP_VIEWS)/pce_top_*.lib $(HANDOFF)/pce_top/
-	cp build/flat/pce_top.spef $(HANDOFF)/pce_top/pce_top.spef
-	cp $(TOP_SDC) $(HANDOFF)/pce_top/
-	cp $(BANK_FLOW)/final.gds $(HANDOFF)/pce_bank/pce_bank.gds
-	cp $(BANK_FLOW)/final.v $(HANDOFF)/pce_bank/pce_bank.v
-	cp $(BANK_VIEWS)/pce_bank.lef $(BANK_VIEWS)/pce_bank_*.lib $(HANDOFF)/pce_bank/
-	cp build/flat/pce_bank.spef $(HANDOFF)/pce_bank/pce_bank.spef
-	cp $(BANK_SDC) $(HANDOFF)/pce_bank/
-	ls -l $(HANDOFF)/pce_top $(HANDOFF)/pce_bank
 
 # PICTURES
 PICTURES := $(BUILD)/pictures
@@ -344,3 +328,4 @@ include tests/sim.mk
 include scripts/ci.mk
 include scripts/flat.mk
 include scripts/budgets.mk
+include scripts/handoff.mk
