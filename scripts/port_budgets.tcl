@@ -252,7 +252,7 @@ proc extreme {command pins side pick} {
 
 # CLOCK ARRIVALS
 # The mean arrival at each level's rising-edge registers, midway between early and late. Macros and clock gates
-# are no sinks of the tree and are left out.
+# are no sinks of the tree and are left out. A bank's clk pin is read at the cells that its pin drives.
 set sinks [dict create]
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -283,7 +283,7 @@ foreach bank $banks {
     }
     set registers [expr {[dict exists $sinks $bank] ? [dict get $sinks $bank] : {}}]
     set mean($bank) [mean_arrival $registers]
-    set pin [rising_clock [get_pins $bank/clk]]
+    set pin [mean_arrival [get_pins -quiet -of_objects [get_nets -quiet $bank/clk] -filter "direction == input"]]
     if {$mean($bank) eq "" || $pin eq "" || $top_mean eq ""} {
         item 0 clock_$label($bank)_$tag "$bank_row($bank) $bank_orient($bank) no clock arrival at its registers or clk pin"
         continue
