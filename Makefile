@@ -130,7 +130,8 @@ TOP_CONFIG := flow/pce_top/config.mk
 TOP_RESULTS := $(call flow_results,$(TOP_CONFIG),$(TOP_FLOW))
 TOP_SDC := constraints/pce_top.sdc constraints/pce_top_func.sdc constraints/pce_top_shift.sdc \
 	constraints/signoff_helper.tcl
-TOP_BANK_VIEWS := $(BANK_VIEWS)/pce_bank.lef $(BANK_VIEWS)/pce_bank_slow.lib $(BANK_VIEWS)/pce_bank_fast.lib
+TOP_BANK_VIEWS := $(BANK_VIEWS)/pce_bank.lef $(BANK_VIEWS)/pce_bank_slow.lib $(BANK_VIEWS)/pce_bank_fast.lib \
+	$(BANK_VIEWS)/pce_bank_slow.clock $(BANK_VIEWS)/pce_bank_fast.clock
 
 TOP_THREADS := 6
 $(TOP_SYNTH)/% $(TOP_FLOW)/%: THREADS = $(TOP_THREADS)
