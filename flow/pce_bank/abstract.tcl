@@ -25,6 +25,30 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name pce_bank_$corner $env(VIEW_DIR)/pce_bank_$corner.lib
+
+# REGISTER INSERTION DELAY
+# The top starts each bank ahead of the registers on its tap by the mean clock arrival of the bank's registers,
+# midway between early and late. The view's clock tree path tables give only the earliest and the latest sink,
+# and the SRAM clocks, which run ahead of the registers, pull their middle 15 ps (fast) to 30 ps (slow) short.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + ($early + $late) / 2}]
+    incr count
+}
+if {$count == 0} {
+    error "no registers found for the insertion delay"
+}
+set file [open $env(VIEW_DIR)/pce_bank_$corner.clock w]
+puts $file [format "registers %d mean_arrival_ps %.2f" $count [expr {$total / $count}]]
+close $file
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $env(VIEW_DIR)/pce_bank.lef
 }

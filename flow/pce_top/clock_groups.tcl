@@ -50,33 +50,24 @@ proc format_arrivals {arrivals} {
 
 # BANK INSERTION DELAY
 # The tree builder starts each bank ahead of the top's registers on its tap by the late clock tree path of the
-# bank's timing view, but the bank's registers lie between the view's early and late paths. Their mean is taken as
-# the middle of the two at the sharpest slew: flat timing read the banks' registers 205 ps (slow) and 111 ps
-# (fast) behind the clock pin, where that middle is 206 and 114 ps and the view's tables at the pin's slew give
-# 217 and 120 ps.
+# bank's timing view, but the bank's registers lie elsewhere. Their mean arrival behind the clock pin, midway
+# between early and late, is written beside each view when the bank's views are written. The middle of the view's
+# earliest and latest clock tree paths served while every sink was a register, and fell 30 ps short at the slow
+# corner once the SRAM clocks ran ahead.
 proc bank_insertion_delay {corner} {
     foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
         if {![string match *pce_bank* [file tail $lib_file]]} continue
-        set file [open $lib_file]
+        set clock_file [file rootname $lib_file].clock
+        if {![file readable $clock_file]} {
+            error "no register insertion delay $clock_file beside the bank's $corner view"
+        }
+        set file [open $clock_file]
         set text [read $file]
         close $file
-        set start [string first {pin("clk")} $text]
-        if {$start < 0} {
-            error "no pin clk in $lib_file"
+        if {![regexp {registers (\d+) mean_arrival_ps ([0-9.]+)} $text -> count middle]} {
+            error "cannot read the register insertion delay in $clock_file"
         }
-        set end [string first {pin(} $text [expr {$start + 1}]]
-        set pin [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-        set delays {}
-        foreach kind {min max} {
-            if {![regexp "timing_type : ${kind}_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\[,\"\]" $pin -> delay]} {
-                error "no ${kind}_clock_tree_path on pin clk in $lib_file"
-            }
-            lappend delays $delay
-        }
-        lassign $delays early late
-        set middle [expr {($early + $late) / 2}]
-        puts [format "Bank insertion delay, %s view: %.1f to %.1f ps, registers at %.1f ps" $corner $early $late \
-            $middle]
+        puts [format "Bank insertion delay, %s view: %d registers at %.1f ps" $corner $count $middle]
         return $middle
     }
     error "no view of pce_bank among the $corner libraries"
