@@ -22,12 +22,25 @@ HANDOFF_LEFS_pce_bank := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(HANDOFF_PLATFORM)/lef/fakeram_256x64.lef
 HANDOFF_LEFS_pce_top := $(HANDOFF_LEFS_pce_bank) $(BANK_VIEWS)/pce_bank.lef
 
+# The kit's clock gate passes the clock only under a condition on ENA and SE, which OpenSTA leaves false where
+# scan_en holds SE at 1, so the gated registers go unclocked in shift. The sessions read copies of the register
+# libraries without that condition, which changes nothing where SE is 0.
+HANDOFF_LIBERTY_DIR := $(BUILD)/handoff_liberty
+HANDOFF_REGISTER_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,$(HANDOFF_CORNERS), \
+	$(HANDOFF_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF_LIBERTY_DIR)/%.lib: $(HANDOFF_PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new
+	@if cmp -s $< $@.new; then echo "FAIL $@: no clock gate condition found in $<"; rm $@.new; exit 1; fi
+	@mv $@.new $@
+
 # The cells of every flavour at one corner, with the SRAM's typical view, which serves every corner with the
 # derate that the constraints give it. The top adds the bank's view of that corner.
 # $(call handoff_liberty,LEVEL,CORNER,BANK_VIEW_DIR)
 handoff_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
 	AO_$(vt)_$(2)_nldm_211120.lib.gz INVBUF_$(vt)_$(2)_nldm_220122.lib.gz OA_$(vt)_$(2)_nldm_211120.lib.gz \
-	SEQ_$(vt)_$(2)_nldm_220123.lib SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)) \
+	SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz) $(HANDOFF_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib) \
 	$(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
 	$(if $(filter pce_top,$(1)),$(3)/pce_bank_$(HANDOFF_VIEW_$(2)).lib)
 
@@ -48,11 +61,11 @@ handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_SDC=$(strip $(2)) HANDOFF_DEF=$(strip $
 	openroad -exit -no_init -no_splash -threads 1 scripts/handoff_sdc.tcl > $(strip $(6)) 2>&1 || \
 	{ echo "FAIL sdc_$(1) $(strip $(2)), see $(strip $(6))"; grep -m 1 '^Error' $(6); exit 1; }
 
-$(HANDOFF)/pce_bank/pce_bank_%.sdc:
+$(HANDOFF)/pce_bank/pce_bank_%.sdc: $(HANDOFF_REGISTER_LIBS)
 	@$(call handoff_sdc,pce_bank,constraints/pce_bank_$*.sdc,$(BANK_FLOW)/final.def,$(FLAT_DIR)/pce_bank.spef,$@, \
 	  $(HANDOFF_LOGS)/sdc_pce_bank_$*.log)
 
-$(HANDOFF)/pce_top/pce_top_%.sdc:
+$(HANDOFF)/pce_top/pce_top_%.sdc: $(HANDOFF_REGISTER_LIBS)
 	@$(call handoff_sdc,pce_top,constraints/pce_top_$*.sdc,$(TOP_FLOW)/final.def,$(FLAT_DIR)/pce_top.spef,$@, \
 	  $(HANDOFF_LOGS)/sdc_pce_top_$*.log)
 
@@ -123,10 +136,10 @@ handoff_session = mkdir -p $(dir $(3)) && HANDOFF_LEVEL=$(1) HANDOFF_TAG=$(2) \
 	HANDOFF_REPORTS=$(dir $(3))reports sta -no_init -no_splash -exit -threads 1 scripts/handoff_timing.tcl > $(3) 2>&1 \
 	|| true
 
-$(HANDOFF_TIMING)/pce_bank/%.log:
+$(HANDOFF_TIMING)/pce_bank/%.log: $(HANDOFF_REGISTER_LIBS)
 	@$(call handoff_session,pce_bank,$*,$@)
 
-$(HANDOFF_TIMING)/pce_top/%.log:
+$(HANDOFF_TIMING)/pce_top/%.log: $(HANDOFF_REGISTER_LIBS)
 	@$(call handoff_session,pce_top,$*,$@)
 
 # $(call handoff_summary,RESULTS)
@@ -167,7 +180,7 @@ define handoff_expect_failure
 	fi
 endef
 
-handoff-selftest:
+handoff-selftest: $(HANDOFF_REGISTER_LIBS)
 	@rm -rf $(HANDOFF_CASES)
 	$(call handoff_expect_failure,missing_helper,SDC helper $(HANDOFF_CASES)/no_such_sdc.tcl is missing, \
 	  SIGNOFF_SDC_HELPER=$(HANDOFF_CASES)/no_such_sdc.tcl $(call handoff_sdc,pce_bank,constraints/pce_bank_func.sdc, \

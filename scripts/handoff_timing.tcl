@@ -83,19 +83,25 @@ foreach {check side} {setup max hold min} {
 }
 # BLOCK CLOCK PINS
 # The clock arrival at the clock pin of every hardened block, midway between early and late.
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 2 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2}]
+}
 set arrivals {}
 foreach block [get_cells -quiet *] {
     if {[get_property $block ref_name] ne "pce_bank"} continue
-    set pin [get_pins [get_full_name $block]/clk]
-    with_output_to_variable text [list report_arrival -digits 2 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        puts "FAIL arrival_$tag no rising clock arrival at [get_full_name $pin]"
+    set time [arrival [get_pins [get_full_name $block]/clk]]
+    if {$time eq ""} {
+        puts "FAIL arrival_$tag no rising clock arrival at [get_full_name $block]/clk"
         exit 1
     }
-    lappend arrivals [expr {($early + $late) / 2}]
+    lappend arrivals $time
 }
 if {[llength $arrivals]} {
-    puts [format "CLOCK %s %d blocks %.1f to %.1f" $tag [llength $arrivals] \
+    puts [format "CLOCK %s blocks %d, %.1f to %.1f" $tag [llength $arrivals] \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 puts "SESSION ENDED $tag"
