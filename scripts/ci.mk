@@ -174,17 +174,17 @@ ci-flat: ci-flow-top
 	$(call ci_step,flat-selftest,$(MAKE) --no-print-directory flat-selftest)
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on the bank and then on the top, which finds the
-# bank's run in its default folder, and the project's own scripts. It runs outside CI.
+# Every level from its sources to GDS, the sign-off command at the release bars on the bank and then on the top,
+# which finds the bank's run in its default folder, and the project's own scripts. It runs outside CI.
 .PHONY: signoff signoff-bank signoff-top signoff-scripts
 
 signoff: signoff-top signoff-scripts
 
 signoff-bank: final-bank abstract-bank
-	$(SIGNOFF_RUN) signoff/pce_bank.toml
+	$(SIGNOFF_RUN) signoff/pce_bank.toml --release
 
 signoff-top: signoff-bank final-top
-	$(SIGNOFF_RUN) signoff/pce_top.toml
+	$(SIGNOFF_RUN) signoff/pce_top.toml --release
 
 signoff-scripts: final-top placed-def-bank placed-def-top
 	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest flat-timing flat-selftest
