@@ -386,6 +386,52 @@ central channel is up to about 100 um of edge-band wire from its farthest pin. A
 uncertainty and 35 ps of skew, ``ts_south`` leaves 259 ps for that wire and the station's setup,
 and ``ts_north`` leaves 329 ps for the station's clock-to-output and the wire.
 
+Period split at the bank ports
+------------------------------
+
+Each bank port group has a register on either side, a station register in the top and a port
+register in the bank. The scan ports have scan flops of their chains instead, or the top's own scan
+ports on the top's side. We split the period between the two once, at the bank pin, for every group.
+Both shares count from the mean clock arrival at the bank's own registers, which the bank's
+constraints take as the reference of every port delay (``at_mean_arrival``), so any offset between
+the stations' clock and the bank's mean counts against the top's share.
+
+====================================  ======  ========  =========  ====================
+port group                            period  top (ps)  bank (ps)  earliest change
+====================================  ======  ========  =========  ====================
+``seg_*``, ``cfg_*``, ``rst_n`` (in)  709 ps  300       384        20 ps after the mean
+``est_valid``, ``est_data`` (out)     709 ps  300       384        at the mean
+``scan_in`` (in, ``shift``)           5 ns    2,500     2,475      20 ps after the mean
+``scan_out`` (out, ``shift``)         5 ns    2,500     2,475      at the mean
+====================================  ======  ========  =========  ====================
+
+- The 25 ps of setup uncertainty comes off the bank's share in both directions, because the bank's
+  constraints apply it, so the bank keeps 709 - 300 - 25 = 384 ps. On an input that share holds
+  the bank's input buffer and the port register's setup, and on an output the port register's
+  clock-to-output and the buffer to the pin, each with the port register's own offset from the
+  mean.
+- The top's share of an input is the station's clock-to-output and its wire to the pin, and of an
+  output the wire, the station's three-way multiplexer and its setup (near 190 and 170 ps by the
+  estimate above). ``est_valid`` selects all 168 multiplexers of its station, so its share is a
+  buffer tree rather than a wire, and in the routed top it takes up to 368 ps (run R17).
+- Hold takes its 8 ps of uncertainty at the capturing register. The top keeps an input stable
+  until 20 ps after the mean, and a bank output changes no earlier than the mean.
+- In ``shift`` the chip drives ``scan_in`` 1,500 ps after the top's mean arrival and takes
+  ``scan_out`` 1,500 ps ahead of the next edge, which leaves 1,000 ps of the top's share for its
+  wires between its scan ports and the farthest bank. The bank keeps 5,000 - 2,500 - 25 = 2,475 ps
+  for its buffers and the first or last scan flop of each chain.
+- In the bank's own timing each input is driven by a BUFx4_ASAP7_75t_R and each output drives
+  5 fF, which stand in for the station's cell and wire.
+- The top's tree must reach each bank's ``clk`` pin one bank insertion delay ahead of the top's
+  registers, so that both sides see the same mean arrival. The routed bank's registers sit 207 ps
+  (slow corner) and 113 ps (fast corner) behind its ``clk`` pin, and the top's registers see the
+  clock 524.5 and 320.0 ps after the ``clk`` port, so the budgets assume the clock at each bank's
+  ``clk`` pin about 317 and 207 ps after the port (run R17).
+
+``make check-budgets`` measures every group's share at all eight placements on the routed top read
+flat, against each bank's own mean arrival, with setup at the slow corner and hold at the fast one
+(run R17).
+
 Latency
 -------
 
