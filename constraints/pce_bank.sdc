@@ -20,17 +20,21 @@ source $signoff_sdc_helper
 set outside [at_mean_arrival clk]
 
 # SEGMENT AND CONFIGURATION INPUTS
+# The top's stations may change these at the bank's mean clock arrival, since at the fast corner the top's
+# clock reaches its stations up to 19 ps ahead of the bank's registers.
 set segment_inputs [get_ports {rst_n seg_* cfg_*}]
 set_input_delay {*}$outside -max 300 $segment_inputs
-set_input_delay {*}$outside -min 20 $segment_inputs
+set_input_delay {*}$outside -min 0 $segment_inputs
 
 # ESTIMATE OUTPUT
-set_output_delay {*}$outside -max 300 [get_ports est_*]
+# est_valid selects every multiplexer of its station in the top, so it leaves the top 400 ps.
+set_output_delay {*}$outside -max 300 [get_ports est_data*]
+set_output_delay {*}$outside -max 400 [get_ports est_valid]
 set_output_delay {*}$outside -min 0 [get_ports est_*]
 
 # SCAN
 # The top spends up to 1,000 ps of the 5,000 ps shift period between its own scan ports and the farthest bank.
 set_input_delay {*}$outside -max 2500 [get_ports scan_in*]
-set_input_delay {*}$outside -min 20 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -23,15 +23,20 @@ sdc = ["constraints/pce_bank_shift.sdc"]
 # bank's port register share the period as the plan derives it.
 [[timing.port]]
 name = "*"
-input_ns = [0.020, 0.300]
+input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# est_valid selects every multiplexer of its station in the top.
+[[timing.port]]
+name = "est_valid"
+output_ns = [0.0, 0.400]
+
 # Scan data crosses the top from its own ports to the farthest bank in shift mode.
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.020, 2.500]
+input_ns = [0.0, 2.500]
 
 [[timing.port]]
 name = "scan_out*"
