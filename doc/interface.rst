@@ -292,4 +292,4 @@ malformed frame two reads of one triple may fall within four cycles, and the ban
 neither hang nor lose a write of a legal sequence. A beat without its read command, a read
 command without a beat, and the cap and threshold that the bank uses before its first ``seg_sof``
 are specified in ``plan.rst`` (*Memory organization* and *Pixel rules*). The port budgets are
-derived in the specification (``plan.rst``, *Bank port budgets*).
+derived in the specification (``plan.rst``, *Period split at the bank ports*).

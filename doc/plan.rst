@@ -353,38 +353,15 @@ the east), and the clock pin sits on the spine's centre line.
 Budgets
 =======
 
-Bank port budgets
------------------
-
-Both sides of every bank port are registered, so the period is shared between the top's station
-and the bank's port register. The budgets are given at the bank pins in ``func``, relative to the
-mean clock arrival, with a BUFx4 (RVT) driver and a 5 fF load.
-
-=========  ==========  ==========
-direction  max (ns)    min (ns)
-=========  ==========  ==========
-inputs     0.300       0.020
-outputs    0.300       0.000
-=========  ==========  ==========
-
-The top's side of an input is a station register and a short wire to the bank pin below its bit
-slice. From the slow Liberty, that is about 100 ps clock-to-output (DFFHQNx1 at 5 fF), one buffer
-of about 50 ps and 35 ps of port-register skew, near 190 ps against 300 ps. The top's side of an
-output is a short wire, a buffer, the station's three-way multiplexer, setup and skew, near 170 ps
-against 300 ps. The bank keeps 709 - 300 - 25 = 384 ps on each side for one buffer and its port
-register. The minimums leave hold to each side's own repair. The top holds its inputs to the
-bank stable for 20 ps after the mean clock arrival, and the bank's outputs change no earlier than
-the mean arrival. In ``shift`` the scan ports take 2.5 ns of the 5 ns period on each side. The
-routed bank meets these budgets in its sign-off, with +22.4 ps of setup slack and its port
-registers within 7.1 ps of the mean clock arrival (run R05). The top's side stays an estimate until
-the top is signed off.
+Top ports
+---------
 
 The top's own ports take the specification's delays: ``in_`` 285 ps and ``ts_south`` 390 ps on
-inputs, ``est_`` 355 ps and ``ts_north`` 320 ps on outputs, minimum 0, with the same driver and
-load. The ``in_`` and ``est_`` registers sit at their pins. A timestamp station at the end of the
-central channel is up to about 100 um of edge-band wire from its farthest pin. After 25 ps of
-uncertainty and 35 ps of skew, ``ts_south`` leaves 259 ps for that wire and the station's setup,
-and ``ts_north`` leaves 329 ps for the station's clock-to-output and the wire.
+inputs, ``est_`` 355 ps and ``ts_north`` 320 ps on outputs, minimum 0, with a BUFx4 (RVT) driver and
+a 5 fF load. The ``in_`` and ``est_`` registers sit at their pins. A timestamp station at the end of
+the central channel is up to about 100 um of edge-band wire from its farthest pin. After 25 ps of
+uncertainty and 35 ps of skew, ``ts_south`` leaves 259 ps for that wire and the station's setup, and
+``ts_north`` leaves 329 ps for the station's clock-to-output and the wire.
 
 Period split at the bank ports
 ------------------------------
@@ -399,9 +376,10 @@ the stations' clock and the bank's mean counts against the top's share.
 ====================================  ======  ========  =========  ====================
 port group                            period  top (ps)  bank (ps)  earliest change
 ====================================  ======  ========  =========  ====================
-``seg_*``, ``cfg_*``, ``rst_n`` (in)  709 ps  300       384        20 ps after the mean
-``est_valid``, ``est_data`` (out)     709 ps  300       384        at the mean
-``scan_in`` (in, ``shift``)           5 ns    2,500     2,475      20 ps after the mean
+``seg_*``, ``cfg_*``, ``rst_n`` (in)  709 ps  300       384        at the mean
+``est_data`` (out)                    709 ps  300       384        at the mean
+``est_valid`` (out)                   709 ps  400       284        at the mean
+``scan_in`` (in, ``shift``)           5 ns    2,500     2,475      at the mean
 ``scan_out`` (out, ``shift``)         5 ns    2,500     2,475      at the mean
 ====================================  ======  ========  =========  ====================
 
@@ -413,9 +391,13 @@ port group                            period  top (ps)  bank (ps)  earliest chan
 - The top's share of an input is the station's clock-to-output and its wire to the pin, and of an
   output the wire, the station's three-way multiplexer and its setup (near 190 and 170 ps by the
   estimate above). ``est_valid`` selects all 168 multiplexers of its station, so its share is a
-  buffer tree rather than a wire, and in the routed top it takes up to 368 ps (run R17).
-- Hold takes its 8 ps of uncertainty at the capturing register. The top keeps an input stable
-  until 20 ps after the mean, and a bank output changes no earlier than the mean.
+  buffer tree rather than a wire. It took up to 368 ps in the routed top against a share of 300
+  (run R17), so it has 400 ps, and the bank, which needs about 210 ps, keeps 284.
+- Hold takes its 8 ps of uncertainty at the capturing register. An input may change at the
+  bank's mean arrival, and a bank output changes no earlier than the mean. At the fast corner the
+  top's stations see the clock up to 19 ps ahead of the bank's registers, so a floor of 20 ps after
+  the mean failed at every placement (run R17), and the bank's hold repair covers the inputs from
+  the mean on.
 - In ``shift`` the chip drives ``scan_in`` 1,500 ps after the top's mean arrival and takes
   ``scan_out`` 1,500 ps ahead of the next edge, which leaves 1,000 ps of the top's share for its
   wires between its scan ports and the farthest bank. The bank keeps 5,000 - 2,500 - 25 = 2,475 ps
