@@ -27,9 +27,9 @@ set_input_delay {*}$outside -max 300 $segment_inputs
 set_input_delay {*}$outside -min 0 $segment_inputs
 
 # ESTIMATE OUTPUT
-# est_valid selects every multiplexer of its station in the top, so it leaves the top 400 ps.
+# est_valid selects every multiplexer of its station in the top, so it leaves the top 450 ps.
 set_output_delay {*}$outside -max 300 [get_ports est_data*]
-set_output_delay {*}$outside -max 400 [get_ports est_valid]
+set_output_delay {*}$outside -max 450 [get_ports est_valid]
 set_output_delay {*}$outside -min 0 [get_ports est_*]
 
 # SCAN

@@ -378,7 +378,7 @@ port group                            period  top (ps)  bank (ps)  earliest chan
 ====================================  ======  ========  =========  ====================
 ``seg_*``, ``cfg_*``, ``rst_n`` (in)  709 ps  300       384        at the mean
 ``est_data`` (out)                    709 ps  300       384        at the mean
-``est_valid`` (out)                   709 ps  400       284        at the mean
+``est_valid`` (out)                   709 ps  450       234        at the mean
 ``scan_in`` (in, ``shift``)           5 ns    2,500     2,475      at the mean
 ``scan_out`` (out, ``shift``)         5 ns    2,500     2,475      at the mean
 ====================================  ======  ========  =========  ====================
@@ -391,8 +391,8 @@ port group                            period  top (ps)  bank (ps)  earliest chan
 - The top's share of an input is the station's clock-to-output and its wire to the pin, and of an
   output the wire, the station's three-way multiplexer and its setup (near 190 and 170 ps by the
   estimate above). ``est_valid`` selects all 168 multiplexers of its station, so its share is a
-  buffer tree rather than a wire. It took up to 368 ps in the routed top against a share of 300
-  (run R17), so it has 400 ps, and the bank, which needs about 210 ps, keeps 284.
+  buffer tree rather than a wire. It took 368 to 429 ps in two routed tops against a share of 300
+  (run R17), so it has 450 ps, and the bank, which needs about 210 ps, keeps 234.
 - Hold takes its 8 ps of uncertainty at the capturing register. An input may change at the
   bank's mean arrival, and a bank output changes no earlier than the mean. At the fast corner the
   top's stations see the clock up to 19 ps ahead of the bank's registers, so a floor of 20 ps after

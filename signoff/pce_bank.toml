@@ -31,7 +31,7 @@ load_ff = 5.0
 # est_valid selects every multiplexer of its station in the top.
 [[timing.port]]
 name = "est_valid"
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
 
 # Scan data crosses the top from its own ports to the farthest bank in shift mode.
 [[timing.port]]
