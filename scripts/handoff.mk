@@ -120,12 +120,13 @@ HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 HANDOFF_TIMING_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(HANDOFF_SESSIONS), \
 	$(HANDOFF_TIMING)/$(level)/$(session).log))
 
-HANDOFF_PAIRS_pce_bank := $(BANK_FLOW)/final.def=$(HANDOFF)/pce_bank/pce_bank.def \
-	$(BANK_SYNTH)/synth.v=$(HANDOFF)/pce_bank/pce_bank_synthesized.v
-HANDOFF_PAIRS_pce_top := $(TOP_FLOW)/final.def=$(HANDOFF)/pce_top/pce_top.def \
-	$(TOP_SYNTH)/synth.v=$(HANDOFF)/pce_top/pce_top_synthesized.v \
-	$(BANK_VIEWS)/pce_bank.lef=$(HANDOFF)/pce_bank/pce_bank.lef \
-	$(foreach view,slow typical fast,$(BANK_VIEWS)/pce_bank_$(view).lib=$(HANDOFF)/pce_bank/pce_bank_$(view).lib)
+# The sign-off configurations name their inputs under build/, whatever BUILD is.
+HANDOFF_PAIRS_pce_bank := build/flow/pce_bank/final.def=$(HANDOFF)/pce_bank/pce_bank.def \
+	build/synth/pce_bank/synth.v=$(HANDOFF)/pce_bank/pce_bank_synthesized.v
+HANDOFF_PAIRS_pce_top := build/flow/pce_top/final.def=$(HANDOFF)/pce_top/pce_top.def \
+	build/synth/pce_top/synth.v=$(HANDOFF)/pce_top/pce_top_synthesized.v \
+	build/views/pce_bank/pce_bank.lef=$(HANDOFF)/pce_bank/pce_bank.lef \
+	$(foreach view,slow typical fast,build/views/pce_bank/pce_bank_$(view).lib=$(HANDOFF)/pce_bank/pce_bank_$(view).lib)
 
 # $(call handoff_session,LEVEL,SESSION,LOG)
 handoff_session = mkdir -p $(dir $(3)) && HANDOFF_LEVEL=$(1) HANDOFF_TAG=$(2) \
@@ -190,9 +191,9 @@ handoff-selftest: $(HANDOFF_REGISTER_LIBS)
 	  bash tests/cases/handoff_ideal_clock.sh constraints $(HANDOFF_CASES)/ideal_clock && \
 	  $(call handoff_sdc,pce_bank,$(HANDOFF_CASES)/ideal_clock/pce_bank_func.sdc,$(BANK_FLOW)/final.def, \
 	    $(FLAT_DIR)/pce_bank.spef,$(HANDOFF_CASES)/ideal_clock.sdc,$(HANDOFF_CASES)/ideal_clock.log))
-	$(call handoff_expect_failure,other_layout,is not the $(BANK_FLOW)/final.def that sign-off judged, \
+	$(call handoff_expect_failure,other_layout,is not the build/flow/pce_bank/final.def that sign-off judged, \
 	  python3 scripts/handoff_compare.py layout --level pce_bank --report $(HANDOFF_SIGNOFF_pce_bank)/report.json \
-	    --pair $(BANK_FLOW)/final.def=tests/cases/handoff_other_layout.txt)
+	    --pair build/flow/pce_bank/final.def=tests/cases/handoff_other_layout.txt)
 	$(call handoff_expect_failure,unreferenced,FAIL setup_pce_bank_func_SS, \
 	  bash tests/cases/handoff_strip_reference.sh $(HANDOFF) $(HANDOFF_CASES)/unreferenced && \
 	  $(MAKE) --no-print-directory HANDOFF_TIMING=$(HANDOFF_CASES)/timing \
