@@ -23,7 +23,7 @@ set outside [at_mean_arrival clk]
 # The top's stations may change these at the bank's mean clock arrival, since at the fast corner the top's
 # clock reaches its stations up to 19 ps ahead of the bank's registers.
 set segment_inputs [get_ports {rst_n seg_* cfg_*}]
-set_input_delay {*}$outside -max 300 $segment_inputs
+set_input_delay {*}$outside -max 360 $segment_inputs
 set_input_delay {*}$outside -min 0 $segment_inputs
 
 # ESTIMATE OUTPUT
@@ -37,4 +37,5 @@ set_output_delay {*}$outside -min 0 [get_ports est_*]
 set_input_delay {*}$outside -max 2500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2500 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The top's shift paths from scan_out are short, so the bank holds scan_out for 25 ps after its mean arrival.
+set_output_delay {*}$outside -min -25 [get_ports scan_out*]

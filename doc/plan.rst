@@ -376,15 +376,17 @@ the stations' clock and the bank's mean counts against the top's share.
 ====================================  ======  ========  =========  ====================
 port group                            period  top (ps)  bank (ps)  earliest change
 ====================================  ======  ========  =========  ====================
-``seg_*``, ``cfg_*``, ``rst_n`` (in)  709 ps  300       384        at the mean
+``seg_*``, ``cfg_*``, ``rst_n`` (in)  709 ps  360       324        at the mean
 ``est_data`` (out)                    709 ps  300       384        at the mean
 ``est_valid`` (out)                   709 ps  450       234        at the mean
 ``scan_in`` (in, ``shift``)           5 ns    2,500     2,475      at the mean
-``scan_out`` (out, ``shift``)         5 ns    2,500     2,475      at the mean
+``scan_out`` (out, ``shift``)         5 ns    2,500     2,475      25 ps after the mean
 ====================================  ======  ========  =========  ====================
 
 - The 25 ps of setup uncertainty comes off the bank's share in both directions, because the bank's
-  constraints apply it, so the bank keeps 709 - 300 - 25 = 384 ps. On an input that share holds
+  constraints apply it, so the bank keeps 709 - 300 - 25 = 384 ps of an output and 324 ps of an
+  input. The top's share of an input was first 300 ps, and its stations took up to 323 ps of it
+  in the third routed top (run R17), while the bank needs about 100 ps behind its pins. On an input that share holds
   the bank's input buffer and the port register's setup, and on an output the port register's
   clock-to-output and the buffer to the pin, each with the port register's own offset from the
   mean.
@@ -394,7 +396,8 @@ port group                            period  top (ps)  bank (ps)  earliest chan
   buffer tree rather than a wire. It took 368 to 429 ps in two routed tops against a share of 300
   (run R17), so it has 450 ps, and the bank, which needs about 210 ps, keeps 234.
 - Hold takes its 8 ps of uncertainty at the capturing register. An input may change at the
-  bank's mean arrival, and a bank output changes no earlier than the mean. At the fast corner the
+  bank's mean arrival, and a bank output changes no earlier than the mean, except ``scan_out``,
+  which holds for 25 ps because the top's shift paths from it are short (run R17). At the fast corner the
   top's stations see the clock up to 19 ps ahead of the bank's registers, so a floor of 20 ps after
   the mean failed at every placement (run R17), and the bank's hold repair covers the inputs from
   the mean on.

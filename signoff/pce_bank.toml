@@ -23,7 +23,7 @@ sdc = ["constraints/pce_bank_shift.sdc"]
 # bank's port register share the period as the plan derives it.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.360]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -40,7 +40,7 @@ input_ns = [0.0, 2.500]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 2.500]
+output_ns = [-0.025, 2.500]
 
 [[inserted]]
 hold = { scan_en = 0 }
