@@ -30,12 +30,15 @@ set_input_delay {*}$outside -min 0 $segment_inputs
 # est_valid selects every multiplexer of its station in the top, so it leaves the top 450 ps.
 set_output_delay {*}$outside -max 300 [get_ports est_data*]
 set_output_delay {*}$outside -max 450 [get_ports est_valid]
-set_output_delay {*}$outside -min 0 [get_ports est_*]
+# The bank holds its estimates for 10 ps after its mean arrival, the margin that the top's station needs.
+set_output_delay {*}$outside -min -10 [get_ports est_*]
 
 # SCAN
 # The top spends up to 1,000 ps of the 5,000 ps shift period between its own scan ports and the farthest bank.
 set_input_delay {*}$outside -max 2500 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# The top's scan ports reach the first banks of each row with little wire, so scan_in may change 20 ps before
+# the bank's mean arrival.
+set_input_delay {*}$outside -min -20 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2500 [get_ports scan_out*]
 # The top's shift paths from scan_out are short, so the bank holds scan_out for 25 ps after its mean arrival.
 set_output_delay {*}$outside -min -25 [get_ports scan_out*]

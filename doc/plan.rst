@@ -377,9 +377,9 @@ the stations' clock and the bank's mean counts against the top's share.
 port group                            period  top (ps)  bank (ps)  earliest change
 ====================================  ======  ========  =========  ====================
 ``seg_*``, ``cfg_*``, ``rst_n`` (in)  709 ps  360       324        at the mean
-``est_data`` (out)                    709 ps  300       384        at the mean
-``est_valid`` (out)                   709 ps  450       234        at the mean
-``scan_in`` (in, ``shift``)           5 ns    2,500     2,475      at the mean
+``est_data`` (out)                    709 ps  300       384        10 ps after the mean
+``est_valid`` (out)                   709 ps  450       234        10 ps after the mean
+``scan_in`` (in, ``shift``)           5 ns    2,500     2,475      20 ps before the mean
 ``scan_out`` (out, ``shift``)         5 ns    2,500     2,475      25 ps after the mean
 ====================================  ======  ========  =========  ====================
 
@@ -391,13 +391,13 @@ port group                            period  top (ps)  bank (ps)  earliest chan
   clock-to-output and the buffer to the pin, each with the port register's own offset from the
   mean.
 - The top's share of an input is the station's clock-to-output and its wire to the pin, and of an
-  output the wire, the station's three-way multiplexer and its setup (near 190 and 170 ps by the
-  estimate above). ``est_valid`` selects all 168 multiplexers of its station, so its share is a
+  output the wire, the station's three-way multiplexer and its setup. ``est_valid`` selects all 168 multiplexers of its station, so its share is a
   buffer tree rather than a wire. It took 368 to 429 ps in two routed tops against a share of 300
   (run R17), so it has 450 ps, and the bank, which needs about 210 ps, keeps 234.
 - Hold takes its 8 ps of uncertainty at the capturing register. An input may change at the
-  bank's mean arrival, and a bank output changes no earlier than the mean, except ``scan_out``,
-  which holds for 25 ps because the top's shift paths from it are short (run R17). At the fast corner the
+  bank's mean arrival, and ``scan_in`` 20 ps before it, because the top's scan ports reach the
+  first bank of each row with little wire. A bank output holds for 10 ps after the mean, and
+  ``scan_out`` for 25 ps, because the top's paths from them are short (run R17). At the fast corner the
   top's stations see the clock up to 19 ps ahead of the bank's registers, so a floor of 20 ps after
   the mean failed at every placement (run R17), and the bank's hold repair covers the inputs from
   the mean on.

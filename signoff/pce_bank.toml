@@ -24,7 +24,7 @@ sdc = ["constraints/pce_bank_shift.sdc"]
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.360]
-output_ns = [0.0, 0.300]
+output_ns = [-0.010, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -36,7 +36,7 @@ output_ns = [0.0, 0.450]
 # Scan data crosses the top from its own ports to the farthest bank in shift mode.
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 2.500]
+input_ns = [-0.020, 2.500]
 
 [[timing.port]]
 name = "scan_out*"
