@@ -35,8 +35,8 @@ CI_TOP_TARGETS := final-top placed-def-top
 
 CI_STEPS := function-top function-bank flow-bank flow-top early-bank early-top layout-bank layout-top \
 	floorplan-bank floorplan-top vt-bank vt-top power-sources selftest equiv-bank equiv-top scan-bank scan-top xcheck \
-	latency-netlist sim-selftest flat sram-model
-CI_RESULTS := $(CI_STEPS) flat-selftest
+	latency-netlist sim-selftest flat budgets sram-model
+CI_RESULTS := $(CI_STEPS) flat-selftest budgets-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -173,6 +173,13 @@ ci-flat: ci-flow-top
 	$(call ci_own_step,flat,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	$(call ci_step,flat-selftest,$(MAKE) --no-print-directory flat-selftest)
 
+# PORT BUDGETS
+# The bank's budgets at all eight placements, on the parasitics that the flat timing extracted. The self-test must
+# pass whatever the design's own figures are.
+ci-budgets: ci-flat
+	$(call ci_step,budgets,$(MAKE) --no-print-directory check-budgets)
+	$(call ci_step,budgets-selftest,$(MAKE) --no-print-directory check-budgets-selftest)
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command at the release bars on the bank and then on the top,
 # which finds the bank's run in its default folder, and the project's own scripts. It runs outside CI.
@@ -187,6 +194,7 @@ signoff-top: signoff-bank final-top
 	$(SIGNOFF_RUN) signoff/pce_top.toml --release
 
 signoff-scripts: final-top placed-def-bank placed-def-top
-	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest flat-timing flat-selftest
+	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest flat-timing flat-selftest \
+		check-budgets check-budgets-selftest
 
 .DEFAULT_GOAL := $(CI_DEFAULT_GOAL)
