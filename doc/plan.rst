@@ -408,10 +408,11 @@ port group                            period  top (ps)  bank (ps)  earliest chan
 - In the bank's own timing each input is driven by a BUFx4_ASAP7_75t_R and each output drives
   5 fF, which stand in for the station's cell and wire.
 - The top's tree must reach each bank's ``clk`` pin one bank insertion delay ahead of the top's
-  registers, so that both sides see the same mean arrival. The routed bank's registers sit 207 ps
-  (slow corner) and 113 ps (fast corner) behind its ``clk`` pin, and the top's registers see the
-  clock 524.5 and 320.0 ps after the ``clk`` port, so the budgets assume the clock at each bank's
-  ``clk`` pin about 317 and 207 ps after the port (run R17).
+  registers, so that both sides see the same mean arrival. The routed bank's registers sit 205 ps
+  (slow corner) and 112 ps (fast corner) behind its ``clk`` pin, which its views record beside
+  their Liberty for the top's tree. In the routed top the clock reaches the banks' ``clk`` pins
+  339 to 352 ps (slow) and 231 to 238 ps (fast) after the ``clk`` port, on the late path (run
+  R17).
 
 ``make check-budgets`` measures every group's share at all eight placements on the routed top read
 flat, against each bank's own mean arrival, with setup at the slow corner and hold at the fast one

@@ -85,3 +85,57 @@ that makes it worse, so the wire between them counts against the port and the fi
 pessimistic by that wire. The check takes the reference at the mean exactly, not at the register
 nearest the mean that the bank's constraints name, so the early or late derate on that register's
 clock path is not credited. ``clk`` and ``scan_en``, which is constant in both modes, have no budget.
+
+Budgets corrected
+=================
+
+The budgets were then changed where the measurements showed that the split, not the timing, was
+wrong, in three steps, each followed by a rebuild of both levels and a new check. Every rebuilt top
+moves the top's side of a port by up to 60 ps, because the top is timed against the bank's
+Liberty view and not against the budget, so each new share leaves room for that.
+
+===================  ==================  ==================  ============================
+port group           first budget        final budget        measured top side (worst)
+===================  ==================  ==================  ============================
+inputs, setup        300 ps              360 ps              259 to 323 ps over three tops
+inputs, hold         20 ps after mean    at the mean         10.4 ps after the mean
+``est_valid`` setup  300 ps              450 ps              368 to 429 ps over two tops
+outputs, hold        at the mean         10 ps after mean    2.5 ps before the mean
+``scan_in`` hold     20 ps after mean    20 ps before mean   4.5 ps before the mean
+``scan_out`` hold    at the mean         25 ps after mean    16.6 ps after the mean
+===================  ==================  ==================  ============================
+
+The final check ran on the layouts of commit 517dcdb and passed 160 of 160 items. The margins are
+again the worst of the four banks in each row, in ps:
+
+=============  =======  ===========  ===========
+port group     check    south (R0)   north (MX)
+=============  =======  ===========  ===========
+``seg_*``      setup    +62.4        +44.7
+``cfg_*``      setup    +54.9        +51.5
+``rst_n``      setup    +125.6       +127.0
+``est_valid``  setup    +36.7        +58.9
+``est_data``   setup    +150.0       +130.9
+``scan_in``    setup    +297.5       +339.5
+``scan_out``   setup    +2,346.4     +2,344.4
+``seg_*``      hold     +24.6        +25.8
+``cfg_*``      hold     +31.0        +30.3
+``rst_n``      hold     +37.1        +40.3
+``est_valid``  hold     +33.1        +47.9
+``est_data``   hold     +21.6        +17.3
+``scan_in``    hold     +18.8        +19.3
+``scan_out``   hold     +28.3        +29.3
+=============  =======  ===========  ===========
+
+::
+
+    PASS clock_bank3_func_slow south R0 clk pin +352.2ps, mean of 3094 registers +557.2ps, top's +567.2ps
+    PASS est_valid_setup_bank1_func_slow south R0 limit +234.0ps required +270.7ps margin +36.7ps at est_valid
+    PASS est_data_hold_bank5_func_fast north MX limit +18.0ps required +0.7ps margin +17.3ps at est_data[133]
+    PASS scan_in_hold_bank0_shift_fast south R0 limit -20.0ps arrival -1.2ps margin +18.8ps at scan_in[0]
+    160 passed, 0 failed
+
+Flat timing on the same layouts passed 148 of 148 items, with setup at +21.8 ps and hold at
++10.5 ps. The bank passed its own slack, clock and sdc checks against the new budgets, with setup at
++21.8 ps and hold at +10.5 ps (run R16). The check does not look at slew at the bank pins or at the
+typical corner.
