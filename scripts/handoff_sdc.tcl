@@ -85,12 +85,17 @@ foreach corner $corners {
 
 # PLAIN FILE
 # The sign-off helper is gone from the written file. Derates that several corners' libraries wrote again are
-# written once.
+# written once, and a derate of the whole design is written as the cell and net derates that it stands for in
+# the open timer, so that no other reader takes it otherwise.
 set body {}
 set written {}
 foreach line $lines {
     if {[regexp {^\s*(source|at_mean_arrival|mean_clock_arrival)\M} $line]} {
         error "handoff_sdc: the written constraints still call $line"
+    }
+    if {[regexp {^set_timing_derate (-early|-late) ([0-9.]+)$} $line -> side factor]} {
+        lappend body "set_timing_derate $side -cell_delay $factor" "set_timing_derate $side -net_delay $factor"
+        continue
     }
     if {[string match set_* $line] && ![string match {*\\} $line]} {
         if {[dict exists $written $line]} continue
