@@ -19,25 +19,24 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Taps, placement repair, the clock tree and the hold buffers at the SRAM inputs add about a fifth to the
-# synthesized cells, and the core is sized so that the routed bank, macros included, fills 62% of it.
-set utilization 0.62
-set growth 1.20
-set side [expr {sqrt(($cell_area * $growth + $macro_area) / $utilization)}]
+# The core was sized from the first scan netlist so that the routed bank, macros included, fills 62% of it
+# (runs R02 and R11), and it is frozen from there on. Sizing it again from each synthesis moved it by 0.1 um
+# when the port constraints changed the netlist.
+set core_width 138.294
+set core_height 138.510
 
 # The memory band needs six SRAMs and three pin channels of 12 um at least across the core.
 set sram [[ord::get_db] findMaster fakeram_256x64]
 set band [expr {6.0 * [$sram getWidth] / $dbu + 3 * 12.0}]
-
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {ceil(max($side, $band) / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
+if {$core_width < $band} {
+    error [format "the core's %.3f um do not hold the memory band's %.3f um" $core_width $band]
+}
 
 # The margin keeps the pins off the core's supply straps.
 set margin 1.08
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
 
-puts [format "Outline: cells %.1f um2 (as scan flops), macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Outline: cells %.1f um2 (as scan flops), macros %.1f um2, %.1f%% of the core %.3f x %.3f um" \
+    $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_width \
+    $core_height]
