@@ -23,7 +23,7 @@ set outside [at_mean_arrival clk]
 # The top's stations may change these at the bank's mean clock arrival, since at the fast corner the top's
 # clock reaches its stations up to 19 ps ahead of the bank's registers.
 set segment_inputs [get_ports {rst_n seg_* cfg_*}]
-set_input_delay {*}$outside -max 360 $segment_inputs
+set_input_delay {*}$outside -max 450 $segment_inputs
 set_input_delay {*}$outside -min 0 $segment_inputs
 
 # ESTIMATE OUTPUT

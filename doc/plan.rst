@@ -376,7 +376,7 @@ the stations' clock and the bank's mean counts against the top's share.
 ====================================  ======  ========  =========  ====================
 port group                            period  top (ps)  bank (ps)  earliest change
 ====================================  ======  ========  =========  ====================
-``seg_*``, ``cfg_*``, ``rst_n`` (in)  709 ps  360       324        at the mean
+``seg_*``, ``cfg_*``, ``rst_n`` (in)  709 ps  450       234        at the mean
 ``est_data`` (out)                    709 ps  300       384        10 ps after the mean
 ``est_valid`` (out)                   709 ps  450       234        10 ps after the mean
 ``scan_in`` (in, ``shift``)           5 ns    2,500     2,475      20 ps before the mean
@@ -384,9 +384,10 @@ port group                            period  top (ps)  bank (ps)  earliest chan
 ====================================  ======  ========  =========  ====================
 
 - The 25 ps of setup uncertainty comes off the bank's share in both directions, because the bank's
-  constraints apply it, so the bank keeps 709 - 300 - 25 = 384 ps of an output and 324 ps of an
-  input. The top's share of an input was first 300 ps, and its stations took up to 323 ps of it
-  in the third routed top (run R17), while the bank needs about 100 ps behind its pins. On an input that share holds
+  constraints apply it, so the bank keeps 709 - 300 - 25 = 384 ps of an output and 234 ps of an
+  input. The top's share of an input was first 300 ps. Its stations took up to 323 ps of it in
+  one routed top, and its reset tree 370 ps in another (run R17), while the bank needs about
+  100 ps behind its pins, so the top has 450 ps. On an input that share holds
   the bank's input buffer and the port register's setup, and on an output the port register's
   clock-to-output and the buffer to the pin, each with the port register's own offset from the
   mean.

@@ -23,7 +23,7 @@ sdc = ["constraints/pce_bank_shift.sdc"]
 # bank's port register share the period as the plan derives it.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.450]
 output_ns = [-0.010, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

@@ -24,6 +24,23 @@ proc flavours {inst} {
     return [lmap flavour {R L SL} {[ord::get_db] findMaster $base$flavour}]
 }
 
+# The buffers in front of a pin, back to the first that drives more than the next.
+proc buffer_chain {pin} {
+    set chain {}
+    set net [[[ord::get_db_block] findITerm $pin] getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc worst_hold {pin} {
+    return [expr {min([slack $pin min fast], [slack $pin min slow])}]
+}
+
 proc report_slack {label} {
     puts "$label"
     report_worst_slack -max -digits 4
@@ -52,14 +69,7 @@ foreach {-> pin} [regexp -all -inline {\n(\S+/\S+) \(} $text] {
     lappend ends $pin
 }
 foreach pin $ends {
-    set chain {}
-    set net [[$block findITerm $pin] getNet]
-    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-        lappend chain [$driver getInst]
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
+    set chain [buffer_chain $pin]
     set setup [slack $pin max slow]
     set hold [slack $pin min fast]
     set start "setup $setup, hold $hold"
@@ -88,6 +98,52 @@ foreach pin $ends {
         incr swaps
     }
     puts [format "%s: %d buffers, %s, now setup %.1f, hold %.1f" $pin [llength $chain] $start $setup $hold]
+}
+
+# HOLD
+# Where hold at either corner is under the floor, the same chains take slower flavours. Each round takes the
+# change that gains the most hold at the worse corner while setup keeps the target. The ts_south registers sit
+# late on their tap, and flat timing read their hold up to 6 ps worse than the top alone, so the floor keeps
+# them positive there too.
+set ends {}
+foreach corner {fast slow} {
+    with_output_to_variable text [list report_checks -path_delay min -scene $corner -format end -digits 4 \
+        -group_path_count 1000 -slack_max $hold_floor]
+    foreach {-> pin} [regexp -all -inline {\n(\S+/\S+) \(} $text] {
+        lappend ends $pin
+    }
+}
+foreach pin [lsort -unique $ends] {
+    set chain [buffer_chain $pin]
+    set setup [slack $pin max slow]
+    set hold [worst_hold $pin]
+    set start "setup $setup, hold $hold"
+    while {$hold < $hold_floor} {
+        set best ""
+        set best_hold $hold
+        foreach inst $chain {
+            set master [$inst getMaster]
+            foreach other [flavours $inst] {
+                if {$other eq $master} continue
+                $inst swapMaster $other
+                set trial_setup [slack $pin max slow]
+                set trial_hold [worst_hold $pin]
+                if {$trial_hold > $best_hold + 0.1 && $trial_setup >= min($setup_target, $setup)} {
+                    set best [list $inst $other]
+                    set best_setup $trial_setup
+                    set best_hold $trial_hold
+                }
+            }
+            $inst swapMaster $master
+        }
+        if {$best eq ""} break
+        [lindex $best 0] swapMaster [lindex $best 1]
+        set setup $best_setup
+        set hold $best_hold
+        incr swaps
+    }
+    puts [format "Hold at %s: %d buffers, %s, now setup %.1f, hold %.1f" $pin [llength $chain] $start $setup \
+        $hold]
 }
 
 # SLEW
