@@ -2,145 +2,311 @@
 Chip integration
 =================
 
-Obihiro-PCE is handed to chip integration as one hard block, ``pce_top``, with the eight
-``pce_bank`` partitions inside it. The block has one clock, ``clk``, at 709 ps, a scan shift mode
-at 5 ns, and one supply pair on its own M8 and M9 grid. Its outline is 617.382 x 329.940 um
-(run R03), fixed from RTL freeze on, with the frame input on the west edge, the estimates on the
-east edge and the timestamp bus in the middle 200 um of the south and north edges. The ports,
-registers and protocol are specified in ``interface.rst``.
+Obihiro-PCE is handed to chip integration as one hard block, ``pce_top``, with the eight ``pce_bank``
+partitions inside it. The block runs on one clock, ``clk``, at 709 ps in ``func`` and 5 ns in scan
+shift (``shift``), and takes one supply pair through bumps on its own M8 and M9 grid. Ports, registers
+and protocol are specified in ``interface.rst``. The figures below are of the block as built, each with
+the run that measured it.
 
-The bank is routed and signed off (run R05). The top is routed, repaired after routing by a
-scripted stage of its own, and merged with the banks into one GDS, and its latest sign-off run is
-recorded in run R14.
+Outline and pins
+================
 
-Hand-off views
-==============
+The die is 617.382 x 329.940 um (run R03) and a bank 140.454 x 140.670 um (run R05). Both outlines are
+fixed from RTL freeze on (run R11). Banks 0 to 3 form the south row in orientation R0 and banks 4 to 7
+the north row, mirrored about the x axis, so that every bank's pins face the spine between the rows. The
+bank columns start at x = 10.368, 162.432, 314.496 and 466.560 um, the south row at y = 10.26 um and the
+north row at y = 179.01 um (run R03).
 
-The Makefile builds every view under ``build/``. The bank's views are built first, because the
-top's synthesis and layout read them.
+Every signal pin lies on the die's edge. The west and east pins sit within the spine's height, and
+``clk`` lies on the spine's centre line (run R18).
 
-=====================  ===============================================  ===========================
-view                   where                                            built by
-=====================  ===============================================  ===========================
-bank LEF               ``build/views/pce_bank/pce_bank.lef``            ``make abstract-bank``
-bank Liberty           ``build/views/pce_bank/pce_bank_slow.lib``,      ``make abstract-bank``
-                       ``pce_bank_typical.lib``, ``pce_bank_fast.lib``
-synthesized netlists   ``build/synth/pce_bank/synth.v``,                ``make synth-bank``,
-                       ``build/synth/pce_top/synth.v``                  ``make synth-top``
-routed netlists        ``build/flow/pce_bank/final.v``,                 ``make final-bank``,
-                       ``build/flow/pce_top/final.v``                    ``make final-top``
-DEF                    ``build/flow/LEVEL/final.def``                   ``make final-bank``,
-                                                                        ``make final-top``
-GDS                    ``build/flow/pce_bank/final.gds``,               ``make final-bank``,
-                       ``build/flow/pce_top/final.gds`` (banks merged)  ``make final-top``
-SPEF                   ``build/flat/pce_bank.spef``,                    ``make flat-spef``
-                       ``build/flat/pce_top.spef``
-SDC, by mode           ``constraints/pce_top_func.sdc``,                in the repository
-                       ``constraints/pce_top_shift.sdc``
-top LEF and Liberty    ``build/views/pce_top/pce_top.lef``,             ``make abstract-top``
-                       ``pce_top_slow.lib``, ``pce_top_typical.lib``,
-                       ``pce_top_fast.lib``
-=====================  ===============================================  ===========================
+.. list-table::
+   :header-rows: 1
 
-``make handoff`` builds all of these and gathers them, with the constraints, in
-``build/handoff/pce_top`` and ``build/handoff/pce_bank``. The constraints take their port delays
-from the mean clock arrival through the sign-off command's ``at_mean_arrival`` (``sdc.tcl``), so a
-chip flow without that command needs the delays written as numbers against its own clock tree.
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span
+   * - west
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_sof``, ``in_sol``, ``in_pkt``, ``in_data[63:0]``,
+       ``scan_en``, ``scan_in[31:0]``
+     - 103
+     - M4
+     - y = 151 to 179 um
+   * - east
+     - ``est_valid``, ``est_sof``, ``est_rsp``, ``est_data[167:0]``, ``scan_out[31:0]``
+     - 203
+     - M4
+     - y = 151 to 179 um
+   * - south
+     - ``ts_south[255:0]``
+     - 256
+     - M5
+     - x = 209 to 408 um
+   * - north
+     - ``ts_north[255:0]``
+     - 256
+     - M5
+     - x = 209 to 408 um
 
-The bank's LEF and its three Liberty views are written from the routed bank, each corner in a
-session of its own, and the Liberty views are timed on its extracted wires and its built clock
-tree. The typical view serves the top's power and drop analysis. ``make abstract-bank-place``
-writes the same views from the placed bank into ``build/views/pce_bank/place/``, so that the top
-can start before the bank is routed.
-
-``make flat-spef`` extracts each level once from its final layout with the platform's rules, for
-the project's flat timing, and the top's file holds each bank as its abstract. Sign-off extracts
-its own parasitics for each corner into its own folder, and no make target writes SPEF per corner.
+The block uses every layer up to M9, with signals up to M7 and the supply on M8 and M9 (run R14), so
+the chip routes nothing across it. The block's LEF holds its pins and obstructions. The bank's 237
+signal pins lie on its spine edge on M5 (run R18).
 
 Port timing
 ===========
 
-Every port is timed against ``clk`` at the slow corner (0.63 V, 100 C, 5% OCV), with 25 ps of
-setup and 8 ps of hold uncertainty, and hold also at the fast corner. Delays are given relative to
-the mean clock arrival at the block's port registers, which all lie within 35 ps of it.
+Every port is timed against ``clk`` at the slow corner (SS, 0.63 V, 100 C) for setup and at every
+corner for hold, with 5% OCV derates on cells and wires and 25 ps of setup and 8 ps of hold
+uncertainty. Port delays count from the mean clock arrival at the block's own registers, and the port
+registers all lie within 35 ps of it. Every input is driven by a BUFx4_ASAP7_75t_R and every output
+drives 5 fF.
 
-==========================  ===========  ==========  ==========
-ports                       direction    max (ps)    min (ps)
-==========================  ===========  ==========  ==========
-``in_*``                    input        285         0
-``ts_south``                input        390         0
-``est_*``                   output       355         0
-``ts_north``                output       320         0
-==========================  ===========  ==========  ==========
+================  =========  ============  ========  ========  ==============================
+ports             direction  modes         max (ps)  min (ps)  note
+================  =========  ============  ========  ========  ==============================
+``in_*``          input      func, shift   285       0
+``ts_south``      input      func, shift   390       0
+``est_*``         output     func, shift   355       0
+``ts_north``      output     func, shift   320       0
+``scan_in``       input      shift         1,500     0         hold also in ``func``
+``scan_out``      output     shift         1,500     0         hold also in ``func``
+``rst_n``         input      func, shift   0         0         asynchronous, see below
+``scan_en``       input      none          n/a       n/a       0 in ``func``, 1 in ``shift``
+================  =========  ============  ========  ========  ==============================
 
-Every input is taken as driven by a BUFx4_ASAP7_75t_R, and every output drives 5 fF. ``rst_n``
-is asynchronous and needs no timing from the chip, but it must be free of glitches and stay low
-across at least one rising edge. In ``shift`` the scan ports take 1.5 ns of the 5 ns period
-outside the block.
+``rst_n`` reaches only the reset synchronizer, so its path is bounded to 709 ps from the pin and has
+no hold check. It must be free of glitches and stay low across at least one rising edge of ``clk``.
+
+The tightest port paths are ``ts_south`` into timestamp station 1, with +20.7 ps of setup slack at SS
+and +15.5 ps of hold at FF (run R18).
+
+Bank port budgets
+=================
+
+Both sides of every bank port are registered, so the period is shared between the top's station and the
+bank's port register. The budgets below hold at the bank's pins against the bank's own mean clock
+arrival, in both orientations, with a BUFx4_ASAP7_75t_R driving every input and 5 fF on every output.
+They are the bank's constraints (``constraints/pce_bank.sdc``), which meet its sign-off limits
+(``signoff/pce_bank.toml``). A negative minimum lets an input change before the bank's mean arrival, or
+holds an output after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - modes
+     - max (ps)
+     - min (ps)
+   * - ``seg_*``
+     - ``seg_valid``, ``seg_pix[7:0]``, ``seg_cov[7:0]``, ``seg_row_valid``, ``seg_sof``,
+       ``seg_blk_end``, ``seg_report``, ``seg_rd``, ``seg_rd_row[7:0]``, ``seg_rd_seg[1:0]``
+     - input
+     - func, shift
+     - 450
+     - 0
+   * - ``cfg_*``
+     - ``cfg_cap[8:0]``, ``cfg_threshold[15:0]``
+     - input
+     - func, shift
+     - 450
+     - 0
+   * - ``rst_n``
+     - ``rst_n``, synchronous at the bank
+     - input
+     - func, shift
+     - 450
+     - 0
+   * - ``est_valid``
+     - ``est_valid``
+     - output
+     - func, shift
+     - 450
+     - -10
+   * - ``est_data``
+     - ``est_data[167:0]``
+     - output
+     - func, shift
+     - 300
+     - -10
+   * - ``scan_in``
+     - ``scan_in[3:0]``
+     - input
+     - shift, hold also in func
+     - 2,500
+     - -20
+   * - ``scan_out``
+     - ``scan_out[3:0]``
+     - output
+     - shift, hold also in func
+     - 2,500
+     - -25
+   * - ``scan_en``
+     - ``scan_en``
+     - input
+     - held at 0 in func and 1 in shift
+     - n/a
+     - n/a
+   * - ``clk``
+     - ``clk``
+     - clock
+     - 709 ps in func, 5 ns in shift
+     - n/a
+     - n/a
+
+``est_valid`` selects all 168 multiplexers of its station in the top, so it takes 450 ps outside the
+bank. ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the bank's edge. The
+budgets follow the ports as measured at all eight placements of the routed top (run R17).
+
+The budgets assume that the bank's registers see the clock when the top's stations do. In the routed
+bank their mean arrival lies 237.9 ps after an ideal edge at its ``clk`` pin at SS, 167.2 ps at TT and
+128.3 ps at FF, counting the BUFx4 that the bank's constraints put at that pin (run R18). In the routed
+top the clock reaches the eight bank pins 333.4 to 345.8 ps after the block's ``clk`` pin at SS, 263.5
+to 272.4 ps at TT and 223.7 to 230.3 ps at FF, with each bank read as its timing view (run R18). Read
+flat, bank 3's registers have their mean at 557.2 ps at SS, against 567.2 ps for the top's (run R17).
 
 Clock
 =====
 
-The top's tree runs a trunk from the ``clk`` pin to the die centre and an H-tree along the spine
-to one tap per column. It is balanced against the bank's own insertion delay, so that the
-registers on both sides of every bank port are aligned. In the routed bank the mean clock arrival
-at the registers is 225.6 ps at the slow corner and 120.4 ps at the fast corner (run R05). At the top,
-the mean clock arrival at the top's own registers is 526 ps at the slow corner (run R13), because
-the top's tree waits for the bank's insertion delay.
+The top's tree runs a trunk from the ``clk`` pin to the die centre and an H-tree along the spine to one
+tap for each bank column, with taps of their own for the timestamp stations. The taps are balanced
+against each bank's register insertion delay, which the bank's view script writes beside each timing
+view (run R16), and trimmed after routing on the extracted wires, so that the registers on both sides
+of every bank port are aligned. The mean clock arrival at the top's registers is 567.2 ps at SS,
+425.9 ps at TT and 345.0 ps at FF (run R18). The hand-off SDC names the register nearest that mean at
+every corner as the reference of its port delays.
+
+Inside the bank the SRAMs are clocked from a buffer of their own at the ``clk`` pin, ahead of the
+registers, so that their write data meets the macro's hold (run R16).
+
+Power and IR drop
+=================
+
+The supply grid is on M8 and M9, joined through M7 to the banks' M6 straps and to the spine's rows. It
+is fed from a bump array in which VDD and VSS columns alternate 27 um apart, so that each net has a bump
+every 54 um in both directions. Each bump lands on a 16 um pad above M9 over the three M9 straps of its
+net. The top's power grid script writes the feed points, five along each of those straps, into
+``signoff/pce_top.power_sources.toml``, which the top's sign-off configuration takes as its supply
+sources.
+
+Static IR drop is limited to 3% per rail, 2.2% in the top and 0.8% inside the banks, because the drops
+add. Each of the 96 SRAMs is taken as 2 mW on top of its Liberty power.
+
+=================  ==================  =====================
+level              power, workload     static IR drop
+=================  ==================  =====================
+``pce_bank``       59.0 mW (R05)       0.32% (R05)
+``pce_top``        494.5 mW (R14)      1.76%, 12.3 mV (R14)
+=================  ==================  =====================
+
+A bank draws 48.6 mW of its power in its SRAMs (run R05). These are the figures of the layouts signed
+off in runs R05 and R14, before the bank's clock tree changed (run R16).
+
+Scan
+====
+
+The block has 32 scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 200 MHz with ``scan_en``
+= 1. Chains 4b to 4b + 3 pass through the four chains of bank b and a share of the top's registers. In
+shift mode the clock gates are forced on through their test enable and every SRAM is disabled. The
+reset synchronizer is not scanned.
+
+=========  ======  ==================================================
+level      chains  flops per chain
+=========  ======  ==================================================
+pce_bank   4       772, 770, 770, 770 (run R12)
+pce_top    32      868 to 872, each one bank chain and 98 or 100 top
+                   flops (run R12)
+=========  ======  ==================================================
+
+Every chain was shifted through on the routed netlists (run R12). ASAP7's scan flop has only an
+inverting output, so every stage inverts, and every chain has an even length, so no chain inverts from
+``scan_in`` to ``scan_out``.
 
 Timestamp bus
 =============
 
 The 256-bit bus from the TDC array to the histogram engine enters at ``ts_south`` and leaves at
 ``ts_north`` exactly three cycles later, through three register stations and no other logic. The
-stations sit at the south end of the central channel of the south bank row, in the spine at the
-die centre, and at the north end of the central channel of the north row. They have no reset, so
-the bus keeps flowing while the block is in reset, and the first three cycles of ``ts_north``
-after power-up are unknown. The neighbours own the pins' positions and the bus latency.
+stations sit at the south end of the central channel of the south bank row, in the spine at the die
+centre, and at the north end of the central channel of the north row. They have no reset, so the bus
+keeps flowing while the block is in reset, and the first three cycles of ``ts_north`` after power-up
+are unknown. The neighbours own the pins' positions and the bus latency.
 
-Power
-=====
+What rests on estimates
+=======================
 
-The block's supply grid is on M8 and M9, joined through M7 to the banks' M6 straps. It is fed from
-a bump array in which VDD and VSS columns alternate 27 um apart, so that each net has a bump every
-54 um in both directions. Each bump lands on a 16 um pad above M9, which meets the three M9 straps
-of its own net beneath it. The top's power grid script writes the feed points, five along each of
-those straps, and the top's sign-off configuration takes them as its supply sources. Static IR
-drop is limited to 3% per rail, 2.2% in the top and 0.8% inside the banks. Each of the 96 SRAMs is
-taken as 2 mW on top of its Liberty power.
-
-A bank draws 59.0 mW in the workload run, 48.6 mW of it in its SRAMs, and its drop is 0.32%
-(run R05). The whole block draws 494 mW, and the top's drop is 1.51% on VDD and 1.37% on VSS.
-These figures rest on the SRAM's typical-only view with 2 mW added, so they are estimates.
-
-The block uses every layer up to M9 (signals to M7, supply on M8 and M9), so the chip routes
-nothing across it.
-
-Scan
-====
-
-The block has 32 scan chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 200 MHz with
-``scan_en`` = 1. Chains 4b to 4b + 3 pass through the four chains of bank b and a share of the
-top's registers. In shift mode the clock gates are forced on and every SRAM is disabled. The reset
-synchronizer is not scanned.
-
-=========  ======  ==============================================
-level      chains  flops per chain
-=========  ======  ==============================================
-pce_bank   4       772, 770, 770, 770
-pce_top    32      868 to 872, each one bank chain and a top share
-=========  ======  ==============================================
-
-These lengths come from the scan shift simulation through every chain on the routed netlists
-(``make sim-scan-bank sim-scan-top``), which passes. ASAP7's scan flop has only an inverting
-output, so every stage inverts. Every chain is even, so no chain inverts from ``scan_in`` to
-``scan_out``.
+- The SRAM, ``fakeram_256x64``, has a typical view only. It serves every corner with a 10% derate, early
+  and late, which both levels' constraints set, and each SRAM counts 2 mW on top of its Liberty power.
+  The timing of paths through the SRAMs, the power and the drop are therefore estimates.
+- The DRC deck runs on a sample of each layout's windows: 45 of the bank's 225 (run R05) and 410 of the
+  die's 2,046 (run R14). No class of error beyond a stock block's was found in them.
 
 Open items
 ==========
 
-- Sign-off of the top, with its ir check, and then of the block as a whole.
-- Flat timing with extracted parasitics across the hierarchy, and the latency per bank in the
-  netlist testbench on the top's routed netlist, both still to be recorded in a run.
-- The top's LEF and Liberty views, which no make target builds yet.
-- The top's power.
+- The levels as rebuilt with the bank's new clock tree and port budgets (runs R16 and R17) have had
+  their slack, clock and constraint checks and the flat timing (runs R17 and R18), but no whole
+  sign-off yet. Power and drop above are those of the layouts before.
+- No capture patterns exist. Scan is checked by shifting every chain (run R12), not by ATPG.
+- Crosstalk is not analysed at either level, and the flat timing across both levels covers the slow and
+  fast corners only (run R12).
+
+Hand-off views
+==============
+
+``make handoff`` builds both levels from a clean checkout and gathers their views in
+``build/handoff``, one folder for each level, with ``manifest.txt``, which names the source and the
+checksum of every copy. ``make handoff-views`` gathers them again from what is built and never starts
+a flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view, in each level's folder
+     - corner
+     - built by
+   * - ``pce_top.gds`` (banks merged), ``pce_bank.gds``
+     - n/a
+     - ``make final-top``, ``make final-bank``
+   * - ``LEVEL.def``
+     - n/a
+     - ``make final-top``, ``make final-bank``
+   * - ``LEVEL.lef``
+     - n/a
+     - ``make abstract-top``, ``make abstract-bank``
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS, TT, FF
+     - ``make abstract-top``, ``make abstract-bank``
+   * - ``LEVEL_synthesized.v``
+     - SS (synthesis)
+     - ``make synth-top``, ``make synth-bank``
+   * - ``LEVEL_routed.v``
+     - n/a
+     - ``make final-top``, ``make final-bank``
+   * - ``LEVEL.spef``
+     - every corner
+     - ``make flat-spef``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - every corner
+     - ``make handoff-views``
+
+- Each Liberty view is written from the routed level in a session that holds only that corner's
+  libraries, timed on its extracted wires and its built clock tree, and without the driving cell at the
+  ports, which the model would count into every arc. The typical view serves power and drop analysis.
+- The kit has one set of extraction rules, so ``make flat-spef`` extracts one SPEF for each level, and it
+  serves every corner. The top's SPEF holds each bank as its abstract, and the bank's SPEF is read once
+  for every bank instance.
+- The SDC files are plain: clocks, uncertainty, derates, drivers, loads, case analysis and exceptions,
+  with every port delay as a number against one named register (``-reference_pin``), whose clock
+  arrival at each corner the file's first lines give. They source nothing, so a chip flow reads them
+  without the sign-off command. Times are in ps and capacitances in fF.
+- The kit's clock gate passes its clock under a condition on ENA and SE that OpenSTA leaves false when
+  ``scan_en`` holds SE at 1. In ``shift`` OpenSTA then leaves the bank's gated registers unclocked
+  unless that condition is taken out of the register libraries, as ``scripts/handoff.mk`` does in
+  run-time copies.
+- ``make handoff-timing`` times each level's routed netlist with the plain SDC on sign-off's own
+  parasitics and without the sign-off helper, and holds the worst setup and hold slack of every mode
+  and corner to sign-off's within 3 ps. They agreed within 2.0 ps (run R18).
