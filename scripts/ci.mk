@@ -195,6 +195,6 @@ signoff-top: signoff-bank final-top
 
 signoff-scripts: final-top placed-def-bank placed-def-top
 	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest flat-timing flat-selftest \
-		check-budgets check-budgets-selftest
+		check-budgets check-budgets-selftest handoff handoff-timing handoff-selftest
 
 .DEFAULT_GOAL := $(CI_DEFAULT_GOAL)
