@@ -169,3 +169,33 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - as in R14
+   * - R16
+     - 691850a, 0f85994
+     - bank
+     - SRAM clocks ahead of the registers, sign-off, SIGNOFF PASS
+     - +26.6
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 23,539 placed cells (3,229 to 1,564 hold buffers), 59.1 mW, IR 0.61%
+   * - R17
+     - 691850a, 517dcdb
+     - both
+     - bank port budgets at the eight placements, 141 of 160 items, then 160 of 160
+     - +21.8 (flat)
+     - 0
+     - +10.5 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - R18
+     - 517dcdb
+     - both
+     - plain hand-off SDC timed against sign-off, within 2.0 ps
+     - bank +21.8, top +20.1 (sign-off +20.7)
+     - 0
+     - bank +10.5, top +15.9 (sign-off +15.5)
+     - n/a
+     - n/a
+     - n/a

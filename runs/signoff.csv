@@ -1,30 +1,30 @@
 name,figure,value
 pce_bank,bench_frame_cycles,1024
 pce_bank,bench_latency_cycles,15
-pce_bank,cell_area_um2,3248.56
+pce_bank,cell_area_um2,3080.42
 pce_bank,core_area_um2,19155.1
 pce_bank,die_area_um2,19757.7
 pce_bank,excepted_endpoints,8
 pce_bank,exceptions,4
-pce_bank,hold_slack_ns,0.01001
+pce_bank,hold_slack_ns,0.010706
 pce_bank,period_ns,0.709
-pce_bank,power_mw,59.0086
-pce_bank,setup_slack_ns,0.022358
-pce_bank,synth_cells,21034
+pce_bank,power_mw,59.1407
+pce_bank,setup_slack_ns,0.026591
+pce_bank,synth_cells,21033
 pce_bank,timed_endpoints,14424
-pce_bank,wire_length_um,163231
+pce_bank,wire_length_um,159534
 pce_top,bench_frame_cycles,1024
 pce_top,bench_latency_cycles,15
-pce_top,cell_area_um2,2435.2
+pce_top,cell_area_um2,2416.91
 pce_top,core_area_um2,202677
 pce_top,die_area_um2,203699
 pce_top,excepted_endpoints,72
 pce_top,exceptions,6
-pce_top,hold_slack_ns,0.018715
+pce_top,hold_slack_ns,0.018829
 pce_top,max_delays_ns,0.709
 pce_top,period_ns,0.709
-pce_top,power_mw,494.45
-pce_top,setup_slack_ns,0.019113
-pce_top,synth_cells,9055
+pce_top,power_mw,495.164
+pce_top,setup_slack_ns,0.018652
+pce_top,synth_cells,9060
 pce_top,timed_endpoints,14428
-pce_top,wire_length_um,400466
+pce_top,wire_length_um,398016
