@@ -36,6 +36,63 @@ add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$strap_pi
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
     -pitch $strap_pitch -offset $m9_offset
 
+# CENTRAL CHANNEL
+# The rows of the central channel, under the timestamp stations and their buffers, are 7.5 um long and met one
+# M7 strap of each net near opposite ends, so each rail carried its current up to 7 um and read 12 mV of a
+# 15.7 mV drop (run R19). Each net gets a strap of its own near the other end, clear of the regular straps.
+set bank_columns [lsort -real -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "pce_bank" ? \
+        double([[$inst getBBox] xMin]) / $dbu : [continue]}
+}]]
+if {[llength $bank_columns] != 4} {
+    error "expected 4 bank columns, found [llength $bank_columns]"
+}
+set bank_width_um [expr {double([[[ord::get_db] findMaster pce_bank] getWidth]) / $dbu}]
+set channel_west [expr {[lindex $bank_columns 1] + $bank_width_um}]
+set channel_east [lindex $bank_columns 2]
+set row_west $channel_east
+set row_east $channel_west
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set lx [expr {double([$box xMin]) / $dbu}]
+    set ux [expr {double([$box xMax]) / $dbu}]
+    if {$lx >= $channel_west && $ux <= $channel_east} {
+        set row_west [expr {min($row_west, $lx)}]
+        set row_east [expr {max($row_east, $ux)}]
+    }
+}
+if {$row_east <= $row_west} {
+    error "no rows found in the central channel between $channel_west and $channel_east um"
+}
+
+# The regular straps' centres, and a clear place for a strap of 0.544 um searched from one end of the rows.
+set regular {}
+for {set x [expr {$core_x + 2.7}]} {$x < $die_width} {set x [expr {$x + $m7_pitch / 2}]} {
+    lappend regular $x
+}
+proc clear_strap {start step regular} {
+    for {set x $start} {abs($x - $start) < 3.0} {set x [expr {$x + $step}]} {
+        set clear 1
+        foreach other $regular {
+            if {abs($x - $other) < 0.544 + 0.2} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            return $x
+        }
+    }
+    error "no clear place for a strap within 3 um of $start um"
+}
+set vdd_x [clear_strap [expr {$row_east - 0.5}] -0.054 $regular]
+set vss_x [clear_strap [expr {$row_west + 0.5}] 0.054 $regular]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $m7_pitch -offset [expr {$vdd_x - $core_x}] \
+    -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $m7_pitch -offset [expr {$vss_x - $core_x}] \
+    -number_of_straps 1 -nets VSS
+puts [format "Central channel rows %.3f to %.3f um: extra M7 straps VDD at %.3f, VSS at %.3f um" $row_west \
+    $row_east $vdd_x $vss_x]
+
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacked arrays from the rails up to M7 take the same 78 nm cut pitch, because their V6 cuts broke the
 # via spacing rule along the spine.
