@@ -54,6 +54,10 @@ export TOP_CONSTRAINTS = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 35
 
+# Slew is repaired 10% inside the limit, because sign-off read two long timestamp wires in the central channel
+# at 320.5 and 325 ps against 320 after the repair had passed them (run R19).
+export SLEW_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
