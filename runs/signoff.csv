@@ -20,11 +20,11 @@ pce_top,core_area_um2,202677
 pce_top,die_area_um2,203699
 pce_top,excepted_endpoints,72
 pce_top,exceptions,6
-pce_top,hold_slack_ns,0.000965
+pce_top,hold_slack_ns,0.019569
 pce_top,max_delays_ns,0.709
 pce_top,period_ns,0.709
 pce_top,power_mw,495.238
-pce_top,setup_slack_ns,0.021359
+pce_top,setup_slack_ns,0.020516
 pce_top,synth_cells,9060
 pce_top,timed_endpoints,14428
 pce_top,wire_length_um,397265
