@@ -58,9 +58,9 @@ set swaps 0
 # the next, so a faster flavour changes the timing of its own endpoint alone. Each round takes the change that
 # gains the most setup at the slow corner while hold at the fast corner keeps the floor. Sign-off read these
 # paths about 1 ps worse in setup and 0.5 ps worse in hold, and the floor keeps 2 ps above its 8 ps of hold.
-# The target is 20 ps, because the flat timing of both levels reads these inputs about 10 ps worse: its mean
-# clock arrival, which the port delays count from, also takes in the banks' registers.
-set setup_target 20.0
+# The target is 30 ps, because the flat timing of both levels reads these inputs up to 20 ps worse: its mean
+# clock arrival, which the port delays count from, also takes in the banks' registers (run R19).
+set setup_target 30.0
 set hold_floor 10.0
 set ends {}
 with_output_to_variable text {report_checks -path_delay max -scene slow -format end -digits 4 \
