@@ -79,8 +79,10 @@ ports             direction  modes         max (ps)  min (ps)  note
 ``rst_n`` reaches only the reset synchronizer, so its path is bounded to 709 ps from the pin and has
 no hold check. It must be free of glitches and stay low across at least one rising edge of ``clk``.
 
-The tightest port paths are ``ts_south`` into timestamp station 1, with +20.7 ps of setup slack at SS
-and +15.5 ps of hold at FF (run R18).
+The tightest port paths are ``ts_south`` into timestamp station 1. The top's worst slacks are +22.8 ps
+of setup at SS and +17.1 ps of hold at FF, and read flat across both levels, where the banks'
+registers join the mean clock arrival, the timestamp inputs keep +2.1 ps of setup and +6.3 ps of hold
+(run R19).
 
 Bank port budgets
 =================
@@ -198,12 +200,13 @@ add. Each of the 96 SRAMs is taken as 2 mW on top of its Liberty power.
 =================  ==================  =====================
 level              power, workload     static IR drop
 =================  ==================  =====================
-``pce_bank``       59.0 mW (R05)       0.32% (R05)
-``pce_top``        494.5 mW (R14)      1.76%, 12.3 mV (R14)
+``pce_bank``       59.1 mW (R19)       0.61%, 4.2 mV (R19)
+``pce_top``        495.6 mW (R19)      1.23%, 8.6 mV (R19)
 =================  ==================  =====================
 
-A bank draws 48.6 mW of its power in its SRAMs (run R05). These are the figures of the layouts signed
-off in runs R05 and R14, before the bank's clock tree changed (run R16).
+A bank draws about 49 mW of its power in its SRAMs (run R05). The two drops add to 1.84% of the 3%
+that the specification allows. The rows of the central channel, under the timestamp stations, have an
+M7 strap of each net near each end (run R19).
 
 Scan
 ====
@@ -247,9 +250,6 @@ What rests on estimates
 Open items
 ==========
 
-- The levels as rebuilt with the bank's new clock tree and port budgets (runs R16 and R17) have had
-  their slack, clock and constraint checks and the flat timing (runs R17 and R18), but no whole
-  sign-off yet. Power and drop above are those of the layouts before.
 - No capture patterns exist. Scan is checked by shifting every chain (run R12), not by ATPG.
 - Crosstalk is not analysed at either level, and the flat timing across both levels covers the slow and
   fast corners only (run R12).

@@ -199,3 +199,13 @@ pass; DRC is the router's violation count after detailed routing.
      - n/a
      - n/a
      - n/a
+   * - R19
+     - 4d4da1c, 838dfe4, 9f9bed3
+     - both
+     - release runs from a fresh clone; top IR 2.24% at the first, SIGNOFF PASS at the release bars at the last
+     - bank +26.6, top +22.8
+     - 0
+     - bank +10.7, top +17.1
+     - 0
+     - 0
+     - 205,900 placed cells in all, 495.6 mW, IR 1.23%
