@@ -117,6 +117,10 @@ $(eval $(call stamp,$(BANK_VIEWS)/inputs.sha256,$(BANK_FLOW)/final.def $(BANK_CO
 $(BANK_VIEWS)/pce_bank.lef: $(BANK_VIEWS)/inputs.sha256
 	$(call bank_views,6_final.odb,$(BANK_VIEWS))
 
+# The timing views and clock files are written with the LEF.
+$(BANK_VIEWS)/pce_bank_slow.lib $(BANK_VIEWS)/pce_bank_fast.lib $(BANK_VIEWS)/pce_bank_typical.lib \
+	$(BANK_VIEWS)/pce_bank_slow.clock $(BANK_VIEWS)/pce_bank_fast.clock: $(BANK_VIEWS)/pce_bank.lef ;
+
 $(eval $(call stamp,$(BANK_VIEWS)/place/inputs.sha256,$(BANK_RESULTS)/3_place.odb $(BANK_CONFIG) $(BANK_SDC) \
 	flow/pce_bank/abstract.tcl tools/tools.mk,$(BANK_SETTINGS)))
 $(BANK_VIEWS)/place/pce_bank.lef: $(BANK_VIEWS)/place/inputs.sha256
@@ -147,8 +151,9 @@ route-top: $(TOP_RESULTS)/5_route.odb
 final-top: $(TOP_FLOW)/final.def
 eco-top: $(TOP_FLOW)/final.def
 
-$(eval $(call stamp,$(TOP_SYNTH)/inputs.sha256,$(RTL) $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef tools/synth.tcl \
-	tools/tools.mk,$(TOP_SETTINGS)))
+# Synthesis reads the bank's slow timing view, which can change while its LEF stays the same.
+$(eval $(call stamp,$(TOP_SYNTH)/inputs.sha256,$(RTL) $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef \
+	$(BANK_VIEWS)/pce_bank_slow.lib tools/synth.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256
 	$(call synthesize,pce_top,$(RTL),constraints/pce_top_func.sdc,$@,$(TOP_SYNTH),$(BANK_VIEWS)/pce_bank_slow.lib)
 
