@@ -335,3 +335,4 @@ include scripts/ci.mk
 include scripts/flat.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
+include eco/eco1.mk
