@@ -133,13 +133,14 @@ sim-xcheck-netlist: $(SIM_CELLS)
 # The top-level testbench's workload run on the final netlists, each bank's worst latency judged against the
 # specification's 16 cycles.
 SIM_LATENCY := $(SIM_DIR)/latency_netlist
+SIM_BENCH ?= tb/pce_model.sv tb/pce_tb.sv
 
 sim-latency-netlist: $(SIM_CELLS)
 	@mkdir -p $(SIM_LATENCY)
 	@rm -f $(SIM_LATENCY)/workload.log $(SIM_LATENCY)/result.txt
 	@start=$$(date +%s); \
-	$(call sim_require,$(SIM_BANK_NETLIST) $(SIM_TOP_NETLIST)); \
-	$(call simulate,pce_tb,$(SIM_TOP_SOURCES) tb/pce_model.sv tb/pce_tb.sv +test=workload,$(SIM_LATENCY)/workload.log); \
+	$(call sim_require,$(SIM_BANK_NETLIST) $(SIM_TOP_NETLIST) $(SIM_BENCH)); \
+	$(call simulate,pce_tb,$(SIM_TOP_SOURCES) $(SIM_BENCH) +test=workload,$(SIM_LATENCY)/workload.log); \
 	status=$$?; \
 	python3 scripts/bench_latency.py $(SIM_LATENCY)/workload.log --status $$status > $(SIM_LATENCY)/result.txt; \
 	status=$$?; cat $(SIM_LATENCY)/result.txt; $(call sim_elapsed,latency_netlist,$$start); exit $$status
