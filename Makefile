@@ -336,3 +336,4 @@ include scripts/flat.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
 include eco/eco1.mk
+include scripts/eco1_checks.mk

@@ -1,0 +1,49 @@
+# CHECKS OF THE TOP AFTER ECO 1
+# The project's own scripts run on the top after ECO 1, with its final files in place of release 1.0's and their
+# results in folders of their own under build/eco1. The bank is untouched by the ECO and keeps its own results.
+ECO1_NETLIST := $(ECO1)/final.v
+ECO1_DEF := $(ECO1)/final.def
+ECO1_SIM := $(ECO1)/sim
+ECO1_FLAT := $(ECO1)/flat
+ECO1_CHECK_MAKE = $(MAKE) --no-print-directory
+ECO1_FLAT_SETTINGS = FLAT_DIR=$(ECO1_FLAT) FLAT_TOP_NETLIST=$(ECO1_NETLIST) FLAT_TOP_DEF=$(ECO1_DEF)
+
+.PHONY: eco1-checks eco1-floorplan eco1-vt eco1-scan eco1-xcheck eco1-latency eco1-flat eco1-budgets equiv-eco1
+
+eco1-checks: eco1-floorplan eco1-vt eco1-scan eco1-xcheck eco1-latency eco1-flat eco1-budgets equiv-eco1
+
+# FLOORPLAN, SCAN CHAINS AND THRESHOLD VOLTAGES
+eco1-floorplan:
+	$(ECO1_CHECK_MAKE) check-floorplan-top TOP_DEF=$(ECO1_DEF) CHECKS_DIR=$(ECO1)/checks
+
+eco1-vt:
+	$(ECO1_CHECK_MAKE) check-vt-top TOP_VT_INPUT=$(ECO1_DEF)
+
+# NETLIST SIMULATIONS
+# The unknown-output runs take the patched RTL, and the latency run the patched testbench.
+eco1-scan:
+	$(ECO1_CHECK_MAKE) sim-scan-top SIM_TOP_NETLIST=$(ECO1_NETLIST) SIM_DIR=$(ECO1_SIM)
+
+eco1-xcheck: $(ECO1_SOURCE)/rtl.applied
+	$(ECO1_CHECK_MAKE) sim-xcheck SIM_TOP_NETLIST=$(ECO1_NETLIST) SIM_DIR=$(ECO1_SIM) SIM_RTL="$(ECO1_RTL)"
+
+eco1-latency: $(ECO1_SOURCE)/tb.applied
+	$(ECO1_CHECK_MAKE) sim-latency-netlist SIM_TOP_NETLIST=$(ECO1_NETLIST) SIM_DIR=$(ECO1_SIM) \
+		SIM_BENCH="$(ECO1_BENCH)"
+
+# FLAT TIMING AND PORT BUDGETS
+eco1-flat:
+	$(ECO1_CHECK_MAKE) flat-timing $(ECO1_FLAT_SETTINGS)
+
+eco1-budgets: eco1-flat
+	$(ECO1_CHECK_MAKE) check-budgets $(ECO1_FLAT_SETTINGS) BUDGET_DIR=$(ECO1)/budgets
+
+# EQUIVALENCE
+# The top after ECO 1 against the patched RTL, with the stages of the patched synthesis as hints.
+equiv-eco1: $(EQUIV)/pce_top_eco1/passed
+
+$(eval $(call stamp,$(EQUIV)/pce_top_eco1.sha256,$(ECO1_RTL) $(ECO1_SYNTH)/synth.v $(ECO1_DEF) $(ECO1_NETLIST) \
+	$(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
+$(EQUIV)/pce_top_eco1/passed: $(EQUIV)/pce_top_eco1.sha256
+	$(call equivalence,pce_top,$(ECO1_RTL),$(ECO1_NETLIST),$(ECO1_SYNTH)/stages,$(EQUIV)/pce_top_eco1,pce_bank)
+	touch $@
