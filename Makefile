@@ -246,9 +246,10 @@ abstract-top: $(TOP_VIEWS)/pce_top.lef
 
 $(eval $(call stamp,$(TOP_VIEWS)/inputs.sha256,$(TOP_FLOW)/final.def $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef \
 	flow/views.tcl tools/tools.mk,$(TOOL_VERSIONS)))
-$(TOP_VIEWS)/pce_top.lef: $(TOP_VIEWS)/inputs.sha256
-	rm -f $(TOP_VIEWS)/pce_top*
-	mkdir -p $(TOP_VIEWS)
+# $(call top_views,DATABASE,DIR)
+define top_views
+	rm -f $(2)/pce_top*
+	mkdir -p $(2)
 	for view in "slow SS" "fast FF" "typical TT"; do \
 	  set -- $$view; \
 	  case $$1 in \
@@ -258,9 +259,12 @@ $(TOP_VIEWS)/pce_top.lef: $(TOP_VIEWS)/inputs.sha256
 	  esac; \
 	  $(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,run) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$1 VIEW_NAME=pce_top VIEW_CORNER=$$1 VIEW_LIBS="$$libs" \
-	    VIEW_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb VIEW_DIR=$(CURDIR)/$(TOP_VIEWS) \
-	    > $(TOP_VIEWS)/views_$$1.log 2>&1 || exit 1; \
+	    VIEW_DB=$(CURDIR)/$(1) VIEW_DIR=$(CURDIR)/$(2) > $(2)/views_$$1.log 2>&1 || exit 1; \
 	done
+endef
+
+$(TOP_VIEWS)/pce_top.lef: $(TOP_VIEWS)/inputs.sha256
+	$(call top_views,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_VIEWS))
 
 # PICTURES
 PICTURES := $(BUILD)/pictures
@@ -329,11 +333,11 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(PICTURES)
 
 # CHECKS, SIMULATIONS AND CONTINUOUS INTEGRATION
+include eco/eco1.mk
+include scripts/eco1_checks.mk
 include scripts/checks.mk
 include tests/sim.mk
 include scripts/ci.mk
 include scripts/flat.mk
 include scripts/budgets.mk
 include scripts/handoff.mk
-include eco/eco1.mk
-include scripts/eco1_checks.mk

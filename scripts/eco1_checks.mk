@@ -47,3 +47,16 @@ $(eval $(call stamp,$(EQUIV)/pce_top_eco1.sha256,$(ECO1_RTL) $(ECO1_SYNTH)/synth
 $(EQUIV)/pce_top_eco1/passed: $(EQUIV)/pce_top_eco1.sha256
 	$(call equivalence,pce_top,$(ECO1_RTL),$(ECO1_NETLIST),$(ECO1_SYNTH)/stages,$(EQUIV)/pce_top_eco1,pce_bank)
 	touch $@
+
+# VIEWS
+# The LEF and each corner's timing view of the top after ECO 1, each corner in a session of its own, as for
+# release 1.0's top.
+ECO1_VIEWS := $(ECO1)/views
+
+.PHONY: abstract-eco1
+abstract-eco1: $(ECO1_VIEWS)/pce_top.lef
+
+$(eval $(call stamp,$(ECO1_VIEWS)/inputs.sha256,$(ECO1_DEF) $(TOP_SDC) $(TOP_BANK_VIEWS) \
+	$(BANK_VIEWS)/pce_bank_typical.lib flow/views.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+$(ECO1_VIEWS)/pce_top.lef: $(ECO1_VIEWS)/inputs.sha256
+	$(call top_views,$(ECO1_DATABASE),$(ECO1_VIEWS))
