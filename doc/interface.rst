@@ -142,10 +142,13 @@ address  name         access  reset    meaning
 0x04     FRAME_COUNT  RO      0        frame count n
 0x05     SHIFT        RO      0        {2'b0, dy, dx} for the next frame, as the last SHIFT packet
                                        set them
+0x06     DROPPED      R/WC    0        number of dropped input words (below). A write between
+                                       frames clears it, whatever its data. Added in release 1.1
+                                       by ECO 1.
 =======  ===========  ======  =======  ==============================================================
 
-Unlisted addresses read 0 and ignore writes, and writes to read-only registers are ignored. None
-of these sets an error flag.
+Unlisted addresses read 0 and ignore writes. Writes to read-only registers are ignored, with
+DROPPED as the one exception, because a write clears it. None of these sets an error flag.
 
 Error flags
 ===========
@@ -167,6 +170,22 @@ Every flag is raised by one input word, and flags are set and cleared in input o
 write clears the flags raised by earlier words and leaves a flag raised by a later word set,
 also when the event and the write reach the register in the same cycle.
 
+Dropped words
+=============
+
+DROPPED counts the input words that the block has dropped since reset or since it was last
+cleared. These are the segments outside a frame (LONG_FRAME), the packets inside a frame
+(PKT_IN_FRAME) and the packets with a bad opcode (BAD_OPCODE), and each such word counts once.
+The count is 16 bits, unsigned, and holds at 65,535 rather than wrapping.
+
+- A WRITE packet to 0x06 between frames clears the count.
+- A WRITE packet to 0x06 inside a frame is dropped like any packet there. It counts one and
+  clears nothing.
+- Reset clears the count. A frame clear by CONTROL bit 0 leaves it unchanged.
+- Drops and clears take effect in input order, as for ERRORS. A clear removes the drops of
+  earlier words, and a drop by a later word counts. A read returns the count after all earlier
+  input words, segments included.
+
 Malformed frames and packets
 ============================
 
@@ -178,8 +197,8 @@ Malformed frames and packets
 - A packet inside a frame is dropped and the frame goes on. A packet with a bad opcode between
   frames is dropped.
 - A frame that starts as after a clear has the row-valid map cleared, so every pixel starts from
-  an empty state, and gets f = 0. dx, dy, CAP, THRESHOLD and ERRORS are unchanged, and a pending
-  CLEAR request is consumed.
+  an empty state, and gets f = 0. dx, dy, CAP, THRESHOLD, ERRORS and DROPPED are unchanged, and
+  a pending CLEAR request is consumed.
 - After a frame that ends short, the number and content of the output words up to the next
   ``est_sof`` are unspecified. Everything from that ``est_sof`` on is specified.
 
@@ -215,6 +234,9 @@ Where requests meet
        uncovered frame.
    * - Error event and a W1C write of that flag
      - Input order decides, as above. In the same cycle the event wins and the flag stays 1.
+   * - Dropped word and a write that clears DROPPED
+     - Input order decides, as above. They never reach the register in the same cycle, because
+       each cycle decodes exactly one input word, and a word that clears DROPPED is not dropped.
    * - ``in_pkt`` together with ``in_sof``
      - The word is a packet.
 

@@ -192,9 +192,9 @@ Packets are single words with ``in_pkt`` set, legal only between frames. They ca
 the next frame, a register write or a register read. Writes and shifts take effect at the next
 frame start. A read response takes the output slot of its own packet word, which is always free
 because a packet word carries no pixels. The registers hold the cap, the threshold, a clear
-command, sticky error flags, the frame count and the current shift. A frame that ends short, a
-segment beyond the 1,024th and the clear command all make the next frame start with the
-row-valid map and the frame count cleared.
+command, sticky error flags, the frame count, the current shift and, from release 1.1 (ECO 1),
+the number of dropped input words. A frame that ends short, a segment beyond the 1,024th and the
+clear command all make the next frame start with the row-valid map and the frame count cleared.
 
 The timestamp bus enters at ``ts_south``, passes exactly three registers of the top, and leaves at
 ``ts_north``. It has no other logic and no reset. Station 1 sits at the south end of the central
