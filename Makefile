@@ -29,8 +29,10 @@ BANK_FLOW := $(BUILD)/flow/pce_bank
 BANK_CONFIG := flow/pce_bank/config.mk
 BANK_RESULTS := $(call flow_results,$(BANK_CONFIG),$(BANK_FLOW))
 BANK_VIEWS := $(BUILD)/views/pce_bank
+# The constraints source the sign-off command's SDC helper, so it is stamped with them.
+SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
 BANK_SDC := constraints/pce_bank.sdc constraints/pce_bank_func.sdc constraints/pce_bank_shift.sdc \
-	constraints/signoff_helper.tcl
+	constraints/signoff_helper.tcl $(SIGNOFF_SDC_HELPER)
 
 # The layout steps give the same result only at the same thread count, so the bank's count is fixed and stamped.
 BANK_THREADS := 6
@@ -133,7 +135,7 @@ TOP_FLOW := $(BUILD)/flow/pce_top
 TOP_CONFIG := flow/pce_top/config.mk
 TOP_RESULTS := $(call flow_results,$(TOP_CONFIG),$(TOP_FLOW))
 TOP_SDC := constraints/pce_top.sdc constraints/pce_top_func.sdc constraints/pce_top_shift.sdc \
-	constraints/signoff_helper.tcl
+	constraints/signoff_helper.tcl $(SIGNOFF_SDC_HELPER)
 TOP_BANK_VIEWS := $(BANK_VIEWS)/pce_bank.lef $(BANK_VIEWS)/pce_bank_slow.lib $(BANK_VIEWS)/pce_bank_fast.lib \
 	$(BANK_VIEWS)/pce_bank_slow.clock $(BANK_VIEWS)/pce_bank_fast.clock
 
