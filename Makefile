@@ -63,35 +63,38 @@ $(BANK_RESULTS)/2_floorplan.odb: $(BANK_FLOW)/floorplan.sha256
 	$(call flow_start,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,constraints/pce_bank_func.sdc)
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,floorplan) > $(BANK_FLOW)/floorplan.log 2>&1
 
-$(eval $(call stamp,$(BANK_FLOW)/place.sha256,$(BANK_RESULTS)/2_floorplan.odb $(BANK_CONFIG) \
-	flow/pce_bank/scan_stitch.tcl tools/tools.mk,$(BANK_SETTINGS)))
+# Each stage writes its constraints beside its database, and the next stage reads both.
+$(addprefix $(BANK_RESULTS)/,2_floorplan.sdc 3_place.sdc 4_cts.sdc 5_1_grt.sdc 5_route.sdc): %.sdc: %.odb ;
+
+$(eval $(call stamp,$(BANK_FLOW)/place.sha256,$(BANK_RESULTS)/2_floorplan.odb $(BANK_RESULTS)/2_floorplan.sdc \
+	$(BANK_CONFIG) flow/pce_bank/scan_stitch.tcl tools/tools.mk,$(BANK_SETTINGS)))
 $(BANK_RESULTS)/3_place.odb: $(BANK_FLOW)/place.sha256
 	rm -f $(BANK_RESULTS)/3_*
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,place) > $(BANK_FLOW)/place.log 2>&1
 
-$(eval $(call stamp,$(BANK_FLOW)/cts.sha256,$(BANK_RESULTS)/3_place.odb $(BANK_CONFIG) $(BANK_SDC) \
-	flow/pce_bank/cts_prepare.tcl flow/pce_bank/cts_repair.tcl tools/tools.mk,$(BANK_SETTINGS)))
+$(eval $(call stamp,$(BANK_FLOW)/cts.sha256,$(BANK_RESULTS)/3_place.odb $(BANK_RESULTS)/3_place.sdc $(BANK_CONFIG) \
+	$(BANK_SDC) flow/pce_bank/cts_prepare.tcl flow/pce_bank/cts_repair.tcl tools/tools.mk,$(BANK_SETTINGS)))
 $(BANK_RESULTS)/4_cts.odb: $(BANK_FLOW)/cts.sha256
 	rm -f $(BANK_RESULTS)/4_*
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,cts) > $(BANK_FLOW)/cts.log 2>&1
 
 # Global routing is a stage of its own, so that congestion can be judged before the detailed routing.
-$(eval $(call stamp,$(BANK_FLOW)/grt.sha256,$(BANK_RESULTS)/4_cts.odb $(BANK_CONFIG) tools/tools.mk, \
-	$(BANK_SETTINGS)))
+$(eval $(call stamp,$(BANK_FLOW)/grt.sha256,$(BANK_RESULTS)/4_cts.odb $(BANK_RESULTS)/4_cts.sdc $(BANK_CONFIG) \
+	tools/tools.mk,$(BANK_SETTINGS)))
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_FLOW)/grt.sha256
 	rm -f $(BANK_RESULTS)/5_* $(BANK_RESULTS)/route.guide
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,grt) > $(BANK_FLOW)/grt.log 2>&1
 
-$(eval $(call stamp,$(BANK_FLOW)/route.sha256,$(BANK_RESULTS)/5_1_grt.odb $(BANK_CONFIG) tools/tools.mk, \
-	$(BANK_SETTINGS)))
+$(eval $(call stamp,$(BANK_FLOW)/route.sha256,$(BANK_RESULTS)/5_1_grt.odb $(BANK_RESULTS)/5_1_grt.sdc \
+	$(BANK_CONFIG) tools/tools.mk,$(BANK_SETTINGS)))
 $(BANK_RESULTS)/5_route.odb: $(BANK_FLOW)/route.sha256
 	rm -f $(BANK_RESULTS)/5_2_* $(BANK_RESULTS)/5_3_* $(BANK_RESULTS)/5_route.*
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,route) > $(BANK_FLOW)/route.log 2>&1
 
 # The final database, its DEF, netlist and GDS. Sign-off and the equivalence check take the copies beside the
 # stage folders.
-$(eval $(call stamp,$(BANK_FLOW)/final.sha256,$(BANK_RESULTS)/5_route.odb $(BANK_CONFIG) tools/tools.mk, \
-	$(BANK_SETTINGS)))
+$(eval $(call stamp,$(BANK_FLOW)/final.sha256,$(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/5_route.sdc \
+	$(BANK_CONFIG) tools/tools.mk,$(BANK_SETTINGS)))
 $(BANK_FLOW)/final.def: $(BANK_FLOW)/final.sha256
 	rm -f $(BANK_RESULTS)/6_* $(BANK_FLOW)/final.def $(BANK_FLOW)/final.gds $(BANK_FLOW)/final.v
 	$(call flow,$(BANK_CONFIG),$(BANK_FLOW),$(BANK_SYNTH)/synth.v,finish) > $(BANK_FLOW)/final.log 2>&1
@@ -167,9 +170,12 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_FLOW)/floorplan.sha256
 	$(call flow_start,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,constraints/pce_top_func.sdc)
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,floorplan) > $(TOP_FLOW)/floorplan.log 2>&1
 
+# Each stage writes its constraints beside its database, and the next stage reads both.
+$(addprefix $(TOP_RESULTS)/,2_floorplan.sdc 3_place.sdc 4_cts.sdc 5_1_grt.sdc 5_route.sdc 6_final.sdc): %.sdc: %.odb ;
+
 # The scan chains are stitched after global placement, by location.
-$(eval $(call stamp,$(TOP_FLOW)/place.sha256,$(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) \
-	flow/pce_top/scan_stitch.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP_FLOW)/place.sha256,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	$(TOP_CONFIG) flow/pce_top/scan_stitch.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/3_place.odb: $(TOP_FLOW)/place.sha256
 	rm -f $(TOP_RESULTS)/3_*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,place) > $(TOP_FLOW)/place.log 2>&1
@@ -177,21 +183,22 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_FLOW)/place.sha256
 # The trunk, the H-tree and the taps are built ahead of the tree builder. After it the taps are balanced on
 # global routes, against the mean clock arrival of the bank's registers by its timing views, and timing is
 # repaired.
-$(eval $(call stamp,$(TOP_FLOW)/cts.sha256,$(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) \
-	flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl flow/pce_top/clock_groups.tcl \
-	flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP_FLOW)/cts.sha256,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) \
+	$(TOP_SDC) $(TOP_BANK_VIEWS) flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl \
+	flow/pce_top/clock_groups.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_FLOW)/cts.sha256
 	rm -f $(TOP_RESULTS)/4_*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,cts) > $(TOP_FLOW)/cts.log 2>&1
 
 # Global routing is a stage of its own, so that congestion can be judged before the detailed routing.
-$(eval $(call stamp,$(TOP_FLOW)/grt.sha256,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_SDC) \
-	flow/pce_top/route_constraints.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP_FLOW)/grt.sha256,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) \
+	$(TOP_SDC) flow/pce_top/route_constraints.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/grt.sha256
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,grt) > $(TOP_FLOW)/grt.log 2>&1
 
-$(eval $(call stamp,$(TOP_FLOW)/route.sha256,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) tools/tools.mk,$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP_FLOW)/route.sha256,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) \
+	tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/5_route.odb: $(TOP_FLOW)/route.sha256
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,route) > $(TOP_FLOW)/route.log 2>&1
@@ -201,10 +208,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_FLOW)/route.sha256
 TOP_EXTRACT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BANK_VIEWS)/pce_bank.lef
 
-$(eval $(call stamp,$(TOP_FLOW)/final.sha256,$(TOP_RESULTS)/5_route.odb $(BANK_FLOW)/final.gds $(TOP_CONFIG) \
-	$(TOP_SDC) $(TOP_BANK_VIEWS) flow/export_def.tcl scripts/flat_extract.tcl flow/pce_top/clock_trim.tcl \
-	flow/pce_top/clock_groups.tcl flow/pce_top/final_report.tcl flow/pce_top/final_timing.tcl tools/tools.mk, \
-	$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP_FLOW)/final.sha256,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+	$(BANK_FLOW)/final.gds $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) flow/export_def.tcl scripts/flat_extract.tcl \
+	flow/pce_top/clock_trim.tcl flow/pce_top/clock_groups.tcl flow/pce_top/final_report.tcl \
+	flow/pce_top/final_timing.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/6_final.odb: $(TOP_FLOW)/final.sha256
 	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW)/route.*
 	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$(TOP_FLOW)/route.def \
@@ -220,8 +227,9 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_FLOW)/final.sha256
 # copies beside the stage folders.
 TOP_ECO_RESULTS = $(patsubst %/base,%/eco,$(TOP_RESULTS))
 
-$(eval $(call stamp,$(TOP_FLOW)/eco.sha256,$(TOP_RESULTS)/6_final.odb $(BANK_FLOW)/final.gds $(TOP_CONFIG) \
-	$(TOP_SDC) $(TOP_BANK_VIEWS) flow/pce_top/eco.tcl tools/tools.mk,$(TOP_SETTINGS)))
+$(eval $(call stamp,$(TOP_FLOW)/eco.sha256,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
+	$(BANK_FLOW)/final.gds $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) flow/pce_top/eco.tcl tools/tools.mk, \
+	$(TOP_SETTINGS)))
 $(TOP_FLOW)/final.def: $(TOP_FLOW)/eco.sha256
 	rm -rf $(TOP_ECO_RESULTS) $(subst /results/,/logs/,$(TOP_ECO_RESULTS)) $(TOP_FLOW)/final.gds $(TOP_FLOW)/final.v
 	mkdir -p $(subst /results/,/logs/,$(TOP_ECO_RESULTS))
