@@ -139,8 +139,10 @@ TOP_CONFIG := flow/pce_top/config.mk
 TOP_RESULTS := $(call flow_results,$(TOP_CONFIG),$(TOP_FLOW))
 TOP_SDC := constraints/pce_top.sdc constraints/pce_top_func.sdc constraints/pce_top_shift.sdc \
 	constraints/signoff_helper.tcl $(SIGNOFF_SDC_HELPER)
-TOP_BANK_VIEWS := $(BANK_VIEWS)/pce_bank.lef $(BANK_VIEWS)/pce_bank_slow.lib $(BANK_VIEWS)/pce_bank_fast.lib \
-	$(BANK_VIEWS)/pce_bank_slow.clock $(BANK_VIEWS)/pce_bank_fast.clock
+# Every layout stage reads the bank's timing views with the libraries.
+TOP_BANK_LIBS := $(BANK_VIEWS)/pce_bank_slow.lib $(BANK_VIEWS)/pce_bank_fast.lib
+TOP_BANK_VIEWS := $(BANK_VIEWS)/pce_bank.lef $(TOP_BANK_LIBS) $(BANK_VIEWS)/pce_bank_slow.clock \
+	$(BANK_VIEWS)/pce_bank_fast.clock
 
 TOP_THREADS := 6
 $(TOP_SYNTH)/% $(TOP_FLOW)/%: THREADS = $(TOP_THREADS)
@@ -175,7 +177,8 @@ $(addprefix $(TOP_RESULTS)/,2_floorplan.sdc 3_place.sdc 4_cts.sdc 5_1_grt.sdc 5_
 
 # The scan chains are stitched after global placement, by location.
 $(eval $(call stamp,$(TOP_FLOW)/place.sha256,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-	$(TOP_CONFIG) flow/pce_top/scan_stitch.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
+	$(TOP_CONFIG) $(TOP_BANK_LIBS) flow/pce_top/scan_stitch.tcl flow/pce_top/data_cells.tcl tools/tools.mk, \
+	$(TOP_SETTINGS)))
 $(TOP_RESULTS)/3_place.odb: $(TOP_FLOW)/place.sha256
 	rm -f $(TOP_RESULTS)/3_*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,place) > $(TOP_FLOW)/place.log 2>&1
@@ -192,13 +195,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_FLOW)/cts.sha256
 
 # Global routing is a stage of its own, so that congestion can be judged before the detailed routing.
 $(eval $(call stamp,$(TOP_FLOW)/grt.sha256,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) \
-	$(TOP_SDC) flow/pce_top/route_constraints.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS)))
+	$(TOP_SDC) $(TOP_BANK_LIBS) flow/pce_top/route_constraints.tcl flow/pce_top/data_cells.tcl tools/tools.mk, \
+	$(TOP_SETTINGS)))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_FLOW)/grt.sha256
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,grt) > $(TOP_FLOW)/grt.log 2>&1
 
 $(eval $(call stamp,$(TOP_FLOW)/route.sha256,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) \
-	tools/tools.mk,$(TOP_SETTINGS)))
+	$(TOP_BANK_LIBS) tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/5_route.odb: $(TOP_FLOW)/route.sha256
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(call flow,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_SYNTH)/synth.v,route) > $(TOP_FLOW)/route.log 2>&1
