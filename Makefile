@@ -231,9 +231,11 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_FLOW)/final.sha256
 # copies beside the stage folders.
 TOP_ECO_RESULTS = $(patsubst %/base,%/eco,$(TOP_RESULTS))
 
+# The repair reads the parasitics that the final stage extracts. Their file carries its date, so the final stage's
+# stamp stands for it.
 $(eval $(call stamp,$(TOP_FLOW)/eco.sha256,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
-	$(BANK_FLOW)/final.gds $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) flow/pce_top/eco.tcl tools/tools.mk, \
-	$(TOP_SETTINGS)))
+	$(TOP_FLOW)/final.sha256 $(BANK_FLOW)/final.gds $(TOP_CONFIG) $(TOP_SDC) $(TOP_BANK_VIEWS) flow/pce_top/eco.tcl \
+	tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_FLOW)/final.def: $(TOP_FLOW)/eco.sha256
 	rm -rf $(TOP_ECO_RESULTS) $(subst /results/,/logs/,$(TOP_ECO_RESULTS)) $(TOP_FLOW)/final.gds $(TOP_FLOW)/final.v
 	mkdir -p $(subst /results/,/logs/,$(TOP_ECO_RESULTS))
