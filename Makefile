@@ -102,6 +102,9 @@ $(BANK_FLOW)/final.def: $(BANK_FLOW)/final.sha256
 	cp $(BANK_RESULTS)/6_final.v $(BANK_FLOW)/final.v
 	cp $(BANK_RESULTS)/6_final.def $@
 
+# The timing views read the final database, which is written with the DEF.
+$(BANK_RESULTS)/6_final.odb: $(BANK_FLOW)/final.def ;
+
 # Each corner's timing view is written in a session of its own. The views of the routed bank take its extracted
 # wires, and the typical view serves the top's power and drop analysis. The views of the placed bank let the top
 # start before the bank is routed.
@@ -117,8 +120,8 @@ define bank_views
 	done
 endef
 
-$(eval $(call stamp,$(BANK_VIEWS)/inputs.sha256,$(BANK_FLOW)/final.def $(BANK_CONFIG) $(BANK_SDC) \
-	flow/pce_bank/abstract.tcl tools/tools.mk,$(BANK_SETTINGS)))
+$(eval $(call stamp,$(BANK_VIEWS)/inputs.sha256,$(BANK_FLOW)/final.def $(BANK_RESULTS)/6_final.odb $(BANK_CONFIG) \
+	$(BANK_SDC) flow/pce_bank/abstract.tcl tools/tools.mk,$(BANK_SETTINGS)))
 $(BANK_VIEWS)/pce_bank.lef: $(BANK_VIEWS)/inputs.sha256
 	$(call bank_views,6_final.odb,$(BANK_VIEWS))
 
@@ -247,6 +250,9 @@ $(TOP_FLOW)/final.def: $(TOP_FLOW)/eco.sha256
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_FLOW)/final.v
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
 
+# The timing views read the repaired database, which is written with the DEF.
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_FLOW)/final.def ;
+
 # TOP VIEWS
 # The top's LEF and its timing view of each corner come from the repaired final database, each corner in a session
 # of its own. scripts/handoff.mk gathers them with every other view that chip integration takes.
@@ -260,8 +266,10 @@ view_liberty = $(foreach vt,LVT RVT SLVT,$(addprefix $(VIEW_PLATFORM)/asap7sc7p5
 .PHONY: abstract-top
 abstract-top: $(TOP_VIEWS)/pce_top.lef
 
-$(eval $(call stamp,$(TOP_VIEWS)/inputs.sha256,$(TOP_FLOW)/final.def $(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef \
-	flow/views.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+# Each corner's session reads the flow settings and the bank's timing view of that corner.
+$(eval $(call stamp,$(TOP_VIEWS)/inputs.sha256,$(TOP_FLOW)/final.def $(TOP_ECO_RESULTS)/6_final.odb $(TOP_CONFIG) \
+	$(TOP_SDC) $(BANK_VIEWS)/pce_bank.lef $(TOP_BANK_LIBS) $(BANK_VIEWS)/pce_bank_typical.lib flow/views.tcl \
+	tools/tools.mk,$(TOOL_VERSIONS)))
 # $(call top_views,DATABASE,DIR)
 define top_views
 	rm -f $(2)/pce_top*
