@@ -341,14 +341,15 @@ EQUIV_TOOLS := tools/equivalence.yaml tools/drop_outputs.py tools/tools.mk
 equiv-bank: $(EQUIV)/pce_bank/passed
 equiv-top: $(EQUIV)/pce_top/passed
 
-$(eval $(call stamp,$(EQUIV)/pce_bank.sha256,$(RTL) $(BANK_SYNTH)/synth.v $(BANK_FLOW)/final.def $(BANK_FLOW)/final.v \
-	$(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
+# The stages of synthesis are written with its netlist under names that vary, so synthesis's stamp stands for them.
+$(eval $(call stamp,$(EQUIV)/pce_bank.sha256,$(RTL) $(BANK_SYNTH)/synth.v $(BANK_SYNTH)/inputs.sha256 \
+	$(BANK_FLOW)/final.def $(BANK_FLOW)/final.v $(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
 $(EQUIV)/pce_bank/passed: $(EQUIV)/pce_bank.sha256
 	$(call equivalence,pce_bank,$(RTL),$(BANK_FLOW)/final.v,$(BANK_SYNTH)/stages,$(EQUIV)/pce_bank,)
 	touch $@
 
-$(eval $(call stamp,$(EQUIV)/pce_top.sha256,$(RTL) $(TOP_SYNTH)/synth.v $(TOP_FLOW)/final.def $(TOP_FLOW)/final.v \
-	$(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
+$(eval $(call stamp,$(EQUIV)/pce_top.sha256,$(RTL) $(TOP_SYNTH)/synth.v $(TOP_SYNTH)/inputs.sha256 \
+	$(TOP_FLOW)/final.def $(TOP_FLOW)/final.v $(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
 $(EQUIV)/pce_top/passed: $(EQUIV)/pce_top.sha256
 	$(call equivalence,pce_top,$(RTL),$(TOP_FLOW)/final.v,$(TOP_SYNTH)/stages,$(EQUIV)/pce_top,pce_bank)
 	touch $@
