@@ -102,8 +102,8 @@ $(BANK_FLOW)/final.def: $(BANK_FLOW)/final.sha256
 	cp $(BANK_RESULTS)/6_final.v $(BANK_FLOW)/final.v
 	cp $(BANK_RESULTS)/6_final.def $@
 
-# The timing views read the final database, which is written with the DEF.
-$(BANK_RESULTS)/6_final.odb: $(BANK_FLOW)/final.def ;
+# The final database, GDS and netlist are written with the DEF, and the stamps of later stages name them.
+$(BANK_RESULTS)/6_final.odb $(BANK_FLOW)/final.gds $(BANK_FLOW)/final.v: $(BANK_FLOW)/final.def ;
 
 # Each corner's timing view is written in a session of its own. The views of the routed bank take its extracted
 # wires, and the typical view serves the top's power and drop analysis. The views of the placed bank let the top
@@ -250,8 +250,8 @@ $(TOP_FLOW)/final.def: $(TOP_FLOW)/eco.sha256
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_FLOW)/final.v
 	cp $(TOP_ECO_RESULTS)/6_final.def $@
 
-# The timing views read the repaired database, which is written with the DEF.
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_FLOW)/final.def ;
+# The repaired database, GDS and netlist are written with the DEF, and the stamps of later stages name them.
+$(TOP_ECO_RESULTS)/6_final.odb $(TOP_FLOW)/final.gds $(TOP_FLOW)/final.v: $(TOP_FLOW)/final.def ;
 
 # TOP VIEWS
 # The top's LEF and its timing view of each corner come from the repaired final database, each corner in a session
