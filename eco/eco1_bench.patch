@@ -114,7 +114,20 @@ diff -ru a/tb/pce_tb.sv b/tb/pce_tb.sv
      // Two junk words follow the reset pulse, because the synchronizer ignores the words
      // sampled in the two cycles after rst_n rises.
      function void add_reset(int cycles);
-@@ -450,6 +469,36 @@
+@@ -344,6 +363,12 @@
+       end
+       add_read(8'h00);
+       add_read(8'h01);
++
++      // A cap with bit 4 clear, which the caps above all have set
++      add_write(8'h00, 16'd32);
++      for (int frame = 0; frame < 20; frame++)
++        add_frame();
++      add_read(8'h00);
+     endfunction
+ 
+     // RUN: LLR
+@@ -450,6 +475,36 @@
        add_frame();
        for (int address = 0; address < 7; address++)
          add_read(8'(address));
@@ -151,7 +164,7 @@ diff -ru a/tb/pce_tb.sv b/tb/pce_tb.sv
      endfunction
  
      // RUN: MALFORMED
-@@ -523,6 +572,24 @@
+@@ -523,6 +578,24 @@
        add_frame();
        add_read(8'h03);
        add_read(8'h04);
@@ -176,7 +189,7 @@ diff -ru a/tb/pce_tb.sv b/tb/pce_tb.sv
      endfunction
  
      // RUN: RESET
-@@ -562,6 +629,24 @@
+@@ -562,6 +635,24 @@
        add_idle(5);
        add_frame();
        add_read(8'h04);
@@ -201,7 +214,7 @@ diff -ru a/tb/pce_tb.sv b/tb/pce_tb.sv
      endfunction
  
      // RUN: NOSHIFT
-@@ -601,8 +686,12 @@
+@@ -601,8 +692,12 @@
              add_read(8'(random_range(0, 7)));
            else if (choice < 83 && frame >= 16)
              add_write(8'h02, 16'(random_range(0, 1)));
@@ -215,7 +228,7 @@ diff -ru a/tb/pce_tb.sv b/tb/pce_tb.sv
            else if (choice < 93)
              add_packet(packet_data(4'(random_range(4, 15))));
            else
-@@ -623,7 +712,7 @@
+@@ -623,7 +718,7 @@
          else
            add_frame(SEGMENTS, (random_range(0, 3) == 0) ? random_range(1, 20) : 0);
        end
@@ -224,7 +237,7 @@ diff -ru a/tb/pce_tb.sv b/tb/pce_tb.sv
          add_read(8'(address));
      endfunction
  
-@@ -658,6 +747,7 @@
+@@ -658,6 +753,7 @@
    int words_checked;
    int responses_checked;
    int words_skipped;
@@ -232,7 +245,7 @@ diff -ru a/tb/pce_tb.sv b/tb/pce_tb.sv
    bit skip_to_sof;
    int place_index;
    int latency_max[8];
-@@ -683,6 +773,12 @@
+@@ -683,6 +779,12 @@
          fail($sformatf("%s: seen addr 0x%02h value 0x%04h upper %0s", word.describe(),
                         est_data[23:16], est_data[15:0], (est_data[167:24] == 0) ? "zero" : "nonzero"),
               cycle);
@@ -245,7 +258,7 @@ diff -ru a/tb/pce_tb.sv b/tb/pce_tb.sv
        return;
      end
  
-@@ -795,6 +891,7 @@
+@@ -795,6 +897,7 @@
      words_checked = 0;
      responses_checked = 0;
      words_skipped = 0;
@@ -253,7 +266,7 @@ diff -ru a/tb/pce_tb.sv b/tb/pce_tb.sv
      skip_to_sof = 0;
      place_index = 0;
      for (int bank = 0; bank < 8; bank++)
-@@ -867,6 +964,10 @@
+@@ -867,6 +970,10 @@
               model.block_ends, model.restarts, model.uncovered_pixels, model.clears, model.longest_window);
      $display("model: error events: %0d packet in frame, %0d short, %0d long, %0d row marker, %0d bad opcode",
               model.events[0], model.events[1], model.events[2], model.events[3], model.events[4]);
