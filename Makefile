@@ -220,7 +220,7 @@ $(eval $(call stamp,$(TOP_FLOW)/final.sha256,$(TOP_RESULTS)/5_route.odb $(TOP_RE
 	flow/pce_top/clock_trim.tcl flow/pce_top/clock_groups.tcl flow/pce_top/final_report.tcl \
 	flow/pce_top/final_timing.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(TOP_RESULTS)/6_final.odb: $(TOP_FLOW)/final.sha256
-	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW)/route.*
+	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW)/route.def $(TOP_FLOW)/route.spef
 	LAYOUT_DB=$(TOP_RESULTS)/5_route.odb LAYOUT_DEF=$(TOP_FLOW)/route.def \
 	  $(call layout_script,flow/export_def.tcl,$(TOP_FLOW)/route_def.log)
 	FLOW_HOME=$(FLOW_HOME) FLAT_LEFS="$(TOP_EXTRACT_LEFS)" FLAT_DEF=$(TOP_FLOW)/route.def \
