@@ -136,6 +136,49 @@ Design review
      - dx and dy hold until a shift packet replaces them. Reset sets them to 0, and a clear keeps
        them.
      - Bench run noshift passes (run R04).
+   * - EC-1
+     - Bounds on cells_added and nets_rerouted taken from the cones of DROPPED and the read
+       multiplexer miss about 80 existing nets that gain loads, the clock and scan nets, the
+       repair and the neighbours that the router moves, and no target may be widened afterwards.
+     - medium
+     - The bounds come from a trial ECO run on a scratch copy, with a stated margin, before they
+       are committed. The router's remedy for a pin without access on untouched nets is allowed
+       and recorded.
+     - The ECO's trial run, then its sign-off run with goals and [frozen] (run record of ECO 1).
+   * - EC-2
+     - DROPPED = 5, then a WRITE to 0x06 inside a frame. Taken as a write it gives 0, and taken
+       as a packet inside a frame it gives 6.
+     - medium
+     - Only a WRITE between frames clears DROPPED. Inside a frame the write is dropped, counts
+       one and clears nothing. Drops and clears follow input order and never meet in one cycle.
+     - Bench run malformed reads 5, then 6 after such a write. Bench run registers clears between
+       drops in adjacent words and reads 65,535 after 65,536 stray segments in a row, from the
+       ports. The bench fails on copies of the ECO's RTL in which the count wraps or a write
+       inside a frame clears it, kept in ``tests/cases`` and run by hand.
+   * - EC-3
+     - Every ASAP7 scan flop inverts, and the chains are kept even so that none inverts end to
+       end. Sixteen new flops split 7 and 9 between two chains invert both, and a shift
+       simulation that compares each chain with its own trace still passes.
+     - medium
+     - New flops join the chains in even numbers per chain, and the chain table of the
+       integration notes is renewed.
+     - The scan shift simulation through every chain and the project's floorplan and scan check,
+       on the top after ECO 1 (run record of ECO 1).
+   * - EC-4
+     - The sign-off record holds rows of pce_bank and pce_top only, so a release run of the top
+       after ECO 1 fails its record check, which has nothing to compare with.
+     - low
+     - A whole recording sign-off run of the ECO's configuration is committed before the clean
+       release run.
+     - The ECO's recording run, then its release run from a fresh clone (run record of ECO 1).
+   * - EC-5
+     - The interface said that writes to read-only registers are ignored, so a bench written from
+       it expects a write to DROPPED to leave the count.
+     - low
+     - DROPPED has its own access type (read, cleared by a write), named as the exception to
+       that rule.
+     - Bench run registers reads 0x06 right after the write that clears it. The bench fails on a
+       copy of the ECO's RTL that ignores the write, kept in ``tests/cases`` and run by hand.
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults they could show, DR-1 to
@@ -143,8 +186,17 @@ DR-13. A second review of the corrected plan found SR-1 to SR-4, all in the pixe
 shift rule. Every fix is part of the specification (``plan.rst``) and the
 interface (``interface.rst``).
 
+The change of release 1.1 (ECO 1, the DROPPED register) had a review of its own, by a reviewer
+who had the requirements, the interface as built, the RTL that the change touches and the plan.
+It found EC-1 to EC-5, in the specification of DROPPED, the ECO's goals, the scan chains and
+the sign-off record.
+
 The bench runs are the twelve runs of the self-checking testbench: workload, shifts, rows, cap,
 llr, window, registers, malformed, reset, noshift, and random with seeds 3 and 4. The random runs
 mix all of the cases above. All twelve pass on the RTL (run R04), and on the bank's netlists in its
 sign-off, 24 of 24 (run R05), and on the top's netlists in its sign-off, 24 of 24 (run R14). The
 top's ir check, fed at the bump pads of the power plan, passes at 1.76% (run R14).
+
+In release 1.1 the registers, malformed, reset and random runs also check DROPPED. Every read is
+compared with the model, and the reads of the cases above also with a value that the run states
+itself.
