@@ -209,3 +209,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - 205,900 placed cells in all, 495.6 mW, IR 1.23%
+   * - R20
+     - 303a93f, bc1117c, 35dbac4
+     - both
+     - four fresh builds through the final DEF and views, equal byte for byte; release 1.0 rebuilt from a fresh clone, SIGNOFF PASS at the release bars
+     - bank +26.6, top +22.8
+     - 0
+     - bank +10.7, top +17.1
+     - n/a
+     - n/a
+     - layouts as in R19, 9,050 synthesized cells in the top by sign-off's count
