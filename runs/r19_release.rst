@@ -17,10 +17,13 @@ check::
             fail drop/VDD: 2.2407 % (at most 2.2), 15.7 mV at load_slew4905 (312.12, 32.67)
 
 The top of this run was not the top that had been recorded. Its synthesized netlist differed from
-the one built in the working folder from the same inputs (9,058 against 9,068 cells), so the layout
-differed from the floorplan on, and the drop, which the recorded top had read at 2.11%, came out at
-2.24%. Synthesis of the bank gave the same netlist both times. We did not find the cause in the time
-left, and record it as an open point.
+the one kept in the working folder (9,050 against 9,060 cells by sign-off's count, 9,058 against
+9,068 by the synthesis tool's own), so the layout differed from the floorplan on, and the drop, which
+the recorded top had read at 2.11%, came out at 2.24%. Synthesis of the bank gave the same netlist
+both times. The kept top was the stale one. It had been synthesized against an older slow timing
+view of the bank, which synthesis reads, while the stamp of the top's synthesis named only the bank's
+LEF. A bank change that moves the timing view and leaves the LEF, as the SRAM clock change of run R16
+did, then left the kept top as it was (run R20).
 
 The drop rose along the M1 rail of a row in the central channel, from 3.6 mV at x = 305 um to
 15.7 mV at the row's end at x = 312.4 um, under the slew buffers of the timestamp wires. The rows
@@ -47,13 +50,13 @@ passed every check but ``record``::
             fail hold_slack_ns: 0.019569, recorded as 0.000965 (within 0.0142)
     SIGNOFF FAIL pce_top (not signed off): 28 passed; failed: record
 
-Its synthesis had given a third netlist (9,050 cells), and its hold came out at +19.6 ps against the
-+1.0 ps recorded from the working build. Its own slack run (``--record --only slack``) renewed the
-top's two slack figures (commit b1cb33e). The project's scripts then passed every item but the flat
-timing, which read ts_south[101] into timestamp station 1 at -0.1 ps of setup at the slow corner,
-20 ps worse than the top alone. The top's repair after routing now aims at 30 ps of setup on those
-chains in place of 20 (commit 9f9bed3). make redid that stage alone on the same build, and its release
-run and every script were repeated:
+Its synthesized netlist was the fresh one of the first run again (9,050 cells by sign-off's count),
+and its hold came out at +19.6 ps against the +1.0 ps recorded from the stale top of the working
+folder. Its own slack run (``--record --only slack``) renewed the top's two slack figures (commit
+b1cb33e). The project's scripts then passed every item but the flat timing, which read ts_south[101]
+into timestamp station 1 at -0.1 ps of setup at the slow corner, 20 ps worse than the top alone. The
+top's repair after routing now aims at 30 ps of setup on those chains in place of 20 (commit 9f9bed3).
+make redid that stage alone on the same build, and its release run and every script were repeated:
 
 ::
 
@@ -80,7 +83,7 @@ shift setup, SS             +2,216.5 ps      +130.6 ps
 port register skew          4.6 ps           8.5 ps
 static IR drop, VDD / VSS   0.61% / 0.41%    1.13% / 1.23%
 power, workload             59.1 mW          495.6 mW
-cells, synthesized          21,033           9,050
+synth_cells (sign-off)      21,033           9,050
 cells, placed               23,539           17,576
 SLVT share                  16.05%           6.16%
 utilization                 60.50%           n/a
