@@ -12,14 +12,14 @@ specification estimates about 310,000 placed cells, 36,000 in each bank and 20,0
 Planned size
 ------------
 
-The cell figures are estimates, and the design comes out below them. Synthesis gives 21,046
-cells in a bank and 9,063 in the top outside the banks (runs R01 and R15). Placed and routed, a
-bank holds 25,248 cells (run R05) and the top 17,812 (run R14), so the block places about
-219,800 cells against the estimate of about 310,000. ``LANES`` = 8 is the top of its range, so the
-size parameter cannot bring the count nearer. Most of a lane is its three 512-entry log tables,
-and most of the top is registers (run R01). No logic was added to reach the estimate. The
-sign-off's planned-size ceiling is set at twice the estimates (72,000 cells for the bank and
-40,000 for the top), and both levels are well inside it.
+The cell figures are estimates, and the design comes out below them. By sign-off's count, which
+leaves out the SRAMs and the banks, synthesis gives 21,033 cells in a bank and 9,050 in the top (run
+R19). Placed and routed, a bank holds 25,248 cells (run R05) and the top 17,812 (run R14), so the
+block places about 219,800 cells against the estimate of about 310,000. ``LANES`` = 8 is the top of
+its range, so the size parameter cannot bring the count nearer. Most of a lane is its three
+512-entry log tables, and most of the top is registers (run R01). No logic was added to reach the
+estimate. The sign-off's planned-size ceiling is set at twice the estimates (72,000 cells for the
+bank and 40,000 for the top), and both levels are well inside it.
 
 A frame arrives as 256 rows of four 64-pixel segments, one segment a cycle, so a frame takes
 1,024 cycles. Every segment updates 64 pixels and produces one 168-bit output word with the
@@ -85,7 +85,8 @@ ports.
 We set ``LANES`` = 8 after the first synthesis (run R01). It is the only size that keeps one frame
 per 1,024 cycles. At 4 lanes a frame takes 2,048 cycles and the bank latency grows to 6, which
 puts the top at exactly the 16-cycle limit. Both sizes stay well below the specification's 36,000
-cells (21,046 at 8 lanes, 12,594 at 4, run R01), so the cell count does not decide it.
+cells (21,046 at 8 lanes, 12,594 at 4 by the synthesis tool's count with the SRAMs, run R01), so the
+cell count does not decide it.
 
 State word
 ----------
@@ -487,9 +488,9 @@ column pitch                 152.064 um                      built, fixed (run R
 channels                     11.61 um                        built, fixed (run R03)
 spine height                 28.08 um                        built, fixed (run R03)
 edge bands                   10.26 um                        built, fixed (from run R03)
-bank cells                   21,046 synthesized              run R01 (36,000 estimated)
+bank cells                   21,033 synthesized (sign-off)   run R19 (36,000 estimated)
 bank cells, routed           25,248                          run R05
-top cells                    8,997 synthesized               run R01 (20,000 estimated)
+top cells                    9,050 synthesized (sign-off)    run R19 (20,000 estimated)
 bank utilization             61.38%                          routed bank, run R05
 latency                      15 cycles                       measured on RTL, run R04
 ===========================  ==============================  =================================
