@@ -35,6 +35,10 @@ layout_script = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS) $(
 # $(call picture,SCRIPT,LOG)
 picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
+# Highlights are drawn only in the window, which the offscreen platform opens unseen.
+# $(call picture_window,SCRIPT,LOG)
+picture_window = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
 # EXTRACTION
 # Sign-off extracts in OpenROAD, which lumps a long wire where laypnr's extractor spreads it over many
 # segments, and so reads 28 ps more mean clock latency at the top's slow corner. The project's own extraction
