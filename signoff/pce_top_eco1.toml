@@ -2,11 +2,31 @@ include = ["signoff/pce_top_eco1.limits.toml", "signoff/pce_top.power_sources.to
 design = "designs/pce_top_eco1.json"
 patience = 4
 
-# The patched RTL's synthesis, and the routed top of release 1.0 after ECO 1.
+# The patched RTL's synthesis, and the routed top of release 1.0 after ECO 1. A trial of the ECO writes its
+# layout elsewhere and is judged with -D eco1=FOLDER.
+[vars]
+eco1 = "build/eco1"
+
 [files]
 synth = "build/eco1/synth/synth.v"
-def = "build/eco1/final.def"
-gds = "build/eco1/final.gds"
+def = "$eco1/final.def"
+gds = "$eco1/final.gds"
+
+# ECO 1 starts from the final DEF of release 1.0. Fill is placed again after the route and is not counted.
+[frozen]
+start = "build/flow/pce_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # placement: the old cone of the read multiplexer into u_packet.rsp_stage_word[15:0], 35 gates and a repair
+    # buffer, which drive nothing once the new cone is in
+    "_14361_", "_14362_", "_14363_", "_14365_", "_14366_", "_14370_", "_14372_", "_14373_", "_14374_", "_14376_",
+    "_14377_", "_14378_", "_14381_", "_14382_", "_14385_", "_14386_", "_14389_", "_14390_", "_14393_", "_14394_",
+    "_14396_", "_14397_", "_14399_", "_14400_", "_14402_", "_14403_", "_14405_", "_14406_", "_14408_", "_14410_",
+    "_14412_", "_14414_", "_14416_", "_14418_", "_14420_", "rebuffer4418",
+    # clock_tree: the sixteen flops of DROPPED, new sinks on an existing leaf
+    "u_packet.dropped*",
+]
+reason = "ECO 1 removes the old cone of the read multiplexer's low half and adds the flops of DROPPED to the clock tree"
 
 [[macro]]
 name = "fakeram_256x64"
