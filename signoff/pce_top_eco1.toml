@@ -101,3 +101,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops join the bank chains after global placement, and the flops of ECO 1 join them in the ECO"
+
+# SIZE OF THE ECO
+# A trial of the stage on the release 1.0 build gave 280 cells added, 36 removed and 520 nets routed again, as
+# [frozen] counts them. Each bound is 10% above, for a start layout that a rebuild moves a little.
+[[goal]]
+figure = "cells_added"
+max = 308
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 572
