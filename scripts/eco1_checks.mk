@@ -3,6 +3,7 @@
 # results in folders of their own under build/eco1. The bank is untouched by the ECO and keeps its own results.
 ECO1_NETLIST := $(ECO1)/final.v
 ECO1_DEF := $(ECO1)/final.def
+ECO1_DATABASE := $(ECO1)/flow/results/asap7/pce_top/eco1/6_final.odb
 ECO1_SIM := $(ECO1)/sim
 ECO1_FLAT := $(ECO1)/flat
 ECO1_CHECK_MAKE = $(MAKE) --no-print-directory
@@ -42,7 +43,8 @@ eco1-budgets: eco1-flat
 # The top after ECO 1 against the patched RTL, with the stages of the patched synthesis as hints.
 equiv-eco1: $(EQUIV)/pce_top_eco1/passed
 
-$(eval $(call stamp,$(EQUIV)/pce_top_eco1.sha256,$(ECO1_RTL) $(ECO1_SYNTH)/synth.v $(ECO1_DEF) $(ECO1_NETLIST) \
+$(eval $(call stamp,$(EQUIV)/pce_top_eco1.sha256,$(ECO1_RTL) $(ECO1_SYNTH)/synth.v $(ECO1_SYNTH)/inputs.sha256 \
+	$(ECO1_DEF) $(ECO1_NETLIST) \
 	$(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
 $(EQUIV)/pce_top_eco1/passed: $(EQUIV)/pce_top_eco1.sha256
 	$(call equivalence,pce_top,$(ECO1_RTL),$(ECO1_NETLIST),$(ECO1_SYNTH)/stages,$(EQUIV)/pce_top_eco1,pce_bank)
@@ -56,7 +58,8 @@ ECO1_VIEWS := $(ECO1)/views
 .PHONY: abstract-eco1
 abstract-eco1: $(ECO1_VIEWS)/pce_top.lef
 
-$(eval $(call stamp,$(ECO1_VIEWS)/inputs.sha256,$(ECO1_DEF) $(TOP_SDC) $(TOP_BANK_VIEWS) \
-	$(BANK_VIEWS)/pce_bank_typical.lib flow/views.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(ECO1_VIEWS)/inputs.sha256,$(ECO1_DEF) $(ECO1_DATABASE) $(TOP_CONFIG) $(TOP_SDC) \
+	$(TOP_BANK_VIEWS) $(BANK_VIEWS)/pce_bank_typical.lib flow/views.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+$(ECO1_DATABASE): $(ECO1_DEF) ;
 $(ECO1_VIEWS)/pce_top.lef: $(ECO1_VIEWS)/inputs.sha256
 	$(call top_views,$(ECO1_DATABASE),$(ECO1_VIEWS))
