@@ -28,3 +28,18 @@ pce_top,setup_slack_ns,0.020516
 pce_top,synth_cells,9060
 pce_top,timed_endpoints,14428
 pce_top,wire_length_um,397265
+pce_top_eco1,bench_frame_cycles,1024
+pce_top_eco1,bench_latency_cycles,15
+pce_top_eco1,cell_area_um2,2459.15
+pce_top_eco1,core_area_um2,202677
+pce_top_eco1,die_area_um2,203699
+pce_top_eco1,excepted_endpoints,72
+pce_top_eco1,exceptions,6
+pce_top_eco1,hold_slack_ns,0.017436
+pce_top_eco1,max_delays_ns,0.709
+pce_top_eco1,period_ns,0.709
+pce_top_eco1,power_mw,495.695
+pce_top_eco1,setup_slack_ns,0.021666
+pce_top_eco1,synth_cells,9125
+pce_top_eco1,timed_endpoints,14492
+pce_top_eco1,wire_length_um,399955
