@@ -34,7 +34,7 @@ $(TOP_PLACED_DEF): $(TOP_FLOW)/placed_def.sha256
 CI_BANK_TARGETS := final-bank abstract-bank placed-def-bank
 CI_TOP_TARGETS := final-top placed-def-top
 
-CI_STEPS := function-eco1 function-top function-bank flow-bank flow-top flow-eco1 early-bank early-top layout-bank \
+CI_STEPS := function-eco1 bench-eco1-selftest function-top function-bank flow-bank flow-top flow-eco1 early-bank early-top layout-bank \
 	layout-top layout-eco1 floorplan-bank floorplan-top floorplan-eco1 vt-bank vt-top vt-eco1 power-sources selftest \
 	equiv-bank equiv-top equiv-eco1 scan-bank scan-top scan-eco1 xcheck xcheck-eco1 latency-netlist latency-eco1 \
 	sim-selftest flat budgets sram-model
@@ -198,6 +198,9 @@ ci-latency-netlist: ci-flow-top
 ci-latency-eco1: ci-flow-eco1
 	$(call ci_step,latency-eco1,$(MAKE) --no-print-directory eco1-latency)
 
+ci-bench-eco1-selftest:
+	$(call ci_step,bench-eco1-selftest,$(MAKE) --no-print-directory eco1-bench-selftest)
+
 ci-sim-selftest: ci-flow-top
 	$(call ci_step,sim-selftest,$(MAKE) --no-print-directory sim-selftest)
 
@@ -236,7 +239,7 @@ signoff-eco1: signoff-top eco1 eco1-source
 	$(SIGNOFF_RUN) signoff/pce_top_eco1.toml --release
 
 signoff-scripts: final-top eco1 placed-def-bank placed-def-top
-	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest eco1-checks \
+	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest eco1-checks eco1-bench-selftest \
 		flat-selftest check-budgets-selftest handoff handoff-timing handoff-selftest $(ECO1_FLAT_SETTINGS) \
 		BUDGET_DIR=$(ECO1)/budgets
 

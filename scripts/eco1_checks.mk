@@ -63,3 +63,25 @@ $(eval $(call stamp,$(ECO1_VIEWS)/inputs.sha256,$(ECO1_DEF) $(ECO1_DATABASE) $(T
 $(ECO1_DATABASE): $(ECO1_DEF) ;
 $(ECO1_VIEWS)/pce_top.lef: $(ECO1_VIEWS)/inputs.sha256
 	$(call top_views,$(ECO1_DATABASE),$(ECO1_VIEWS))
+
+# BENCH AGAINST WRONG COPIES OF ECO 1
+# Each wrong copy of the patched RTL in tests/cases must fail the bench run that checks the rule it breaks: the
+# count wraps, a WRITE inside a frame clears it, a WRITE between frames leaves it, a frame clear clears it, and a
+# clear lands a cycle late.
+ECO1_WRONG := $(ECO1)/wrong
+# $(call eco1_wrong_run,CASE,RUN)
+eco1_wrong_run = rm -rf $(ECO1_WRONG)/$(1) && mkdir -p $(ECO1_WRONG)/$(1) && \
+	cp -r $(ECO1_SOURCE)/rtl $(ECO1_WRONG)/$(1)/ && \
+	patch --forward --no-backup-if-mismatch --reject-file=- -s -p1 -d $(ECO1_WRONG)/$(1) \
+	  < tests/cases/eco1_dropped_$(1).patch && \
+	$(call simulate,pce_tb,$(SIM_RTL_MODELS) $(patsubst $(ECO1_SOURCE)/%,$(ECO1_WRONG)/$(1)/%,$(ECO1_RTL)) \
+	  $(ECO1_BENCH) +test=$(2),$(ECO1_WRONG)/$(1)/$(2).log); \
+	status=$$?; cat $(ECO1_WRONG)/$(1)/$(2).log; exit $$status
+
+.PHONY: eco1-bench-selftest
+eco1-bench-selftest: $(ECO1_SOURCE)/rtl.applied $(ECO1_SOURCE)/tb.applied
+	$(call sim_expect_failure,eco1_wraps,BENCH FAIL,$(call eco1_wrong_run,wraps,registers))
+	$(call sim_expect_failure,eco1_frame_write,BENCH FAIL,$(call eco1_wrong_run,frame_write,malformed))
+	$(call sim_expect_failure,eco1_read_only,BENCH FAIL,$(call eco1_wrong_run,read_only,registers))
+	$(call sim_expect_failure,eco1_frame_clear,BENCH FAIL,$(call eco1_wrong_run,frame_clear,malformed))
+	$(call sim_expect_failure,eco1_late_clear,BENCH FAIL,$(call eco1_wrong_run,late_clear,registers))
