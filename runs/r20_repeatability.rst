@@ -120,8 +120,11 @@ Release 1.0
 ===========
 
 Release 1.0 is commit 35dbac4. It holds the layout scripts of commit 9f9bed3 and the run records of
-commit 21af24b. Rebuilt from a fresh clone with an empty build folder, it gave both levels SIGNOFF
-PASS with ``--release``, with the figures of R19 to 0.1 ps:
+commit 21af24b. The review of release 1.0 rebuilt it from a fresh clone with an empty build folder
+and reports that both levels gave SIGNOFF PASS with ``--release``, with the figures of R19 to 0.1 ps,
+below. That rebuild was not made in this run, and its logs are not kept here. This run built the
+same layouts byte for byte but did not sign them off. Run R22 signs them off again from a fresh
+clone of release 1.1, whose ``make signoff`` rebuilds release 1.0 first.
 
 =======================  ==========  ==========
 figure                   pce_bank    pce_top
