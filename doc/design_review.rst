@@ -144,7 +144,7 @@ Design review
      - The bounds come from a trial ECO run on a scratch copy, with a stated margin, before they
        are committed. The router's remedy for a pin without access on untouched nets is allowed
        and recorded.
-     - The ECO's trial run, then its sign-off run with goals and [frozen] (run record of ECO 1).
+     - The ECO's trial run, then its sign-off run with goals and [frozen] (run R21).
    * - EC-2
      - DROPPED = 5, then a WRITE to 0x06 inside a frame. Taken as a write it gives 0, and taken
        as a packet inside a frame it gives 6.
@@ -154,7 +154,8 @@ Design review
      - Bench run malformed reads 5, then 6 after such a write. Bench run registers clears between
        drops in adjacent words and reads 65,535 after 65,536 stray segments in a row, from the
        ports. The bench fails on copies of the ECO's RTL in which the count wraps or a write
-       inside a frame clears it, kept in ``tests/cases`` and run by hand.
+       inside a frame clears it, kept in ``tests/cases`` and run by ``make eco1-bench-selftest``
+       (run R21).
    * - EC-3
      - Every ASAP7 scan flop inverts, and the chains are kept even so that none inverts end to
        end. Sixteen new flops split 7 and 9 between two chains invert both, and a shift
@@ -163,14 +164,14 @@ Design review
      - New flops join the chains in even numbers per chain, and the chain table of the
        integration notes is renewed.
      - The scan shift simulation through every chain and the project's floorplan and scan check,
-       on the top after ECO 1 (run record of ECO 1).
+       on the top after ECO 1 (run R21).
    * - EC-4
      - The sign-off record holds rows of pce_bank and pce_top only, so a release run of the top
        after ECO 1 fails its record check, which has nothing to compare with.
      - low
      - A whole recording sign-off run of the ECO's configuration is committed before the clean
        release run.
-     - The ECO's recording run, then its release run from a fresh clone (run record of ECO 1).
+     - The ECO's recording run (run R21), then its release run from a fresh clone (run R22).
    * - EC-5
      - The interface said that writes to read-only registers are ignored, so a bench written from
        it expects a write to DROPPED to leave the count.
@@ -178,7 +179,8 @@ Design review
      - DROPPED has its own access type (read, cleared by a write), named as the exception to
        that rule.
      - Bench run registers reads 0x06 right after the write that clears it. The bench fails on a
-       copy of the ECO's RTL that ignores the write, kept in ``tests/cases`` and run by hand.
+       copy of the ECO's RTL that ignores the write, kept in ``tests/cases`` and run by ``make
+       eco1-bench-selftest`` (run R21).
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults they could show, DR-1 to

@@ -220,11 +220,14 @@ reset synchronizer is not scanned.
 level      chains  flops per chain
 =========  ======  ==================================================
 pce_bank   4       772, 770, 770, 770 (run R12)
-pce_top    32      868 to 872, each one bank chain and 98 or 100 top
-                   flops (run R12)
+pce_top    32      868 to 872, each one bank chain and 98, 100 or 102
+                   top flops, 3,168 top flops in all (run R21)
 =========  ======  ==================================================
 
-Every chain was shifted through on the routed netlists (run R12). ASAP7's scan flop has only an
+Release 1.1 (ECO 1) added the sixteen flops of DROPPED in pairs to chains 1, 2 and 16 to 21, so every
+chain still has an even length. Before it, the top's chains held 98 or 100 top flops each, 3,152 in
+all (run R12). Every chain was shifted through on the routed netlists of release 1.0 (run R12) and of
+the top after ECO 1 (run R21). ASAP7's scan flop has only an
 inverting output, so every stage inverts, and every chain has an even length, so no chain inverts from
 ``scan_in`` to ``scan_out``.
 

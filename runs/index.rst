@@ -210,12 +210,22 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 205,900 placed cells in all, 495.6 mW, IR 1.23%
    * - R20
-     - 303a93f, bc1117c, 35dbac4
+     - 303a93f, bc1117c
      - both
-     - four fresh builds through the final DEF and views, equal byte for byte; release 1.0 rebuilt from a fresh clone, SIGNOFF PASS at the release bars
-     - bank +26.6, top +22.8
-     - 0
-     - bank +10.7, top +17.1
+     - four fresh builds through the final DEF and views, equal byte for byte; no sign-off run
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - layouts as in R19, 9,050 synthesized cells in the top by sign-off's count
+   * - R21
+     - 36d3202, fb6b63f
+     - top
+     - ECO 1 (DROPPED) on the routed top of release 1.0 from an empty build, whole recording sign-off run, SIGNOFF PASS
+     - top +21.7
+     - 0
+     - top +17.4
+     - 0
+     - 0
+     - 280 cells added, 36 removed, 520 nets routed again; 495.7 mW, IR 1.23%
