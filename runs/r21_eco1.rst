@@ -126,7 +126,8 @@ compared with release 1.0 only through the worst slacks below.
 Before and after
 ================
 
-Before: release 1.0's top, run R19. After: this run's whole sign-off of the top after ECO 1.
+Before: release 1.0's top, run R19, whose figures its release run in R22 gave again on this machine.
+After: this run's whole sign-off of the top after ECO 1.
 
 =================================  ==================  ==================
 figure                             release 1.0         after ECO 1
@@ -139,7 +140,9 @@ power, workload, TT                495.6 mW            495.7 mW
 static IR drop, VDD / VSS          1.13% / 1.23%       1.13% / 1.23%
 flat setup, SS (project script)    +2.1 ps             +2.6 ps
 flat hold, FF (project script)     +6.3 ps             +6.4 ps
-wire length                        n/a                 399,955 um
+port register skew, worst corner   8.5 ps              8.2 ps
+cell area                          2,436.6 um2         2,459.2 um2
+wire length                        398,220 um          399,955 um
 SLVT share                         6.16%               6.10%
 =================================  ==================  ==================
 
