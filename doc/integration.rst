@@ -201,7 +201,7 @@ add. Each of the 96 SRAMs is taken as 2 mW on top of its Liberty power.
 level              power, workload     static IR drop
 =================  ==================  =====================
 ``pce_bank``       59.1 mW (R19)       0.61%, 4.2 mV (R19)
-``pce_top``        495.6 mW (R19)      1.23%, 8.6 mV (R19)
+``pce_top``        495.7 mW (R22)      1.23%, 8.6 mV (R22)
 =================  ==================  =====================
 
 A bank draws about 49 mW of its power in its SRAMs (run R05). The two drops add to 1.84% of the 3%
@@ -260,38 +260,40 @@ Open items
 Hand-off views
 ==============
 
-``make handoff`` builds both levels from a clean checkout and gathers their views in
+``make handoff`` builds both levels and ECO 1 from a clean checkout and gathers their views in
 ``build/handoff``, one folder for each level, with ``manifest.txt``, which names the source and the
-checksum of every copy. ``make handoff-views`` gathers them again from what is built and never starts
-a flow.
+checksum of every copy. From release 1.1 on, ``pce_top`` is the top after ECO 1 (``build/eco1``:
+its GDS, DEF, routed netlist, the patched synthesis, its LEF and timing views and its SPEF), and the
+manifest says so. Its LEF is byte for byte release 1.0's, since ECO 1 kept the outline and pins.
+``make handoff-views`` gathers the views again from what is built and never starts a flow.
 
 .. list-table::
    :header-rows: 1
 
    * - view, in each level's folder
      - corner
-     - built by
+     - built by, top after ECO 1 and bank
    * - ``pce_top.gds`` (banks merged), ``pce_bank.gds``
      - n/a
-     - ``make final-top``, ``make final-bank``
+     - ``make eco1``, ``make final-bank``
    * - ``LEVEL.def``
      - n/a
-     - ``make final-top``, ``make final-bank``
+     - ``make eco1``, ``make final-bank``
    * - ``LEVEL.lef``
      - n/a
-     - ``make abstract-top``, ``make abstract-bank``
+     - ``make abstract-eco1``, ``make abstract-bank``
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - SS, TT, FF
-     - ``make abstract-top``, ``make abstract-bank``
+     - ``make abstract-eco1``, ``make abstract-bank``
    * - ``LEVEL_synthesized.v``
      - SS (synthesis)
-     - ``make synth-top``, ``make synth-bank``
+     - ``make synth-eco1``, ``make synth-bank``
    * - ``LEVEL_routed.v``
      - n/a
-     - ``make final-top``, ``make final-bank``
+     - ``make eco1``, ``make final-bank``
    * - ``LEVEL.spef``
      - every corner
-     - ``make flat-spef``
+     - ``make eco1-flat``
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - every corner
      - ``make handoff-views``
@@ -312,4 +314,5 @@ a flow.
   run-time copies.
 - ``make handoff-timing`` times each level's routed netlist with the plain SDC on sign-off's own
   parasitics and without the sign-off helper, and holds the worst setup and hold slack of every mode
-  and corner to sign-off's within 3 ps. They agreed within 2.0 ps (run R18).
+  and corner to sign-off's within 3 ps. They agreed within 2.0 ps (run R18), and within 2.1 ps for
+  the bank and the top after ECO 1 (run R22).
