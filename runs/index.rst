@@ -230,7 +230,7 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 280 cells added, 36 removed, 520 nets routed again; 495.7 mW, IR 1.23%
    * - R22
-     - fb6b63f
+     - fb6b63f, e64f3b9
      - both
      - release 1.1: make signoff from a fresh clone, SIGNOFF PASS at the release bars on the bank, release 1.0's top and the top after ECO 1, every script passes
      - bank +26.6, top +21.7 (release 1.0 +22.8)

@@ -86,9 +86,19 @@ eco1/views/pce_top_fast.lib        27e37b72
 Release 1.0's netlists and DEF files are those of run R20, which were built on another machine. The
 ECO's parasitics (``eco1/final.spef``) differ only in their ``*DATE`` line.
 
+Second run, commit e64f3b9
+==========================
+
+Commit 856b45a, after fb6b63f, put the bench's runs against the wrong copies of ECO 1 (``make
+eco1-bench-selftest``) into CI and ``make signoff``. The commits after it change only documents and
+run records. A fresh clone of e64f3b9, which holds all of them, ran ``make signoff`` again the same
+way: exit 0 after 55 min 11 s, SIGNOFF PASS on the bank, release 1.0's top and the top after ECO 1
+with the same figures as above, every script passing, the five wrong copies each failing their bench
+run, and the same netlists and DEF files (top after ECO 1: ``e06e009b``). A CI run of e64f3b9, also
+from a fresh clone with an empty home folder, shared the machine with it and passed 36 of 36 steps in
+29 min 25 s.
+
 Not run here
 ============
 
-- The bench against the wrong copies of ECO 1 (``make eco1-bench-selftest``), which joined CI and
-  ``make signoff`` in commit 856b45a, after this commit. It ran in the working folder (run R21).
 - Crosstalk, a typical-corner flat run and capture patterns.
