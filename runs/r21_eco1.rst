@@ -47,22 +47,22 @@ its logs are not kept. This run gave the trial's figures exactly.
 Size of the change
 ==================
 
-===============================  ======  ==================================================
-figure                           value   what it is
-===============================  ======  ==================================================
-cells added                      280     16 scan flops of DROPPED, 172 cells of the new
-                                         cones, 86 buffers at the cones' sources, 4 cells of
-                                         logic that the repair rebuilt, 2 hold buffers (1)
-cells removed                    36      35 gates of the old cone of the read multiplexer's
-                                         low half and one repair buffer, ``rebuffer4418``
-cells resized                    0       of the cells that stay
-cells moved                      0       of the cells that stay
-nets routed again, sign-off      520     280 new nets, 36 removed, 161 kept nets whose pins
-                                         changed, 43 kept nets whose pins did not change
-nets routed again, the stage     441     nets whose pins changed, which lost their wires
-synth_cells (sign-off), top      9,125   against 9,050 for release 1.0
-cell area, top                   2,459.2 um2, placed standard cells
-===============================  ======  ==================================================
+===============================  ========  ==================================================
+figure                           value     what it is
+===============================  ========  ==================================================
+cells added                      280       16 scan flops of DROPPED, 172 cells of the new
+                                           cones, 86 buffers at the cones' sources, 4 cells of
+                                           logic that the repair rebuilt, 2 hold buffers (1)
+cells removed                    36        35 gates of the old cone of the read multiplexer's
+                                           low half and one repair buffer, ``rebuffer4418``
+cells resized                    0         of the cells that stay
+cells moved                      0         of the cells that stay
+nets routed again, sign-off      520       280 new nets, 36 removed, 161 kept nets whose pins
+                                           changed, 43 kept nets whose pins did not change
+nets routed again, the stage     441       nets whose pins changed, which lost their wires
+synth_cells (sign-off), top      9,125     against 9,050 for release 1.0
+cell area, top                   2,459.2   um2, placed standard cells
+===============================  ========  ==================================================
 
 (1) The stage created 178 cone cells. 172 of them are in the final layout. The repair rebuilt two
 cones into the 4 cells named ``remap*``, and the log does not say which cone cells that replaced.

@@ -28,22 +28,22 @@ Sign-off
 its recorded figures (run R21, commit fb6b63f) exactly, and the bank and release 1.0's top gave the
 figures of run R19.
 
-=================================  ============  ============  ============
-figure                             pce_bank      pce_top,      pce_top,
-                                                 release 1.0   after ECO 1
-=================================  ============  ============  ============
-setup slack, SS                    +26.6 ps      +22.8 ps      +21.7 ps
-hold slack, FF                     +10.7 ps      +17.1 ps      +17.4 ps
-shift: register setup, SS          +2,216.5 ps   +4,313.8 ps   +4,312.7 ps
-shift: reset recovery, SS          n/a           +130.6 ps     +129.6 ps
-port register skew, worst corner   4.6 ps        8.5 ps        8.2 ps
-static IR drop, VDD / VSS          0.61% / 0.41% 1.13% / 1.23% 1.13% / 1.23%
-power, workload, TT                59.1 mW       495.6 mW      495.7 mW
-synth_cells (sign-off)             21,033        9,050         9,125
-cell area                          3,080.4 um2   2,436.6 um2   2,459.2 um2
-wire length                        159,534 um    398,220 um    399,955 um
-timed endpoints                    14,424        14,428        14,492
-=================================  ============  ============  ============
+=================================  ==============  ==============  ==============
+figure                             pce_bank        pce_top,        pce_top,
+                                                   release 1.0     after ECO 1
+=================================  ==============  ==============  ==============
+setup slack, SS                    +26.6 ps        +22.8 ps        +21.7 ps
+hold slack, FF                     +10.7 ps        +17.1 ps        +17.4 ps
+shift: register setup, SS          +2,216.5 ps     +4,313.8 ps     +4,312.7 ps
+shift: reset recovery, SS          n/a             +130.6 ps       +129.6 ps
+port register skew, worst corner   4.6 ps          8.5 ps          8.2 ps
+static IR drop, VDD / VSS          0.61% / 0.41%   1.13% / 1.23%   1.13% / 1.23%
+power, workload, TT                59.1 mW         495.6 mW        495.7 mW
+synth_cells (sign-off)             21,033          9,050           9,125
+cell area                          3,080.4 um2     2,436.6 um2     2,459.2 um2
+wire length                        159,534 um      398,220 um      399,955 um
+timed endpoints                    14,424          14,428          14,492
+=================================  ==============  ==============  ==============
 
 The top's "shift setup +130.6 ps" that the README gave for release 1.0 (from run R14 on) is the
 recovery check of the reset synchronizer in shift mode. Its register setup in shift mode is
