@@ -228,14 +228,20 @@ item keepout_halo {
 }
 
 # SCAN FLOPS
-# The reset synchronizer of the top is the one register that stays out of the chains.
+# The reset synchronizer of the top stays out of the chains. So does every spare flop, whose name, or the last
+# part of a hierarchical name, starts with spare_.
 set exempt [dict get {pce_bank {} pce_top {u_reset_sync}} $level]
 set scan_flops {}
 set plain_flops {}
+set spares 0
 foreach cell $cells {
     set master [[$cell getMaster] getName]
     if {![regexp {^(DFF|SDF|ASYNC_DFF)} $master]} continue
     set name [plain_name $cell]
+    if {[string match spare_* [lindex [split $name ./] end]]} {
+        incr spares
+        continue
+    }
     set exempted 0
     foreach prefix $exempt {
         if {[string first $prefix. $name] == 0 || [string first $prefix/ $name] == 0} {
@@ -254,7 +260,7 @@ item scan_flops {
     if {$total == 0} {
         error "no flops found"
     }
-    set value "[llength $scan_flops]/$total"
+    set value "[llength $scan_flops]/$total,spare_flops_exempt=$spares"
     if {$plain_flops ne ""} {
         append value ":[plain_name [lindex $plain_flops 0]]"
     }

@@ -89,6 +89,10 @@ endef
 mutated_def = MUTATION=$(strip $(1)) MUTATE_IN=$(strip $(2)) MUTATE_LEFS="$(CHECK_CELL_LEFS) $(strip $(3))" \
 	MUTATE_OUT=$(strip $(4)) $(CHECK_LAYOUT) tests/cases/mutate_def.tcl > $(strip $(4)).log 2>&1
 
+# $(call bypassed_def,CHAIN,DEF,MACRO_LEFS,COPY)
+bypassed_def = BYPASS_CHAIN=$(strip $(1)) MUTATE_IN=$(strip $(2)) MUTATE_LEFS="$(CHECK_CELL_LEFS) $(strip $(3))" \
+	MUTATE_OUT=$(strip $(4)) $(CHECK_LAYOUT) tests/cases/bypass_flop.tcl > $(strip $(4)).log 2>&1
+
 check-selftest: check-selftest-bank check-selftest-top check-selftest-netlists check-selftest-power-sources
 
 check-selftest-bank:
@@ -106,6 +110,10 @@ check-selftest-bank:
 		$(call mutated_def,si_cut,$(BANK_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_si_cut.def) \
 		&& $(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/bank_si_cut.def,flow/pce_bank/config.mk, \
 		$(BANK_MACRO_LEFS),yes,$(CHECKS_DIR)/cases/bank_si_cut.log))
+	$(call expect_failure,bank_bypassed,FAIL scan_chains chains=4$(comma)unchained_flops=1 ==4$(comma)all_flops_chained, \
+		$(call bypassed_def,0,$(BANK_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_bypassed.def) \
+		&& $(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/bank_bypassed.def,flow/pce_bank/config.mk, \
+		$(BANK_MACRO_LEFS),yes,$(CHECKS_DIR)/cases/bank_bypassed.log))
 	$(call expect_failure,bank_pin_south,FAIL pins_north_m5 236/237:est_valid, \
 		$(call mutated_def,pin_south,$(BANK_DEF),$(BANK_MACRO_LEFS),$(CHECKS_DIR)/cases/bank_pin_south.def) \
 		&& $(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/bank_pin_south.def,flow/pce_bank/config.mk, \

@@ -194,8 +194,14 @@ def trace_chain(module, chain, modules, blocks, taken):
             return length, inversions, f"{item.name}/scan_out[{index}] is unconnected"
 
 
+def is_spare(name):
+    return re.split(r"[./]", name)[-1].startswith("spare_")
+
+
 def scan_flops(module):
-    return [instance.name for instance in module.instances if SCAN_FLOP.match(instance.master)]
+    """The functional scan flops of a module, and its spare ones, which stay off the chains."""
+    names = [instance.name for instance in module.instances if SCAN_FLOP.match(instance.master)]
+    return [name for name in names if not is_spare(name)], [name for name in names if is_spare(name)]
 
 
 def trace_level(netlists, top, chains, block_chains):
@@ -210,17 +216,22 @@ def trace_level(netlists, top, chains, block_chains):
     # Each block's own chains first, so that the level's chains can take their lengths.
     blocks = {}
     block_flops = 0
+    spares = 0
     for name, module in modules.items():
         if name == top or not any(instance.master == name for instance in modules[top].instances):
             continue
         taken = set()
         for chain in range(block_chains):
             blocks[(name, chain)] = trace_chain(module, chain, modules, {}, taken)
-        block_flops += len(scan_flops(module)) * sum(instance.master == name for instance in modules[top].instances)
+        copies = sum(instance.master == name for instance in modules[top].instances)
+        functional, spare = scan_flops(module)
+        block_flops += len(functional) * copies
+        spares += len(spare) * copies
 
     taken = set()
     traced = [trace_chain(modules[top], chain, modules, blocks, taken) for chain in range(chains)]
-    return traced, len(scan_flops(modules[top])), len(taken), block_flops
+    functional, spare = scan_flops(modules[top])
+    return traced, len(functional), len(taken.intersection(functional)), block_flops, spares + len(spare)
 
 
 # SIMULATION
@@ -272,8 +283,8 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        traced, flops, flops_on_chains, block_flops = trace_level(arguments.netlist, arguments.top,
-                                                                  arguments.chains, arguments.block_chains)
+        traced, flops, flops_on_chains, block_flops, spares = trace_level(arguments.netlist, arguments.top,
+                                                                          arguments.chains, arguments.block_chains)
     except (OSError, ValueError) as error:
         if arguments.log is None:
             print(0)
@@ -313,9 +324,10 @@ def main():
             print(f"FAIL {name} {measured} {expected}")
             failed += 1
 
-    # Every scan flop of the level must sit on a chain.
+    # Every scan flop of the level but the spares must sit on a chain.
     total = sum(length for length, _, fault in traced if fault is None)
-    figure = f"{flops_on_chains}/{flops}_level_flops_chained,{total}/{flops + block_flops}_flops_in_chains"
+    figure = f"{flops_on_chains}/{flops}_level_flops_chained,{total}/{flops + block_flops}_flops_in_chains," \
+        f"{spares}_spare_flops_exempt"
     if flops_on_chains == flops and total == flops + block_flops and flops > 0:
         print(f"PASS scan_flops {figure}")
         passed += 1

@@ -61,7 +61,7 @@ sim-sram-model:
 
 # SCAN SHIFT
 # The chains are traced in the netlist first, which gives the shift length. The shift run then shows each
-# chain's length and polarity, which must match the trace, and every scan flop must sit on a chain.
+# chain's length and polarity, which must match the trace, and every scan flop but the spares must sit on a chain.
 # $(call scan_run,DIR,TOP,BENCH,NETLISTS,CHAINS,BLOCK_CHAINS,SRAMS)
 define scan_run
 	@mkdir -p $(1)
@@ -172,6 +172,11 @@ sim-selftest: $(SIM_CELLS)
 		-o $(SIM_CASES)/bank_chain_cut.v && \
 		$(SIM_MAKE) sim-scan-bank SIM_BANK_NETLIST=$(SIM_CASES)/bank_chain_cut.v \
 		SIM_DIR=$(SIM_CASES)/scan_chain_cut SIM_CELLS=$(SIM_CELLS))
+	$(call sim_expect_failure,scan_flop_bypassed,FAIL scan_flops 3081/3082_level_flops_chained, \
+		python3 tests/cases/bypass_flop.py $(SIM_BANK_NETLIST) --top pce_bank --chain 0 \
+		-o $(SIM_CASES)/bank_flop_bypassed.v && \
+		$(SIM_MAKE) sim-scan-bank SIM_BANK_NETLIST=$(SIM_CASES)/bank_flop_bypassed.v \
+		SIM_DIR=$(SIM_CASES)/scan_flop_bypassed SIM_CELLS=$(SIM_CELLS))
 	$(call sim_expect_failure,xcheck_reset_removed,FAIL xcheck_rtl_top_est_valid unknown_from_cycle_, \
 		python3 tests/cases/drop_reset.py --rtl rtl --file pce_output.sv --register refill_count \
 		-o $(SIM_CASES)/rtl_reset_removed && \
