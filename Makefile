@@ -360,6 +360,8 @@ clean:
 # CHECKS, SIMULATIONS AND CONTINUOUS INTEGRATION
 include eco/eco1.mk
 include scripts/eco1_checks.mk
+include eco/spares.mk
+include scripts/spares_checks.mk
 include scripts/checks.mk
 include tests/sim.mk
 include scripts/ci.mk

@@ -1,0 +1,642 @@
+# RESULTS
+set passed 0
+set failed 0
+
+proc result {name ok value limit} {
+    if {$ok} {
+        puts "PASS $name $value $limit"
+        incr ::passed
+    } else {
+        puts "FAIL $name $value $limit"
+        incr ::failed
+    }
+}
+
+proc finish {} {
+    puts "$::passed passed, $::failed failed"
+    exit [expr {$::failed > 0}]
+}
+
+# An item that raises an error fails with the message as its value, because a check that can't run must not pass.
+proc item {name body} {
+    if {[catch {uplevel #0 $body} message] == 1} {
+        result $name 0 error [join [split $message] _]
+    }
+}
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc plain_name {object} {
+    return [string map {\\ {}} [$object getName]]
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A count of good objects, followed by the first fault when there is one.
+proc tally {total faults} {
+    set value [expr {$total - [llength $faults]}]/$total
+    if {[llength $faults]} {
+        set value "[lindex $faults 0],$value"
+    }
+    return $value
+}
+
+# INPUTS
+foreach variable {CHECK_LEVEL CHECK_DATABASE} {
+    if {![info exists env($variable)] || [string trim $env($variable)] eq ""} {
+        result input_$variable 0 missing set
+        finish
+    }
+}
+set level $env(CHECK_LEVEL)
+if {$level ni {pce_bank pce_top}} {
+    result input_CHECK_LEVEL 0 $level pce_bank|pce_top
+    finish
+}
+if {![file readable $env(CHECK_DATABASE)]} {
+    result input_file 0 missing $env(CHECK_DATABASE)
+    finish
+}
+if {[catch {read_db $env(CHECK_DATABASE)} message]} {
+    result input_read 0 error [join [split $message] _]
+    finish
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+item design_name {
+    result design_name [expr {[$block getName] eq $level}] [$block getName] $level
+}
+
+# SPARE KINDS
+# Inputs of NAND and OAI spares are tied high, and every other input low.
+set masters {
+    inv2 INVx2 inv4 INVx4 buf2 BUFx2 buf4 BUFx4 nand2 NAND2x1 nor2 NOR2x1 aoi21 AOI21x1 oai21 OAI21x1
+    aoi22 AOI22x1 xor2 XOR2x2 sdfh SDFHx1 tielo TIELOx1 tiehi TIEHIx1
+}
+set gate_kinds {inv2 inv4 buf2 buf4 nand2 nor2 aoi21 oai21 aoi22 xor2}
+set tie_kinds {tielo tiehi}
+set reach_limit 30
+set tie_limit 8
+
+proc tie_for {kind} {
+    return [expr {$kind in {nand2 oai21} ? "tiehi" : "tielo"}]
+}
+
+proc is_spare {inst} {
+    return [string match spare_* [plain_name $inst]]
+}
+
+# PLACED CELLS
+# Fill, blocks and the spares are left out of the placed cells.
+set spares [dict create]
+set members [dict create]
+set misnamed {}
+set cells {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {[string match spare_* $name]} {
+        if {![regexp {^spare_(c\d+)_([a-z0-9]+)_\d+$} $name -> cluster kind] || ![dict exists $masters $kind]} {
+            lappend misnamed $name
+            continue
+        }
+        dict set spares $name [list $inst $cluster $kind]
+        dict lappend members $cluster $name
+        continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} continue
+    lappend cells $inst
+}
+
+proc spares_of {kinds} {
+    set found {}
+    foreach name [lsort [dict keys $::spares]] {
+        if {[lindex [dict get $::spares $name] 2] in $kinds} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+set gates [spares_of $gate_kinds]
+set flops [spares_of sdfh]
+set ties [spares_of $tie_kinds]
+set clusters [lsort [dict keys $members]]
+
+if {![dict size $spares]} {
+    result spare_kinds 0 none_found "cells_named_spare_<cluster>_<kind>_<n>"
+    finish
+}
+
+# CLUSTERS
+item spare_kinds {
+    set counts [dict create]
+    foreach kind [dict keys $masters] {
+        dict set counts $kind 0
+    }
+    set faults [lmap name $misnamed {string cat $name:unknown_kind}]
+    set complete 0
+    foreach cluster $clusters {
+        set found [dict create]
+        set wrong {}
+        foreach name [dict get $members $cluster] {
+            set inst [lindex [dict get $spares $name] 0]
+            set kind [lindex [dict get $spares $name] 2]
+            dict incr found $kind
+            dict incr counts $kind
+            set master [[$inst getMaster] getName]
+            if {$master ne "[dict get $masters $kind]_ASAP7_75t_L"} {
+                lappend wrong $name:$master
+            }
+        }
+        foreach kind [concat $gate_kinds sdfh] {
+            set count [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+            if {$count != 1} {
+                lappend wrong $cluster:$kind=$count
+            }
+        }
+        foreach kind $tie_kinds {
+            if {![dict exists $found $kind]} {
+                lappend wrong $cluster:$kind=0
+            }
+        }
+        if {![llength $wrong]} {
+            incr complete
+        }
+        lappend faults {*}$wrong
+    }
+    set listed [lmap {kind count} $counts {string cat $kind=$count}]
+    puts "INFO spare_counts clusters=[llength $clusters],[join $listed ,]"
+    set value $complete/[llength $clusters]_clusters
+    if {[llength $faults]} {
+        set value "[lindex $faults 0],$value"
+    }
+    result spare_kinds [expr {![llength $faults]}] $value "one_of_each_of_11_kinds_LVT,tielo>=1,tiehi>=1"
+}
+
+item spare_gates_pct {
+    if {![llength $cells]} {
+        error "no placed standard cells"
+    }
+    set percent [expr {100.0 * [llength $gates] / [llength $cells]}]
+    result spare_gates_pct [expr {$percent >= 1.0}] [format "%.3f(%d/%d)" $percent [llength $gates] \
+        [llength $cells]] ">=1"
+}
+
+item spare_flops {
+    result spare_flops [expr {[llength $flops] >= 16}] [llength $flops] ">=16"
+}
+
+# CLUSTERED AREA
+# The bank takes clusters on every row. The top takes them on the rows of the spine and of the north band, and
+# its south band, channels and fences are served from there.
+proc clustered_area {} {
+    global block level fences rows row_bottoms row_height
+    if {$level eq "pce_top"} {
+        set south {}
+        set north {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "pce_bank"} continue
+            set box [$inst getBBox]
+            if {[$inst getOrient] eq "R0"} {
+                lappend south [$box yMin] [$box yMax]
+            } elseif {[$inst getOrient] eq "MX"} {
+                lappend north [$box yMin] [$box yMax]
+            }
+        }
+        if {![llength $south] || ![llength $north]} {
+            error "the bank rows of the top are not found"
+        }
+        set south_bottom [tcl::mathfunc::min {*}$south]
+        set south_top [tcl::mathfunc::max {*}$south]
+        set north_bottom [tcl::mathfunc::min {*}$north]
+        set north_top [tcl::mathfunc::max {*}$north]
+        if {$south_top > $north_bottom} {
+            error "the south bank row overlaps the north one"
+        }
+        puts [format "INFO clustered_area spine=%.3f..%.3f,north_band>=%.3f,south_band<=%.3f" [um $south_top] \
+            [um $north_bottom] [um $north_top] [um $south_bottom]]
+    }
+
+    set fences {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    set rows [dict create]
+    set row_height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y1 [$box yMin]
+        set y2 [$box yMax]
+        if {$level eq "pce_bank"} {
+            set zone rows
+        } elseif {$y1 >= $south_top && $y2 <= $north_bottom} {
+            set zone spine
+        } elseif {$y1 >= $north_top} {
+            set zone north_band
+        } elseif {$y2 <= $south_bottom} {
+            set zone south_band
+        } else {
+            set zone channels
+        }
+        dict lappend rows $y1 [list [$box xMin] [$box xMax] $y2 $zone]
+        set row_height [expr {max($row_height, $y2 - $y1)}]
+    }
+    if {![dict size $rows]} {
+        error "no rows"
+    }
+    set row_bottoms [lsort -real [dict keys $rows]]
+}
+
+set clustered_zones {rows spine north_band}
+set area_error ""
+if {[catch clustered_area message]} {
+    set area_error $message
+}
+
+# The fence, or else the zone of the row, that holds a point.
+proc zone_of {point} {
+    lassign $point x y
+    foreach fence $::fences {
+        lassign $fence name x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            return fence_$name
+        }
+    }
+    set index [lsearch -bisect -real $::row_bottoms $y]
+    while {$index >= 0 && [lindex $::row_bottoms $index] >= $y - $::row_height} {
+        foreach row [dict get $::rows [lindex $::row_bottoms $index]] {
+            lassign $row x1 x2 y2 zone
+            if {$x >= $x1 && $x <= $x2 && $y <= $y2} {
+                return $zone
+            }
+        }
+        incr index -1
+    }
+    return off_rows
+}
+
+# A cluster's centre is the mean of its members' centres.
+set centres [dict create]
+foreach cluster $clusters {
+    set x 0.0
+    set y 0.0
+    foreach name [dict get $members $cluster] {
+        lassign [centre [[lindex [dict get $spares $name] 0] getBBox]] member_x member_y
+        set x [expr {$x + $member_x}]
+        set y [expr {$y + $member_y}]
+    }
+    set count [llength [dict get $members $cluster]]
+    dict set centres $cluster [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc nearest {point} {
+    set best -1
+    dict for {cluster place} $::centres {
+        set d [distance $point $place]
+        if {$best < 0 || $d < $best} {
+            set best $d
+        }
+    }
+    return $best
+}
+
+# REACH
+item spare_reach_um {
+    if {$area_error ne ""} {
+        error $area_error
+    }
+    set reached [dict create]
+    foreach cell $cells {
+        set point [centre [$cell getBBox]]
+        dict lappend reached [zone_of $point] [list [um [nearest $point]] [plain_name $cell]]
+    }
+    set served {}
+    foreach zone $clustered_zones {
+        if {[dict exists $reached $zone]} {
+            lappend served {*}[dict get $reached $zone]
+        }
+    }
+    if {![llength $served]} {
+        error "no placed cells in the clustered area"
+    }
+    set sorted [lsort -real -decreasing -index 0 $served]
+    lassign [lindex $sorted 0] worst worst_cell
+    set beyond [llength [lmap entry $sorted {expr {[lindex $entry 0] > $reach_limit ? 1 : [continue]}}]]
+    if {$beyond} {
+        set value [format "%.3f:%s,%d_of_%d_cells_beyond" $worst $worst_cell $beyond [llength $served]]
+    } else {
+        set value [format "%.3f(%d_cells)" $worst [llength $served]]
+    }
+    result spare_reach_um [expr {!$beyond}] $value "<=$reach_limit"
+
+    # Cells outside the clustered area are reported only. The top's outer zones and fences are listed even when
+    # they hold no cell.
+    set reported [concat [dict keys $reached] [lmap fence $fences {string cat fence_[lindex $fence 0]}]]
+    if {$level eq "pce_top"} {
+        lappend reported south_band channels
+    }
+    foreach zone [lsort -unique $reported] {
+        if {$zone in $clustered_zones} continue
+        if {![dict exists $reached $zone]} {
+            puts "INFO reach_${zone}_um cells=0"
+            continue
+        }
+        set distances [lmap entry [dict get $reached $zone] {lindex $entry 0}]
+        set mean [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]
+        puts [format "INFO reach_%s_um worst=%.3f,mean=%.3f,cells=%d" $zone [tcl::mathfunc::max {*}$distances] \
+            $mean [llength $distances]]
+    }
+}
+
+# PLACEMENT
+proc tie_net {name} {
+    set inst [lindex [dict get $::spares $name] 0]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+item spare_placement {
+    if {$area_error ne ""} {
+        error $area_error
+    }
+    set faults {}
+    foreach name [lsort [dict keys $spares]] {
+        set inst [lindex [dict get $spares $name] 0]
+        if {![$inst isPlaced]} {
+            lappend faults $name:unplaced
+            continue
+        }
+        set zone [zone_of [centre [$inst getBBox]]]
+        if {$zone ni $clustered_zones} {
+            lappend faults $name:$zone
+        }
+    }
+    set pins 0
+    foreach name $ties {
+        set net [tie_net $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            incr pins
+            set zone [zone_of [centre [$iterm getBBox]]]
+            if {$zone ni $clustered_zones} {
+                lappend faults [plain_name $net]:[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]:$zone
+            }
+        }
+    }
+    result spare_placement [expr {![llength $faults]}] [tally [expr {[dict size $spares] + $pins}] $faults] \
+        "cells_and_tie_pins_in_clustered_area"
+}
+
+# INPUTS AND OUTPUTS
+proc signal_pins {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq $direction && [$mterm getSigType] ni {POWER GROUND}} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Why a spare input is not held by the right tie of its own cluster, or nothing when it is.
+proc tie_fault {iterm cluster tie} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return open
+    }
+    if {[llength [$net getBTerms]]} {
+        return on_a_port
+    }
+    set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
+    if {[llength $drivers] != 1} {
+        return drivers=[llength $drivers]
+    }
+    set driver [plain_name [lindex $drivers 0]]
+    if {![regexp {^spare_(c\d+)_(tielo|tiehi)_\d+$} $driver -> driver_cluster kind]} {
+        return driven_by_$driver
+    }
+    if {$driver_cluster ne $cluster} {
+        return tied_in_$driver_cluster
+    }
+    if {$kind ne $tie} {
+        return ${kind}_not_$tie
+    }
+    return ""
+}
+
+item spare_inputs {
+    set total 0
+    set faults {}
+    foreach name [concat $gates $flops] {
+        lassign [dict get $spares $name] inst cluster kind
+        foreach iterm [signal_pins $inst INPUT] {
+            set pin [[$iterm getMTerm] getName]
+            if {$kind eq "sdfh" && $pin eq "CLK"} continue
+            incr total
+            set fault [tie_fault $iterm $cluster [tie_for $kind]]
+            if {$fault ne ""} {
+                lappend faults $name/$pin:$fault
+            }
+        }
+    }
+    if {!$total} {
+        error "no spare inputs"
+    }
+    result spare_inputs [expr {![llength $faults]}] [tally $total $faults] "tied_by_own_cluster,nand2_oai21_high"
+}
+
+item tie_fanout {
+    set worst 0
+    set worst_tie ""
+    foreach name $ties {
+        set net [tie_net $name]
+        if {$net eq "NULL"} continue
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        if {$loads > $worst} {
+            set worst $loads
+            set worst_tie $name
+        }
+    }
+    if {$worst_tie eq ""} {
+        error "no tie drives an input"
+    }
+    result tie_fanout [expr {$worst <= $tie_limit}] $worst:$worst_tie "<=$tie_limit"
+}
+
+item tie_nets {
+    set faults {}
+    set total 0
+    foreach name $ties {
+        set net [tie_net $name]
+        if {$net eq "NULL"} continue
+        incr total
+        set cluster [lindex [dict get $spares $name] 1]
+        set strangers [lmap bterm [$net getBTerms] {string cat port_[$bterm getName]}]
+        foreach iterm [$net getITerms] {
+            set other [plain_name [$iterm getInst]]
+            if {$other eq $name} continue
+            if {![dict exists $spares $other]} {
+                lappend strangers $other
+                continue
+            }
+            lassign [dict get $spares $other] other_inst other_cluster other_kind
+            if {$other_cluster ne $cluster || $other_kind in $tie_kinds} {
+                lappend strangers $other
+            }
+        }
+        if {[llength $strangers]} {
+            lappend faults [plain_name $net]:[lindex $strangers 0]
+        }
+    }
+    result tie_nets [expr {![llength $faults]}] [tally $total $faults] "only_spare_pins_of_own_cluster"
+}
+
+# An output is open when it has no net, or a net with no other pin.
+proc loaded {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    return [expr {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0}]
+}
+
+item spare_outputs {
+    set total 0
+    set faults {}
+    foreach name [concat $gates $flops] {
+        set inst [lindex [dict get $spares $name] 0]
+        foreach iterm [signal_pins $inst OUTPUT] {
+            incr total
+            if {[loaded $iterm]} {
+                lappend faults $name/[[$iterm getMTerm] getName]:[plain_name [$iterm getNet]]
+            }
+        }
+    }
+    if {!$total} {
+        error "no spare outputs"
+    }
+    result spare_outputs [expr {![llength $faults]}] [tally $total $faults] "all_open"
+}
+
+# CLOCK
+# A spare flop must share its clock net with a functional scan flop, so that it is clocked in every mode.
+set clock_nets [dict create]
+item spare_flops_clocked {
+    if {![llength $flops]} {
+        error "no spare flops"
+    }
+    set faults {}
+    foreach name $flops {
+        lassign [dict get $spares $name] inst cluster
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            lappend faults $name:no_clock_net
+            continue
+        }
+        dict lappend clock_nets $cluster [plain_name $net]
+        set shared 0
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {[string match SDF* [[$other getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" \
+                && ![is_spare $other]} {
+                set shared 1
+                break
+            }
+        }
+        if {!$shared} {
+            lappend faults $name:no_functional_flop_on_[plain_name $net]
+        }
+    }
+    result spare_flops_clocked [expr {![llength $faults]}] [tally [llength $flops] $faults] \
+        "clock_net_shared_with_a_functional_flop"
+}
+
+# DONT TOUCH
+item spare_dont_touch {
+    set faults {}
+    foreach name [lsort [dict keys $spares]] {
+        if {![[lindex [dict get $spares $name] 0] isDoNotTouch]} {
+            lappend faults $name
+        }
+    }
+    result spare_dont_touch [expr {![llength $faults]}] [tally [dict size $spares] $faults] "all_dont_touch"
+}
+
+# SCAN
+# A spare flop is off every chain when its scan input comes from a tie and its output drives nothing.
+item spare_scan {
+    if {![llength $flops]} {
+        error "no spare flops"
+    }
+    set faults {}
+    foreach name $flops {
+        lassign [dict get $spares $name] inst cluster
+        set fault [tie_fault [$inst findITerm SI] $cluster tielo]
+        if {$fault ne ""} {
+            lappend faults $name/SI:$fault
+        } elseif {[loaded [$inst findITerm QN]]} {
+            lappend faults $name/QN:[plain_name [[$inst findITerm QN] getNet]]
+        }
+    }
+    result spare_scan [expr {![llength $faults]}] [tally [llength $flops] $faults] "SI_tied,QN_open"
+}
+
+# CLUSTER TABLE
+# The integration notes take the clusters from the layout, with their centres and contents.
+proc table_line {fields widths} {
+    return [string trimright [join [lmap field $fields width $widths {format %-*s $width $field}] "  "]]
+}
+
+if {[info exists env(CHECK_TABLE)] && $env(CHECK_TABLE) ne ""} {
+    item cluster_table {
+        set lines {}
+        foreach cluster $clusters {
+            lassign [dict get $centres $cluster] x y
+            set kinds [lmap name [dict get $members $cluster] {lindex [dict get $spares $name] 2}]
+            set gate_count [llength [lmap kind $kinds {expr {$kind in $gate_kinds ? 1 : [continue]}}]]
+            set flop_count [llength [lsearch -all -exact $kinds sdfh]]
+            set clock none
+            if {[dict exists $clock_nets $cluster]} {
+                set clock [join [lmap net [lsort -unique [dict get $clock_nets $cluster]] {string cat ``$net``}] ", "]
+            }
+            lappend lines [list $cluster [format %.1f [um $x]] [format %.1f [um $y]] $gate_count $flop_count $clock]
+        }
+        set header {Cluster "x (um)" "y (um)" "Spare gates" "Spare flops" "Flop clock net"}
+        set widths [lmap heading $header {string length $heading}]
+        foreach line $lines {
+            set widths [lmap width $widths field $line {expr {max($width, [string length $field])}}]
+        }
+        set rule [join [lmap width $widths {string repeat = $width}] "  "]
+        set file [open $env(CHECK_TABLE) w]
+        puts $file ".. Generated by scripts/check_spares.tcl from the $level layout. Do not edit.\n"
+        puts $file $rule
+        puts $file [table_line $header $widths]
+        puts $file $rule
+        foreach line $lines {
+            puts $file [table_line $line $widths]
+        }
+        puts $file $rule
+        close $file
+        puts "INFO cluster_table $env(CHECK_TABLE)"
+    }
+}
+
+finish
