@@ -177,8 +177,8 @@ $(foreach view,slow fast typical,$(SPARES_TOP_VIEWS)/pce_top_$(view).lib): $(SPA
 spares-pictures: $(PICTURES)/pce_bank_spares.png $(PICTURES)/pce_top_spares.png
 
 # $(call spares_picture,LEFS,DEF,CELLS,RESOLUTION)
-spares_picture = mkdir -p $(@D) && PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_CELLS=$(3) PICTURE_RESOLUTION=$(4) \
-	PICTURE_PNG=$@ $(call picture_window,flow/spares_picture.tcl,$(@:.png=.log))
+spares_picture = mkdir -p $(@D) && PICTURE_LEFS="$(1)" PICTURE_DEF=$(strip $(2)) PICTURE_CELLS=$(strip $(3)) \
+	PICTURE_RESOLUTION=$(strip $(4)) PICTURE_PNG=$@ $(call picture_window,flow/spares_picture.tcl,$(@:.png=.log))
 
 $(eval $(call stamp,$(PICTURES)/pce_bank_spares.sha256,$(SPARES_BANK)/final.def $(SPARES_BANK)/cells.txt \
 	flow/spares_picture.tcl tools/tools.mk,$(TOOL_VERSIONS)))

@@ -15,6 +15,9 @@ foreach name $names {
     }
     gui::highlight_inst $name 0
 }
-save_image -resolution $env(PICTURE_RESOLUTION) -display_option {Nets/Power false} \
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -area $area -resolution $env(PICTURE_RESOLUTION) -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     $env(PICTURE_PNG)
