@@ -34,11 +34,11 @@ $(TOP_PLACED_DEF): $(TOP_FLOW)/placed_def.sha256
 CI_BANK_TARGETS := final-bank abstract-bank placed-def-bank
 CI_TOP_TARGETS := final-top placed-def-top
 
-CI_STEPS := function-eco1 bench-eco1-selftest function-top function-bank flow-bank flow-top flow-eco1 early-bank early-top layout-bank \
-	layout-top layout-eco1 floorplan-bank floorplan-top floorplan-eco1 vt-bank vt-top vt-eco1 power-sources selftest \
-	equiv-bank equiv-top equiv-eco1 scan-bank scan-top scan-eco1 xcheck xcheck-eco1 latency-netlist latency-eco1 \
-	sim-selftest flat budgets sram-model
-CI_RESULTS := $(CI_STEPS) flat-selftest budgets-selftest
+CI_STEPS := function-spares-top bench-eco1-selftest function-spares-bank flow-bank flow-top flow-spares-bank \
+	flow-eco1 flow-spares-top early-bank layout-bank layout-spares-bank layout-spares-top floorplan-bank \
+	floorplan-spares vt-bank vt-spares spares-check power-sources selftest equiv-bank equiv-spares-bank \
+	equiv-spares-top scan-bank scan-spares xcheck-spares latency-spares sim-selftest flat budgets sram-model
+CI_RESULTS := $(CI_STEPS) spares-selftest flat-selftest budgets-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -73,7 +73,7 @@ define ci_own_step
 	@cat $(CI_DIR)/$(1).result
 endef
 
-ci: $(addprefix ci-,$(CI_STEPS))
+ci: $(addprefix ci-,$(filter-out flow-top flow-spares-bank,$(CI_STEPS)))
 	@cat $(foreach step,$(CI_RESULTS),$(CI_DIR)/$(step).result)
 	@passed=$$(cat $(foreach step,$(CI_RESULTS),$(CI_DIR)/$(step).result) | grep -c '^PASS' || true); \
 	failed=$$(cat $(foreach step,$(CI_RESULTS),$(CI_DIR)/$(step).result) | grep -c '^FAIL' || true); \
@@ -81,41 +81,47 @@ ci: $(addprefix ci-,$(CI_STEPS))
 	test "$$failed" -eq 0
 
 # FUNCTION
-# The bench, its design description, coverage and the mutants of the bank and of the top after ECO 1, whose
-# patched testbench runs on the patched RTL. The frozen top's bench runs without coverage and mutants, which
-# passed at release 1.0 on the same RTL and testbench. The bank is tested where it stands.
-ci-function-eco1:
-	$(call ci_step,function-eco1,$(MAKE) --no-print-directory eco1-source && \
-		$(SIGNOFF_RUN) signoff/pce_top_eco1.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/function_eco1)
+# The bench, its design description, coverage and the mutants of both levels after spares, whose function is that
+# of the bank and of the top after ECO 1. The top's patched testbench runs on the patched RTL.
+ci-function-spares-top:
+	$(call ci_step,function-spares-top,$(MAKE) --no-print-directory eco1-source && \
+		$(SIGNOFF_RUN) signoff/pce_top_spares.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/function_spares_top)
 
-ci-function-top:
-	$(call ci_step,function-top,$(SIGNOFF_RUN) signoff/pce_top.toml --only $(CI_FROZEN_CHECKS) \
-		--out $(CI_DIR)/signoff/function_top)
-
-ci-function-bank:
-	$(call ci_step,function-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --only $(CI_FUNCTION_CHECKS) \
-		--out $(CI_DIR)/signoff/function_bank)
+ci-function-spares-bank:
+	$(call ci_step,function-spares-bank,$(SIGNOFF_RUN) signoff/pce_bank_spares.toml --only $(CI_FUNCTION_CHECKS) \
+		--out $(CI_DIR)/signoff/function_spares_bank)
 
 # FLOW
-# Both levels at full size, as far as the flow goes.
+# Both levels at full size, as far as the flow goes, then ECO 1 and the spare cells of both levels.
 ci-flow-bank:
 	$(call ci_step,flow-bank,$(MAKE) --no-print-directory $(CI_BANK_TARGETS))
 
-ci-flow-top: ci-flow-bank
-	$(call ci_step,flow-top,$(MAKE) --no-print-directory $(CI_TOP_TARGETS))
+# The bank's spare stage and views run beside the top's flow, each make on one job and its own pinned threads.
+# The spare stage's make takes the routed bank and its views as they are, so that only the top's make looks at
+# the stamps of the bank's stages.
+SPARES_BANK_START = -o $(BANK_RESULTS)/6_final.odb -o $(BANK_FLOW)/final.def -o $(BANK_VIEWS)/pce_bank.lef
 
-# ECO 1 on the routed top of release 1.0.
-ci-flow-eco1: ci-flow-top
+.PHONY: ci-flow-top-and-spares-bank
+ci-flow-top-and-spares-bank: ci-flow-bank
+	@$(MAKE) --no-print-directory -j 2 ci-flow-top ci-flow-spares-bank
+
+ci-flow-top: ci-flow-bank
+	$(call ci_step,flow-top,$(MAKE) --no-print-directory -j 1 $(CI_TOP_TARGETS))
+
+ci-flow-spares-bank: ci-flow-bank
+	$(call ci_step,flow-spares-bank,$(MAKE) --no-print-directory -j 1 spares-bank abstract-spares-bank \
+		$(SPARES_BANK_START))
+
+ci-flow-eco1: ci-flow-top-and-spares-bank
 	$(call ci_step,flow-eco1,$(MAKE) --no-print-directory eco1)
+
+ci-flow-spares-top: ci-flow-eco1
+	$(call ci_step,flow-spares-top,$(MAKE) --no-print-directory spares-top)
 
 # CONSTRAINTS BEFORE ROUTING
 ci-early-bank: ci-flow-bank
 	$(call ci_step,early-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --early $(BANK_PLACED_DEF) \
 		--out $(CI_DIR)/signoff/early_bank)
-
-ci-early-top: ci-flow-top
-	$(call ci_step,early-top,$(SIGNOFF_RUN) signoff/pce_top.toml --early $(TOP_PLACED_DEF) \
-		--out $(CI_DIR)/signoff/early_top)
 
 # LAYOUT AND SLACK
 # Illegal macros, unconnected supplies, unrouted nets, router violations and negative slack, each failing unless
@@ -126,38 +132,38 @@ ci-layout-bank: ci-flow-bank
 	$(call ci_step,layout-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --only $(CI_LAYOUT_CHECKS) \
 		--out $(CI_DIR)/signoff/layout_bank)
 
-ci-layout-top: ci-flow-top
-	$(call ci_step,layout-top,$(SIGNOFF_RUN) signoff/pce_top.toml --only $(CI_LAYOUT_CHECKS) \
-		--out $(CI_DIR)/signoff/layout_top)
+# The levels after spares also keep to their frozen items.
+ci-layout-spares-bank: ci-flow-spares-bank
+	$(call ci_step,layout-spares-bank,$(SIGNOFF_RUN) signoff/pce_bank_spares.toml --only $(CI_LAYOUT_CHECKS),frozen \
+		--out $(CI_DIR)/signoff/layout_spares_bank)
 
-# The ECO also keeps to its frozen items.
-ci-layout-eco1: ci-flow-eco1
-	$(call ci_step,layout-eco1,$(SIGNOFF_RUN) signoff/pce_top_eco1.toml --only $(CI_LAYOUT_CHECKS),frozen \
-		--out $(CI_DIR)/signoff/layout_eco1)
+ci-layout-spares-top: ci-flow-spares-top
+	$(call ci_step,layout-spares-top,$(SIGNOFF_RUN) signoff/pce_top_spares.toml --only $(CI_LAYOUT_CHECKS),frozen \
+		--out $(CI_DIR)/signoff/layout_spares_top)
 
 # OWN CHECKS
+# The bank of release 1.0 and both levels after spares. The checks of release 1.0's top and of ECO 1 run in the
+# release run.
 ci-floorplan-bank: ci-flow-bank
 	$(call ci_step,floorplan-bank,$(MAKE) --no-print-directory check-floorplan-bank)
 
-ci-floorplan-top: ci-flow-top
-	$(call ci_step,floorplan-top,$(MAKE) --no-print-directory check-floorplan-top)
-
-ci-floorplan-eco1: ci-flow-eco1
-	$(call ci_step,floorplan-eco1,$(MAKE) --no-print-directory eco1-floorplan)
+ci-floorplan-spares: ci-flow-spares-top
+	$(call ci_step,floorplan-spares,$(MAKE) --no-print-directory spares-floorplan)
 
 ci-vt-bank: ci-flow-bank
 	$(call ci_step,vt-bank,$(MAKE) --no-print-directory check-vt-bank)
 
-ci-vt-top: ci-flow-top
-	$(call ci_step,vt-top,$(MAKE) --no-print-directory check-vt-top)
+ci-vt-spares: ci-flow-spares-top
+	$(call ci_step,vt-spares,$(MAKE) --no-print-directory spares-vt)
 
-ci-vt-eco1: ci-flow-eco1
-	$(call ci_step,vt-eco1,$(MAKE) --no-print-directory eco1-vt)
+ci-spares-check: ci-flow-spares-top
+	$(call ci_step,spares-check,$(MAKE) --no-print-directory check-spares)
+	$(call ci_step,spares-selftest,$(MAKE) --no-print-directory check-spares-selftest)
 
-ci-power-sources: ci-flow-top
+ci-power-sources: ci-flow-top-and-spares-bank
 	$(call ci_step,power-sources,$(MAKE) --no-print-directory check-power-sources)
 
-ci-selftest: ci-flow-top
+ci-selftest: ci-flow-top-and-spares-bank
 	$(call ci_step,selftest,$(MAKE) --no-print-directory check-selftest)
 
 # EQUIVALENCE
@@ -165,11 +171,11 @@ ci-selftest: ci-flow-top
 ci-equiv-bank: ci-flow-bank
 	$(call ci_step,equiv-bank,$(MAKE) --no-print-directory equiv-bank)
 
-ci-equiv-top: ci-flow-top
-	$(call ci_step,equiv-top,$(MAKE) --no-print-directory equiv-top)
+ci-equiv-spares-bank: ci-flow-spares-top
+	$(call ci_step,equiv-spares-bank,$(MAKE) --no-print-directory equiv-spares-bank)
 
-ci-equiv-eco1: ci-flow-eco1
-	$(call ci_step,equiv-eco1,$(MAKE) --no-print-directory equiv-eco1)
+ci-equiv-spares-top: ci-flow-spares-top
+	$(call ci_step,equiv-spares-top,$(MAKE) --no-print-directory equiv-spares-top)
 
 # NETLIST SIMULATIONS
 # Scan shift through every chain, no unknown control output after reset, and each bank's latency on the final
@@ -180,54 +186,65 @@ ci-sram-model:
 ci-scan-bank: ci-flow-bank
 	$(call ci_step,scan-bank,$(MAKE) --no-print-directory sim-scan-bank)
 
-ci-scan-top: ci-flow-top
-	$(call ci_step,scan-top,$(MAKE) --no-print-directory sim-scan-top)
+ci-scan-spares: ci-flow-spares-top
+	$(call ci_step,scan-spares,$(MAKE) --no-print-directory spares-scan)
 
-ci-scan-eco1: ci-flow-eco1
-	$(call ci_step,scan-eco1,$(MAKE) --no-print-directory eco1-scan)
+ci-xcheck-spares: ci-flow-spares-top
+	$(call ci_step,xcheck-spares,$(MAKE) --no-print-directory spares-xcheck)
 
-ci-xcheck: ci-flow-top
-	$(call ci_step,xcheck,$(MAKE) --no-print-directory sim-xcheck)
-
-ci-xcheck-eco1: ci-flow-eco1
-	$(call ci_step,xcheck-eco1,$(MAKE) --no-print-directory eco1-xcheck)
-
-ci-latency-netlist: ci-flow-top
-	$(call ci_step,latency-netlist,$(MAKE) --no-print-directory sim-latency-netlist)
-
-ci-latency-eco1: ci-flow-eco1
-	$(call ci_step,latency-eco1,$(MAKE) --no-print-directory eco1-latency)
+ci-latency-spares: ci-flow-spares-top
+	$(call ci_step,latency-spares,$(MAKE) --no-print-directory spares-latency)
 
 ci-bench-eco1-selftest:
 	$(call ci_step,bench-eco1-selftest,$(MAKE) --no-print-directory eco1-bench-selftest)
 
-ci-sim-selftest: ci-flow-top
+ci-sim-selftest: ci-flow-top-and-spares-bank
 	$(call ci_step,sim-selftest,$(MAKE) --no-print-directory sim-selftest)
 
-
 # FLAT TIMING
-# Both levels read flat, with the top after ECO 1, which is the block that is handed off. The self-test must pass
-# whatever the design's own figures are.
-ci-flat: ci-flow-eco1
-	$(call ci_own_step,flat,flat_timing,$(MAKE) --no-print-directory eco1-flat)
-	$(call ci_step,flat-selftest,$(MAKE) --no-print-directory flat-selftest $(ECO1_FLAT_SETTINGS))
+# Both levels after spares read flat, which is the design that is handed off. The self-test must pass whatever
+# the design's own figures are.
+ci-flat: ci-flow-spares-top
+	$(call ci_own_step,flat,flat_timing,$(MAKE) --no-print-directory spares-flat)
+	$(call ci_step,flat-selftest,$(MAKE) --no-print-directory flat-selftest $(SPARES_FLAT_SETTINGS))
 
 # PORT BUDGETS
 # The bank's budgets at all eight placements, on the parasitics that the flat timing extracted. The self-test must
 # pass whatever the design's own figures are.
 ci-budgets: ci-flat
-	$(call ci_step,budgets,$(MAKE) --no-print-directory eco1-budgets)
-	$(call ci_step,budgets-selftest,$(MAKE) --no-print-directory check-budgets-selftest $(ECO1_FLAT_SETTINGS) \
-		BUDGET_DIR=$(ECO1)/budgets)
+	$(call ci_step,budgets,$(MAKE) --no-print-directory spares-budgets)
+	$(call ci_step,budgets-selftest,$(MAKE) --no-print-directory check-budgets-selftest $(SPARES_FLAT_SETTINGS) \
+		BUDGET_DIR=$(SPARES_OUT)/budgets)
 
 # SIGN-OFF
-# Every level from its sources to GDS and release 1.0's top, then ECO 1 on it, the sign-off command at the release
-# bars on the bank, the top and the top after ECO 1, each finding the bank's run in its default folder, and the
-# project's own scripts. The flat timing, the budgets and the hand-off take the top after ECO 1, which is the block
-# that is handed off. It runs outside CI.
-.PHONY: signoff signoff-bank signoff-top signoff-eco1 signoff-scripts
+# Every level from its sources to GDS: release 1.0's bank and top, ECO 1 on that top, and the spare cells of both
+# levels. Release 1.0's and ECO 1's netlists and DEF files must equal those of run R22. The sign-off command then
+# runs at the release bars on all five configurations, one after the other, each top finding its bank's run in
+# the default folder, and the project's own scripts run on every level. The flat timing, the budgets and the
+# hand-off take the levels after spares, which are handed off. It runs outside CI.
+.PHONY: signoff signoff-bank signoff-top signoff-eco1 signoff-spares-bank signoff-spares-top signoff-scripts \
+	release-builds
 
-signoff: signoff-eco1 signoff-scripts
+signoff: release-builds signoff-spares-top signoff-scripts
+
+R22_SHA256 := \
+	build/synth/pce_bank/synth.v=b625ca6fb361a83e3d32372b26cd3a077ce1415aca7d63bda340faddc846839e \
+	build/flow/pce_bank/final.def=a4905868e5409bebaa1e9698d00dc246445f002998d737c74cebfd45d02ba33c \
+	build/flow/pce_bank/final.v=af4dbc913a1c7c489cbc531ce826250e95aa7945611c358745d7b5fe3d8c3107 \
+	build/synth/pce_top/synth.v=646bcc4299b3e1ce6af5a36fe4c79a01d81e2acf4cfe487c164d38f1893c71f9 \
+	build/flow/pce_top/final.def=b23a5a96e58dd054e08d2bb04878e82d073628057dad5f623bc24be7898d1e96 \
+	build/flow/pce_top/final.v=0fac2278a660ff5073b490acedf7f1d00b30bed44cf6dc1e2870404f36ec46ba \
+	build/eco1/synth/synth.v=e6c1364fbd5f3c2c1587e0164a7512e6de9ef3a9499ec44bb90495a07297772c \
+	build/eco1/final.def=e06e009b8416f8a2c9f070c752e56f8ce6b7d046d7a14b44ad67729b4bbeb16a \
+	build/eco1/final.v=40d33504bd67874992300b62c8c51002310ce837cc32b4aa7c502e8e69f2b8fe
+
+release-builds: final-bank final-top eco1
+	@failed=0; for pair in $(R22_SHA256); do \
+	  file=$${pair%%=*}; expected=$${pair#*=}; \
+	  actual=$$(sha256sum < $$file | cut -d' ' -f1); \
+	  if [ "$$actual" = "$$expected" ]; then echo "PASS r22_sha256 $$file $${actual:0:8}"; \
+	  else echo "FAIL r22_sha256 $$file $${actual:0:8} ==$${expected:0:8}"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0
 
 signoff-bank: final-bank abstract-bank
 	$(SIGNOFF_RUN) signoff/pce_bank.toml --release
@@ -238,9 +255,19 @@ signoff-top: signoff-bank final-top
 signoff-eco1: signoff-top eco1 eco1-source
 	$(SIGNOFF_RUN) signoff/pce_top_eco1.toml --release
 
-signoff-scripts: final-top eco1 placed-def-bank placed-def-top
+signoff-spares-bank: signoff-eco1 spares-bank abstract-spares-bank
+	$(SIGNOFF_RUN) signoff/pce_bank_spares.toml --release
+
+signoff-spares-top: signoff-spares-bank spares-top
+	$(SIGNOFF_RUN) signoff/pce_top_spares.toml --release
+
+# The scripts of release 1.0's top and of ECO 1, then those of the levels after spares with the hand-off. Each
+# group runs to its end, and a failure in either fails the target.
+signoff-scripts: final-top eco1 spares placed-def-bank placed-def-top
 	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest eco1-checks eco1-bench-selftest \
-		flat-selftest check-budgets-selftest handoff handoff-timing handoff-selftest $(ECO1_FLAT_SETTINGS) \
-		BUDGET_DIR=$(ECO1)/budgets
+		flat-selftest check-budgets-selftest $(ECO1_FLAT_SETTINGS) BUDGET_DIR=$(ECO1)/budgets; first=$$?; \
+	$(MAKE) --no-print-directory -k spares-checks check-spares-selftest spares-pictures handoff handoff-timing \
+		handoff-selftest; second=$$?; \
+	test $$first -eq 0 -a $$second -eq 0
 
 .DEFAULT_GOAL := $(CI_DEFAULT_GOAL)
