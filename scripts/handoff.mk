@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# make handoff builds the bank, release 1.0's top and ECO 1 on it, with their views, and gathers in build/handoff
-# what chip integration takes. The top that is handed off is the top after ECO 1. handoff-views gathers the files
+# make handoff builds both levels after spares, with their views, and gathers in build/handoff what chip
+# integration takes: the bank after spares and the top after ECO 1 and spares. handoff-views gathers the files
 # from what is built and never starts a flow, so it fails on a missing file.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
@@ -13,7 +13,7 @@ HANDOFF_VIEW_FF := fast
 
 .PHONY: handoff handoff-views handoff-timing handoff-selftest
 
-handoff: abstract-eco1 abstract-bank
+handoff: abstract-spares-top abstract-spares-bank
 	@$(MAKE) --no-print-directory handoff-views
 
 # LIBRARIES
@@ -21,7 +21,7 @@ HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_LEFS_pce_bank := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(SYNTH_VT),$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(HANDOFF_PLATFORM)/lef/fakeram_256x64.lef
-HANDOFF_LEFS_pce_top := $(HANDOFF_LEFS_pce_bank) $(BANK_VIEWS)/pce_bank.lef
+HANDOFF_LEFS_pce_top = $(HANDOFF_LEFS_pce_bank) $(SPARES_BANK_VIEWS)/pce_bank.lef
 
 # The kit's clock gate passes the clock only under a condition on ENA and SE, which OpenSTA leaves false where
 # scan_en holds SE at 1, so the gated registers go unclocked in shift. The sessions read copies of the register
@@ -57,17 +57,17 @@ handoff_require = for file in $(1); do \
 # $(call handoff_sdc,LEVEL,SDC,DEF,SPEF,OUT,LOG)
 handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_SDC=$(strip $(2)) HANDOFF_DEF=$(strip $(3)) HANDOFF_OUT=$(strip $(5)) \
 	HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)="$(call handoff_liberty,$(1),$(corner),$(BANK_VIEWS))" \
+	$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBERTY_$(corner)="$(call handoff_liberty,$(1),$(corner),$(SPARES_BANK_VIEWS))" \
 	  HANDOFF_SPEF_$(corner)=$(strip $(4))) \
 	openroad -exit -no_init -no_splash -threads 1 scripts/handoff_sdc.tcl > $(strip $(6)) 2>&1 || \
 	{ echo "FAIL sdc_$(1) $(strip $(2)), see $(strip $(6))"; grep -m 1 '^Error' $(6); exit 1; }
 
 $(HANDOFF)/pce_bank/pce_bank_%.sdc: $(HANDOFF_REGISTER_LIBS)
-	@$(call handoff_sdc,pce_bank,constraints/pce_bank_$*.sdc,$(BANK_FLOW)/final.def,$(ECO1_FLAT)/pce_bank.spef,$@, \
+	@$(call handoff_sdc,pce_bank,constraints/pce_bank_$*.sdc,$(SPARES_BANK)/final.def,$(SPARES_FLAT)/pce_bank.spef,$@, \
 	  $(HANDOFF_LOGS)/sdc_pce_bank_$*.log)
 
 $(HANDOFF)/pce_top/pce_top_%.sdc: $(HANDOFF_REGISTER_LIBS)
-	@$(call handoff_sdc,pce_top,constraints/pce_top_$*.sdc,$(ECO1_DEF),$(ECO1_FLAT)/pce_top.spef,$@, \
+	@$(call handoff_sdc,pce_top,constraints/pce_top_$*.sdc,$(SPARES_TOP)/final.def,$(SPARES_FLAT)/pce_top.spef,$@, \
 	  $(HANDOFF_LOGS)/sdc_pce_top_$*.log)
 
 HANDOFF_PLAIN_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
@@ -75,19 +75,19 @@ HANDOFF_PLAIN_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_
 
 # COPIES
 # Each copy is given as COPY=SOURCE, and the manifest names both with the copy's checksum. SPEF is extracted
-# once for each level, because the kit has one set of extraction rules for every corner. The top's files are those
-# of the top after ECO 1, and its synthesized netlist is the patched RTL's.
-HANDOFF_COPIES_pce_bank := pce_bank.gds=$(BANK_FLOW)/final.gds pce_bank.def=$(BANK_FLOW)/final.def \
-	pce_bank_routed.v=$(BANK_FLOW)/final.v pce_bank_synthesized.v=$(BANK_SYNTH)/synth.v \
-	pce_bank.lef=$(BANK_VIEWS)/pce_bank.lef pce_bank.spef=$(ECO1_FLAT)/pce_bank.spef \
-	$(foreach view,slow typical fast,pce_bank_$(view).lib=$(BANK_VIEWS)/pce_bank_$(view).lib)
-HANDOFF_COPIES_pce_top := pce_top.gds=$(ECO1)/final.gds pce_top.def=$(ECO1_DEF) \
-	pce_top_routed.v=$(ECO1_NETLIST) pce_top_synthesized.v=$(ECO1_SYNTH)/synth.v \
-	pce_top.lef=$(ECO1_VIEWS)/pce_top.lef pce_top.spef=$(ECO1_FLAT)/pce_top.spef \
-	$(foreach view,slow typical fast,pce_top_$(view).lib=$(ECO1_VIEWS)/pce_top_$(view).lib)
+# once for each level, because the kit has one set of extraction rules for every corner. The files are those of
+# the levels after spares. The top's synthesized netlist is the patched RTL's.
+HANDOFF_COPIES_pce_bank = pce_bank.gds=$(SPARES_BANK)/final.gds pce_bank.def=$(SPARES_BANK)/final.def \
+	pce_bank_routed.v=$(SPARES_BANK)/final.v pce_bank_synthesized.v=$(BANK_SYNTH)/synth.v \
+	pce_bank.lef=$(SPARES_BANK_VIEWS)/pce_bank.lef pce_bank.spef=$(SPARES_FLAT)/pce_bank.spef \
+	$(foreach view,slow typical fast,pce_bank_$(view).lib=$(SPARES_BANK_VIEWS)/pce_bank_$(view).lib)
+HANDOFF_COPIES_pce_top = pce_top.gds=$(SPARES_TOP)/final.gds pce_top.def=$(SPARES_TOP)/final.def \
+	pce_top_routed.v=$(SPARES_TOP)/final.v pce_top_synthesized.v=$(ECO1_SYNTH)/synth.v \
+	pce_top.lef=$(SPARES_TOP_VIEWS)/pce_top.lef pce_top.spef=$(SPARES_FLAT)/pce_top.spef \
+	$(foreach view,slow typical fast,pce_top_$(view).lib=$(SPARES_TOP_VIEWS)/pce_top_$(view).lib)
 
 handoff-views:
-	@$(MAKE) --no-print-directory flat-spef $(ECO1_FLAT_SETTINGS)
+	@$(MAKE) --no-print-directory flat-spef $(SPARES_FLAT_SETTINGS)
 	@$(call handoff_require,$(HANDOFF_LEFS_pce_top) $(foreach level,$(HANDOFF_LEVELS), \
 	  $(foreach copy,$(HANDOFF_COPIES_$(level)),$(lastword $(subst =, ,$(copy))))))
 	@rm -rf $(HANDOFF)
@@ -96,7 +96,8 @@ handoff-views:
 	  echo "plain constraints: $$(( $$(date +%s) - start )) s"
 	@manifest=$(HANDOFF)/manifest.txt; \
 	{ echo "# Generated by scripts/handoff.mk (make handoff) at commit $$(git describe --always --dirty)"; \
-	  echo "# pce_top is release 1.0's top after ECO 1 (register DROPPED), release 1.1."; \
+	  echo "# Release 1.2: pce_bank is release 1.0's bank with spare cells, and pce_top is release 1.0's top after"; \
+	  echo "# ECO 1 (register DROPPED) with spare cells, built on that bank."; \
 	  echo "# Copy, its source and its SHA-256. The plain SDC is written by scripts/handoff_sdc.tcl from the"; \
 	  echo "# working constraints named as its source."; } > $$manifest; \
 	$(foreach level,$(HANDOFF_LEVELS), \
@@ -116,8 +117,8 @@ handoff-views:
 # constraints, one corner a session, without the sign-off helper. Its worst setup and hold slack must lie within
 # HANDOFF_TOLERANCE ps of sign-off's figures. The hand-off copies must be of the layout that sign-off judged.
 HANDOFF_TIMING := $(BUILD)/handoff_timing
-HANDOFF_SIGNOFF_pce_bank ?= $(BUILD)/signoff/pce_bank
-HANDOFF_SIGNOFF_pce_top ?= $(BUILD)/signoff/pce_top_eco1
+HANDOFF_SIGNOFF_pce_bank ?= $(BUILD)/signoff/pce_bank_spares
+HANDOFF_SIGNOFF_pce_top ?= $(BUILD)/signoff/pce_top_spares
 HANDOFF_TOLERANCE := 3
 HANDOFF_TIMING_SDC ?= $(HANDOFF)
 HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -125,12 +126,12 @@ HANDOFF_TIMING_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(HAN
 	$(HANDOFF_TIMING)/$(level)/$(session).log))
 
 # The sign-off configurations name their inputs under build/, whatever BUILD is.
-HANDOFF_PAIRS_pce_bank := build/flow/pce_bank/final.def=$(HANDOFF)/pce_bank/pce_bank.def \
+HANDOFF_PAIRS_pce_bank := build/spares/pce_bank/final.def=$(HANDOFF)/pce_bank/pce_bank.def \
 	build/synth/pce_bank/synth.v=$(HANDOFF)/pce_bank/pce_bank_synthesized.v
-HANDOFF_PAIRS_pce_top := build/eco1/final.def=$(HANDOFF)/pce_top/pce_top.def \
+HANDOFF_PAIRS_pce_top := build/spares/pce_top/final.def=$(HANDOFF)/pce_top/pce_top.def \
 	build/eco1/synth/synth.v=$(HANDOFF)/pce_top/pce_top_synthesized.v \
-	build/views/pce_bank/pce_bank.lef=$(HANDOFF)/pce_bank/pce_bank.lef \
-	$(foreach view,slow typical fast,build/views/pce_bank/pce_bank_$(view).lib=$(HANDOFF)/pce_bank/pce_bank_$(view).lib)
+	build/spares/pce_bank/views/pce_bank.lef=$(HANDOFF)/pce_bank/pce_bank.lef \
+	$(foreach view,slow typical fast,build/spares/pce_bank/views/pce_bank_$(view).lib=$(HANDOFF)/pce_bank/pce_bank_$(view).lib)
 
 # $(call handoff_session,LEVEL,SESSION,LOG)
 handoff_session = mkdir -p $(dir $(3)) && HANDOFF_LEVEL=$(1) HANDOFF_TAG=$(2) \
@@ -189,15 +190,15 @@ handoff-selftest: $(HANDOFF_REGISTER_LIBS)
 	@rm -rf $(HANDOFF_CASES)
 	$(call handoff_expect_failure,missing_helper,SDC helper $(HANDOFF_CASES)/no_such_sdc.tcl is missing, \
 	  SIGNOFF_SDC_HELPER=$(HANDOFF_CASES)/no_such_sdc.tcl $(call handoff_sdc,pce_bank,constraints/pce_bank_func.sdc, \
-	    $(BANK_FLOW)/final.def,$(ECO1_FLAT)/pce_bank.spef,$(HANDOFF_CASES)/missing_helper.sdc, \
+	    $(SPARES_BANK)/final.def,$(SPARES_FLAT)/pce_bank.spef,$(HANDOFF_CASES)/missing_helper.sdc, \
 	    $(HANDOFF_CASES)/missing_helper.log))
 	$(call handoff_expect_failure,ideal_clock,have no reference register, \
 	  bash tests/cases/handoff_ideal_clock.sh constraints $(HANDOFF_CASES)/ideal_clock && \
-	  $(call handoff_sdc,pce_bank,$(HANDOFF_CASES)/ideal_clock/pce_bank_func.sdc,$(BANK_FLOW)/final.def, \
-	    $(ECO1_FLAT)/pce_bank.spef,$(HANDOFF_CASES)/ideal_clock.sdc,$(HANDOFF_CASES)/ideal_clock.log))
-	$(call handoff_expect_failure,other_layout,is not the build/flow/pce_bank/final.def that sign-off judged, \
+	  $(call handoff_sdc,pce_bank,$(HANDOFF_CASES)/ideal_clock/pce_bank_func.sdc,$(SPARES_BANK)/final.def, \
+	    $(SPARES_FLAT)/pce_bank.spef,$(HANDOFF_CASES)/ideal_clock.sdc,$(HANDOFF_CASES)/ideal_clock.log))
+	$(call handoff_expect_failure,other_layout,is not the build/spares/pce_bank/final.def that sign-off judged, \
 	  python3 scripts/handoff_compare.py layout --level pce_bank --report $(HANDOFF_SIGNOFF_pce_bank)/report.json \
-	    --pair build/flow/pce_bank/final.def=tests/cases/handoff_other_layout.txt)
+	    --pair build/spares/pce_bank/final.def=tests/cases/handoff_other_layout.txt)
 	$(call handoff_expect_failure,unreferenced,FAIL setup_pce_bank_func_SS, \
 	  bash tests/cases/handoff_strip_reference.sh $(HANDOFF) $(HANDOFF_CASES)/unreferenced && \
 	  $(MAKE) --no-print-directory HANDOFF_TIMING=$(HANDOFF_CASES)/timing \
