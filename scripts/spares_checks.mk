@@ -64,3 +64,10 @@ check-spares-selftest:
 		: > $(SPARES_CHECKS)/cases/no_changed_nets.txt && \
 		python3 scripts/clock_wires.py $(TOP_FLOW)/final.def $(ECO1_DEF) \
 		--changed $(SPARES_CHECKS)/cases/no_changed_nets.txt)
+
+# CLUSTER TABLES
+# The integration notes include the tables that the check writes from each level's layout.
+.PHONY: spares-tables
+spares-tables: check-spares
+	cp $(SPARES_CHECKS)/pce_bank_clusters.rst doc/spares_pce_bank.rst
+	cp $(SPARES_CHECKS)/pce_top_clusters.rst doc/spares_pce_top.rst
