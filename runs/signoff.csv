@@ -13,6 +13,20 @@ pce_bank,setup_slack_ns,0.026591
 pce_bank,synth_cells,21033
 pce_bank,timed_endpoints,14424
 pce_bank,wire_length_um,159534
+pce_bank_spares,bench_frame_cycles,1024
+pce_bank_spares,bench_latency_cycles,15
+pce_bank_spares,cell_area_um2,3130.81
+pce_bank_spares,core_area_um2,19155.1
+pce_bank_spares,die_area_um2,19757.7
+pce_bank_spares,excepted_endpoints,8
+pce_bank_spares,exceptions,4
+pce_bank_spares,hold_slack_ns,0.010456
+pce_bank_spares,period_ns,0.709
+pce_bank_spares,power_mw,59.1844
+pce_bank_spares,setup_slack_ns,0.02719
+pce_bank_spares,synth_cells,21033
+pce_bank_spares,timed_endpoints,14424
+pce_bank_spares,wire_length_um,159979
 pce_top,bench_frame_cycles,1024
 pce_top,bench_latency_cycles,15
 pce_top,cell_area_um2,2396.33
@@ -43,3 +57,18 @@ pce_top_eco1,setup_slack_ns,0.021666
 pce_top_eco1,synth_cells,9125
 pce_top_eco1,timed_endpoints,14492
 pce_top_eco1,wire_length_um,399955
+pce_top_spares,bench_frame_cycles,1024
+pce_top_spares,bench_latency_cycles,15
+pce_top_spares,cell_area_um2,2509.54
+pce_top_spares,core_area_um2,202677
+pce_top_spares,die_area_um2,203699
+pce_top_spares,excepted_endpoints,72
+pce_top_spares,exceptions,6
+pce_top_spares,hold_slack_ns,0.017814
+pce_top_spares,max_delays_ns,0.709
+pce_top_spares,period_ns,0.709
+pce_top_spares,power_mw,496.153
+pce_top_spares,setup_slack_ns,0.021472
+pce_top_spares,synth_cells,9125
+pce_top_spares,timed_endpoints,14492
+pce_top_spares,wire_length_um,400678
