@@ -323,10 +323,11 @@ $(PICTURES)/pce_top_route.png: $(PICTURES)/pce_top_route.sha256
 	PICTURE_LEFS="$(PICTURE_LEFS) $(BANK_VIEWS)/pce_bank.lef" PICTURE_DEF=$(TOP_FLOW)/final.def PICTURE_PNG=$@ \
 	  PICTURE_RESOLUTION=0.5 $(call picture,flow/picture.tcl,$(PICTURES)/pce_top_route.log)
 
-# The pictures kept in runs/ are these and the picture of ECO 1, scaled to at most 700 pixels wide.
+# The pictures kept in runs/ are these, the picture of ECO 1 and those of the spares, scaled to at most 700
+# pixels wide.
 .PHONY: runs-pictures
-runs-pictures: pictures $(PICTURES)/pce_top_eco1.png
-	for picture in pce_bank_place pce_bank_route pce_top_route pce_top_eco1; do \
+runs-pictures: pictures $(PICTURES)/pce_top_eco1.png $(PICTURES)/pce_bank_spares.png $(PICTURES)/pce_top_spares.png
+	for picture in pce_bank_place pce_bank_route pce_top_route pce_top_eco1 pce_bank_spares pce_top_spares; do \
 	  convert $(PICTURES)/$$picture.png -resize '700x>' runs/$$picture.png || exit 1; \
 	done
 
