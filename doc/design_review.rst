@@ -181,6 +181,51 @@ Design review
      - Bench run registers reads 0x06 right after the write that clears it. The bench fails on a
        copy of the ECO's RTL that ignores the write, kept in ``tests/cases`` and run by ``make
        eco1-bench-selftest`` (run R21).
+   * - SP-1
+     - Spare flops with a tied clock give 8 x 16 + 16 = 144 register clock pins that no clock
+       reaches, and sign-off's ``constrained`` check, the flat timing and the hand-off timing fail.
+     - high
+     - Each spare flop's clock joins the leaf of its nearest flop. Its data, scan input and scan
+       enable are tied low.
+     - The spares check (``spare_flops_clocked``, 32 of 32 at each level), the skew of every changed
+       leaf before and after (run R23), sign-off's ``clocks`` and ``constrained`` on both levels
+       after spares (run R24).
+   * - SP-2
+     - The floorplan check and the scan shift pass only with every scan flop on a chain, and the
+       bank after spares reads 3,082 chained flops of 3,114.
+     - high
+     - Both scripts exempt cells named ``spare_*``, as the floorplan check exempts the reset
+       synchronizer. The spares check shows that every spare flop has its scan input tied and its
+       output open.
+     - Both scripts on the levels after spares (32 and 288 spare flops exempt) and a bad input to
+       each with a functional flop left off its chain, which fails (``bank_bypassed``,
+       ``scan_flop_bypassed``; run R23).
+   * - SP-3
+     - A 30 um reach in the south band puts clusters and tie nets on the path into station 1, which
+       has +2.6 ps of flat setup.
+     - medium
+     - Clusters cover the spine and the north band outside station 3's fence. The channels and the
+       south band have none, and the distance of their cells to the nearest cluster is reported.
+       Every clock net without new pins is held while the stage routes.
+     - The spares check's reach (25.3 um in the bank, 26.1 um in the top) and its report of the
+       south band (176.2 um at worst), the clock wire comparison (165 and 276 clock nets keep their
+       wires), and flat timing after spares (run R23). Flat setup still fell to +0.1 ps, because the
+       register nearest the mean clock arrival changed (run R23).
+   * - SP-4
+     - Writing the bank after spares over release 1.0's views would rebuild release 1.0's top and
+       ECO 1 against the new bank.
+     - high
+     - The bank after spares has folders of its own, ``pce_top_spares`` names it in its own macro
+       entry, and its LEF must equal release 1.0's byte for byte (``make abstract-spares-bank``).
+     - ``make signoff`` from a fresh clone checks release 1.0's and ECO 1's netlists and DEF files
+       against run R22's SHA-256 (run R24).
+   * - SP-5
+     - Both spare stages, their views, flat timing and budgets add to the chain that sets CI's
+       length, which was already 29 to 31 minutes.
+     - medium
+     - The bank's spare stage and views run beside the top's flow. The sign-off groups and checks of
+       release 1.0's top and of ECO 1 moved to the release run.
+     - A timed CI run from a fresh clone (run R24).
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults they could show, DR-1 to
@@ -202,3 +247,9 @@ top's ir check, fed at the bump pads of the power plan, passes at 1.76% (run R14
 In release 1.1 the registers, malformed, reset and random runs also check DROPPED. Every read is
 compared with the model, and the reads of the cases above also with a value that the run states
 itself.
+
+Release 1.2 (spare cells) had a review of its own, by a reviewer who had the requirements, the plan
+of the change, the integration notes, the record of ECO 1 and the project's configurations and flow
+settings. It found SP-1 to SP-5, in the clocking and scan of the spare flops, their reach beside the
+timestamp inputs, the build folders and the time of CI.
+

@@ -200,8 +200,8 @@ add. Each of the 96 SRAMs is taken as 2 mW on top of its Liberty power.
 =================  ==================  =====================
 level              power, workload     static IR drop
 =================  ==================  =====================
-``pce_bank``       59.1 mW (R19)       0.61%, 4.2 mV (R19)
-``pce_top``        495.7 mW (R22)      1.23%, 8.6 mV (R22)
+``pce_bank``       59.2 mW (R23)       0.61%, 4.2 mV (R23)
+``pce_top``        496.2 mW (R23)      1.23%, 8.6 mV (R23)
 =================  ==================  =====================
 
 A bank draws about 49 mW of its power in its SRAMs (run R05). The two drops add to 1.84% of the 3%
@@ -226,8 +226,9 @@ pce_top    32      868 to 872, each one bank chain and 98, 100 or 102
 
 Release 1.1 (ECO 1) added the sixteen flops of DROPPED in pairs to chains 1, 2 and 16 to 21, so every
 chain still has an even length. Before it, the top's chains held 98 or 100 top flops each, 3,152 in
-all (run R12). Every chain was shifted through on the routed netlists of release 1.0 (run R12) and of
-the top after ECO 1 (run R21). ASAP7's scan flop has only an
+all (run R12). Every chain was shifted through on the routed netlists of release 1.0 (run R12), of
+the top after ECO 1 (run R21) and of both levels after spares (run R23). The spare flops of release 1.2
+are on no chain (*Spare cells*). ASAP7's scan flop has only an
 inverting output, so every stage inverts, and every chain has an even length, so no chain inverts from
 ``scan_in`` to ``scan_out``.
 
@@ -240,6 +241,62 @@ stations sit at the south end of the central channel of the south bank row, in t
 centre, and at the north end of the central channel of the north row. They have no reset, so the bus
 keeps flowing while the block is in reset, and the first three cycles of ``ts_north`` after power-up
 are unknown. The neighbours own the pins' positions and the bus latency.
+
+Spare cells
+===========
+
+From release 1.2 both levels carry spare cells, so that a later fix can be made in metal alone. They were
+added to the routed bank of release 1.0 and to the routed top after ECO 1 without moving, resizing or
+removing any cell, and the bank's LEF stayed byte for byte that of release 1.0 (run R23). The bank's
+spares serve all eight placements.
+
+Each level has 32 clusters. A cluster holds one of each spare kind, all LVT, and its own ties:
+
+==============  =========================  ======================================
+kind            cell                       inputs tied
+==============  =========================  ======================================
+``inv2``        ``INVx2_ASAP7_75t_L``      low
+``inv4``        ``INVx4_ASAP7_75t_L``      low
+``buf2``        ``BUFx2_ASAP7_75t_L``      low
+``buf4``        ``BUFx4_ASAP7_75t_L``      low
+``nand2``       ``NAND2x1_ASAP7_75t_L``    high
+``nor2``        ``NOR2x1_ASAP7_75t_L``     low
+``aoi21``       ``AOI21x1_ASAP7_75t_L``    low
+``oai21``       ``OAI21x1_ASAP7_75t_L``    high
+``aoi22``       ``AOI22x1_ASAP7_75t_L``    low
+``xor2``        ``XOR2x2_ASAP7_75t_L``     low
+``sdfh``        ``SDFHx1_ASAP7_75t_L``     D, SI and SE low, clock on a leaf
+``tielo``       ``TIELOx1_ASAP7_75t_L``    three a cluster, six inputs each
+``tiehi``       ``TIEHIx1_ASAP7_75t_L``    one a cluster, five inputs
+==============  =========================  ======================================
+
+Spares are named ``spare_<cluster>_<kind>_<n>`` and their tie nets ``spare_<cluster>_<tie>_<n>_net``.
+Every spare output is open, and every spare and tie is dont_touch in the databases, so no repair uses
+them. A spare flop's clock pin is on the leaf of the nearest functional flop, which the table names, so
+it is clocked in both modes and a fix finds the clock in place. Spare flops are on no scan chain.
+
+In the bank the clusters lie on a grid over every row, the SRAM pin channels included, and every cell
+has a cluster within 25.3 um (Manhattan). In the top they lie on the spine and on the north band outside
+station 3's fence, within 26.1 um of every cell there. The south band and the channels take no cluster
+and no tie net, because the timestamp inputs into station 1 have the least flat setup margin. A cell
+there, or in station 1's fence, is up to 176 um from the nearest cluster, and a cell in station 3's
+fence up to 48 um (run R23).
+
+The tables give each cluster's centre in the level's own coordinates. ``scripts/check_spares.tcl``
+writes them from the layout (``make check-spares``), and ``make spares-tables`` copies them here.
+
+Clusters of the bank:
+
+.. include:: spares_pce_bank.rst
+
+Clusters of the top:
+
+.. include:: spares_pce_top.rst
+
+A fix in metal alone disconnects the tie pins of the spares it uses and wires them from M1 upward. The
+cells, their placement, the fill and the base layers stay as they are, and the fix changes only the
+metal and via layers, M1 to M7 in the top and M1 to M6 in a bank. A fix inside the bank changes all
+eight placements, since the bank is one master.
 
 What rests on estimates
 =======================
@@ -260,40 +317,42 @@ Open items
 Hand-off views
 ==============
 
-``make handoff`` builds both levels and ECO 1 from a clean checkout and gathers their views in
-``build/handoff``, one folder for each level, with ``manifest.txt``, which names the source and the
-checksum of every copy. From release 1.1 on, ``pce_top`` is the top after ECO 1 (``build/eco1``:
-its GDS, DEF, routed netlist, the patched synthesis, its LEF and timing views and its SPEF), and the
-manifest says so. Its LEF is byte for byte release 1.0's, since ECO 1 kept the outline and pins.
-``make handoff-views`` gathers the views again from what is built and never starts a flow.
+``make handoff`` builds both levels from a clean checkout, with ECO 1 and the spare cells, and gathers
+their views in ``build/handoff``, one folder for each level, with ``manifest.txt``, which names the
+source and the checksum of every copy. From release 1.2 on, the views are those of both levels after
+spares (``build/spares``): ``pce_bank`` is release 1.0's bank with its spares, and ``pce_top`` the top
+after ECO 1 with its spares, built on that bank, with the patched synthesis as its synthesized netlist.
+The manifest says so. Both LEF files are byte for byte those of release 1.1, since neither ECO 1 nor the
+spares changed an outline or a pin. ``make handoff-views`` gathers the views again from what is built
+and never starts a flow.
 
 .. list-table::
    :header-rows: 1
 
    * - view, in each level's folder
      - corner
-     - built by, top after ECO 1 and bank
+     - built by, top and bank after spares
    * - ``pce_top.gds`` (banks merged), ``pce_bank.gds``
      - n/a
-     - ``make eco1``, ``make final-bank``
+     - ``make spares-top``, ``make spares-bank``
    * - ``LEVEL.def``
      - n/a
-     - ``make eco1``, ``make final-bank``
+     - ``make spares-top``, ``make spares-bank``
    * - ``LEVEL.lef``
      - n/a
-     - ``make abstract-eco1``, ``make abstract-bank``
+     - ``make abstract-spares-top``, ``make abstract-spares-bank``
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - SS, TT, FF
-     - ``make abstract-eco1``, ``make abstract-bank``
+     - ``make abstract-spares-top``, ``make abstract-spares-bank``
    * - ``LEVEL_synthesized.v``
      - SS (synthesis)
      - ``make synth-eco1``, ``make synth-bank``
    * - ``LEVEL_routed.v``
      - n/a
-     - ``make eco1``, ``make final-bank``
+     - ``make spares-top``, ``make spares-bank``
    * - ``LEVEL.spef``
      - every corner
-     - ``make eco1-flat``
+     - ``make spares-flat``
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - every corner
      - ``make handoff-views``
@@ -315,4 +374,4 @@ manifest says so. Its LEF is byte for byte release 1.0's, since ECO 1 kept the o
 - ``make handoff-timing`` times each level's routed netlist with the plain SDC on sign-off's own
   parasitics and without the sign-off helper, and holds the worst setup and hold slack of every mode
   and corner to sign-off's within 3 ps. They agreed within 2.0 ps (run R18), and within 2.1 ps for
-  the bank and the top after ECO 1 (run R22).
+  the bank and the top after ECO 1 (run R22), and within 0.7 ps for both levels after spares (run R23).

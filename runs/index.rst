@@ -239,3 +239,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - 206,100 placed cells in all, 495.7 mW, IR 1.23%
+   * - R23
+     - c855a5d, 8fb8deb
+     - both
+     - spare cells at both levels: 32 clusters a level, 480 cells added, none moved; clock wires held; SIGNOFF PASS on both levels after spares (recording runs)
+     - bank +27.2, top +21.5; flat +0.1
+     - 0
+     - bank +10.5, top +17.8; flat +5.3
+     - 0
+     - 0
+     - 24,019 and 18,300 placed cells, 496.2 mW, IR 1.23%
