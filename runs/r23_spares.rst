@@ -120,8 +120,48 @@ pce_bank    32      3.6 ps             2.9 ps             4.0 ps
 pce_top     19      1.7 ps             7.6 ps             11.6 ps
 ==========  ======  =================  =================  ============================
 
+Every changed leaf of the top, and the six bank leaves whose first arrival moved most, at SS
+(``build/spares/LEVEL/skew_start.txt`` and ``skew_final.txt``, written by ``flow/spares_skew.tcl``):
+
+==================================  ======  ===========  ======  ======  ===========  ======
+leaf                                sinks   first (ps)   skew    sinks   first (ps)   skew
+                                    before  before       before  after   after        after
+==================================  ======  ===========  ======  ======  ===========  ======
+``clknet_leaf_0_clk_tap_0``         23      561.3        0.8     25      561.0        2.4
+``clknet_leaf_12_clk_tap_0``        27      561.5        0.7     28      562.1        0.9
+``clknet_leaf_29_clk_tap_0``        30      563.5        1.7     31      564.2        1.7
+``clknet_leaf_24_clk_tap_0``        23      561.7        1.4     25      563.7        2.2
+``clknet_leaf_0_clk_tap_1``         1       558.4        0.0     3       560.7        0.7
+``clknet_leaf_3_clk_tap_1``         10      562.2        0.2     11      565.8        1.6
+``clknet_leaf_2_clk_tap_1``         40      561.8        1.1     41      562.3        1.1
+``clknet_leaf_11_clk_tap_1``        36      564.6        1.1     37      565.0        1.1
+``clknet_leaf_15_clk_tap_1``        39      563.4        1.4     40      564.7        1.9
+``clknet_leaf_9_clk_tap_centre``    21      578.9        0.6     22      579.8        0.8
+``clknet_leaf_0_clk_tap_2``         4       564.8        0.1     6       569.9        1.8
+``clknet_leaf_7_clk_tap_2``         15      566.7        0.5     16      569.3        0.7
+``clknet_leaf_20_clk_tap_2``        13      567.0        0.4     16      572.1        4.5
+``clknet_leaf_22_clk_tap_3``        14      565.8        0.6     18      577.4        7.6
+``clknet_leaf_30_clk_tap_3``        3       564.6        0.4     4       565.5        0.9
+``clknet_leaf_5_clk_tap_3``         13      556.9        0.4     15      562.3        1.7
+``clknet_leaf_6_clk_tap_north``     27      570.1        0.6     30      574.8        4.0
+``clknet_leaf_14_clk_tap_north``    26      569.7        0.6     28      574.0        4.0
+``clknet_leaf_17_clk_tap_north``    24      569.5        0.7     25      568.4        3.6
+==================================  ======  ===========  ======  ======  ===========  ======
+
+==================================  ======  ===========  ======  ======  ===========  ======
+leaf                                sinks   first (ps)   skew    sinks   first (ps)   skew
+                                    before  before       before  after   after        after
+==================================  ======  ===========  ======  ======  ===========  ======
+``clknet_leaf_45_clk``              26      261.5        0.9     27      265.3        1.1
+``clknet_leaf_7_clk``               32      251.6        2.4     33      253.8        2.5
+``clknet_leaf_0__03862_``           17      262.7        0.4     18      264.5        1.1
+``clknet_leaf_10__03862_``          12      264.0        0.6     13      265.7        0.8
+``clknet_leaf_48_clk``              25      257.7        1.2     26      259.1        2.3
+``clknet_leaf_4__03860_``           23      267.4        1.3     24      268.7        2.9
+==================================  ======  ===========  ======  ======  ===========  ======
+
 In the spine of columns 2 and 3 the nearest flop of some clusters is 48 to 72 um away. The leaf
-``clknet_leaf_22_clk_tap_3`` took three of those spare flops and a fourth, and its 14 registers now see
+``clknet_leaf_22_clk_tap_3``        took three of those spare flops and a fourth, and its 14 registers now see
 the clock 11.6 ps later, with 7.6 ps of skew. The three north leaves took two or three spare flops each
 from the north band and moved about 4 ps. No worst path runs through them: the top's setup and hold
 moved by under 0.5 ps.
