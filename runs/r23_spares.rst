@@ -116,7 +116,7 @@ included after the change.
 level       leaves  worst skew before  worst skew after   largest rise of a leaf's
                                                           first arrival
 ==========  ======  =================  =================  ============================
-pce_bank    32      3.6 ps             2.9 ps             4.0 ps
+pce_bank    32      3.6 ps             2.9 ps             3.8 ps
 pce_top     19      1.7 ps             7.6 ps             11.6 ps
 ==========  ======  =================  =================  ============================
 
