@@ -201,8 +201,14 @@ whose clock arrival lies nearest the mean at both corners. That register was
 ``g_bank[4].u_bank/g_lane[0].u_lane.log_odds_2[10]`` (584.1 ps at SS), whose leaf took a spare flop and
 was routed again. It is now ``g_bank[0].u_bank/...buffer_part[102]`` (586.7 ps at SS), so every input's
 external delay moved 2.6 ps later at SS, and the output's hold requirement 1.1 ps later at FF (359.9
-to 361.0 ps), while the bank's mean register arrival moved by 0.4 ps. The bank port budgets passed 160
-of 160 at all eight placements.
+to 361.0 ps), while the bank's mean register arrival moved by 0.4 ps.
+
+The bank port budgets passed 160 of 160 at all eight placements. Two rows' worst margins moved by more
+than 1 ps. The reset into the north banks fell from +214.1 ps (bank 4) to +212.6 ps (bank 5): bank 5's
+``rst_n`` comes from ``g_station[1].u_station.reset_n``, whose leaf ``clknet_leaf_3_clk_tap_1`` took a
+spare flop and now clocks 3.6 ps later, so that bank's reset arrives 5.9 ps later (231.5 to 237.4 ps).
+The scan inputs' setup fell by 1.3 ps in both rows, because the scan input ports count from the
+reference register above (bank 3, 2158.6 to 2159.9 ps).
 
 The other project scripts passed on both levels after spares: floorplan (16 and 23 items, with 32 spare
 flops exempt from the chain items of each), SLVT share (15.73% and 5.94%), scan shift through all 32
