@@ -249,3 +249,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - 24,019 and 18,300 placed cells, 496.2 mW, IR 1.23%
+   * - R24
+     - 1340a71
+     - both
+     - release 1.2: make signoff from a fresh clone, release 1.0 and ECO 1 equal to R22, SIGNOFF PASS at the release bars on all five configurations, every script passes; CI 33 of 33 in 29 min 40 s
+     - bank +27.2, top +21.5; flat +0.1
+     - 0
+     - bank +10.5, top +17.8; flat +5.3
+     - 0
+     - 0
+     - 210,450 placed cells in all, 496.2 mW, IR 1.23%
