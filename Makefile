@@ -363,6 +363,7 @@ include eco/eco1.mk
 include scripts/eco1_checks.mk
 include eco/spares.mk
 include scripts/spares_checks.mk
+include eco/eco2.mk
 include scripts/checks.mk
 include tests/sim.mk
 include scripts/ci.mk
