@@ -364,6 +364,7 @@ include scripts/eco1_checks.mk
 include eco/spares.mk
 include scripts/spares_checks.mk
 include eco/eco2.mk
+include scripts/eco2_checks.mk
 include scripts/checks.mk
 include tests/sim.mk
 include scripts/ci.mk

@@ -138,7 +138,8 @@ address  name         access  reset    meaning
                                        start, and the bit returns to 0 when that frame starts.
                                        Writing 0 cancels the request. Bits [15:1] read 0.
 0x03     ERRORS       R/W1C   0        sticky error flags (below). Writing 1 to a bit clears it.
-                                       Bits [15:5] read 0.
+                                       Bits [15:6] read 0. Bit 5 was added in release 1.3 by
+                                       ECO 2.
 0x04     FRAME_COUNT  RO      0        frame count n
 0x05     SHIFT        RO      0        {2'b0, dy, dx} for the next frame, as the last SHIFT packet
                                        set them
@@ -153,18 +154,20 @@ DROPPED as the one exception, because a write clears it. None of these sets an e
 Error flags
 ===========
 
-===  ============  ===========================================================================
-bit  name          set when
-===  ============  ===========================================================================
-0    PKT_IN_FRAME  a packet arrives inside a frame (after ``in_sof`` and before the 1,024th
-                   segment). The packet is dropped whatever its opcode, with no response.
-1    SHORT_FRAME   ``in_sof`` arrives before the current frame's 1,024th segment
-2    LONG_FRAME    a segment without ``in_sof`` arrives outside a frame, after the 1,024th
-                   segment or before the first ``in_sof`` after reset. The segment is dropped.
-3    ROW_MARKER    ``in_sol`` differs from (segment number mod 4 = 0) for a segment inside a
-                   frame, or ``in_sof`` comes without ``in_sol``
-4    BAD_OPCODE    a packet between frames has an opcode other than 1, 2 or 3
-===  ============  ===========================================================================
+===  =============  ===========================================================================
+bit  name           set when
+===  =============  ===========================================================================
+0    PKT_IN_FRAME   a packet arrives inside a frame (after ``in_sof`` and before the 1,024th
+                    segment). The packet is dropped whatever its opcode, with no response.
+1    SHORT_FRAME    ``in_sof`` arrives before the current frame's 1,024th segment
+2    LONG_FRAME     a segment without ``in_sof`` arrives outside a frame, after the 1,024th
+                    segment or before the first ``in_sof`` after reset. The segment is dropped.
+3    ROW_MARKER     ``in_sol`` differs from (segment number mod 4 = 0) for a segment inside a
+                    frame, or ``in_sof`` comes without ``in_sol``
+4    BAD_OPCODE     a packet between frames has an opcode other than 1, 2 or 3
+5    DROP_OVERFLOW  a word that DROPPED counts is dropped while DROPPED holds 65,535, so the
+                    count has lost that word. Added in release 1.3 by ECO 2.
+===  =============  ===========================================================================
 
 Every flag is raised by one input word, and flags are set and cleared in input order. A W1C
 write clears the flags raised by earlier words and leaves a flag raised by a later word set,
@@ -182,6 +185,8 @@ The count is 16 bits, unsigned, and holds at 65,535 rather than wrapping.
 - A WRITE packet to 0x06 inside a frame is dropped like any packet there. It counts one and
   clears nothing.
 - Reset clears the count. A frame clear by CONTROL bit 0 leaves it unchanged.
+- A dropped word that finds the count at 65,535 sets DROP_OVERFLOW (ERRORS bit 5). A clear of
+  DROPPED leaves that flag set, and only a W1C write or reset clears it.
 - Drops and clears take effect in input order, as for ERRORS. A clear removes the drops of
   earlier words, and a drop by a later word counts. A read returns the count after all earlier
   input words, segments included.

@@ -194,8 +194,10 @@ the next frame, a register write or a register read. Writes and shifts take effe
 frame start. A read response takes the output slot of its own packet word, which is always free
 because a packet word carries no pixels. The registers hold the cap, the threshold, a clear
 command, sticky error flags, the frame count, the current shift and, from release 1.1 (ECO 1),
-the number of dropped input words. A frame that ends short, a segment beyond the 1,024th and the
-clear command all make the next frame start with the row-valid map and the frame count cleared.
+the number of dropped input words. From release 1.3 (ECO 2) a sixth error flag, DROP_OVERFLOW,
+is set when a word is dropped while that count holds at 65,535, so the host learns that the count
+has lost words. A frame that ends short, a segment beyond the 1,024th and the clear command all
+make the next frame start with the row-valid map and the frame count cleared.
 
 The timestamp bus enters at ``ts_south``, passes exactly three registers of the top, and leaves at
 ``ts_north``. It has no other logic and no reset. Station 1 sits at the south end of the central
