@@ -73,6 +73,37 @@ foreach file [concat $lefs [list $env(CHECK_DEF) $env(CHECK_CONFIG)]] {
     }
 }
 
+# A change in metal that uses spare cells lists every pin that it connects as "instance pin net". The spare
+# flops named there must be on a chain.
+set listed_spares {}
+if {[info exists env(CHECK_USED)] && [string trim $env(CHECK_USED)] ne ""} {
+    if {![file readable $env(CHECK_USED)]} {
+        result input_used 0 missing $env(CHECK_USED)
+        finish
+    }
+    set file [open $env(CHECK_USED)]
+    set lines [split [read $file] "\n"]
+    close $file
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {![regexp {^(\S+)\s+\S+\s+\S+$} $line -> instance]} {
+            result input_used 0 line_$number:[regsub -all {\s+} $line _] "instance_pin_net"
+            finish
+        }
+        if {[string match spare_* $instance]} {
+            lappend listed_spares $instance
+        }
+    }
+    if {![llength $listed_spares]} {
+        result input_used 0 no_spares_listed $env(CHECK_USED)
+        finish
+    }
+    set listed_spares [lsort -unique $listed_spares]
+}
+
 if {[catch {
     foreach lef $lefs {
         read_lef $lef
@@ -196,17 +227,24 @@ item keepout_halo {
 }
 
 # SCAN FLOPS
-# The reset synchronizer of the top stays out of the chains. So does every spare flop, whose name, or the last
-# part of a hierarchical name, starts with spare_.
+# The reset synchronizer of the top stays out of the chains. So does every unused spare flop, whose name, or the
+# last part of a hierarchical name, starts with spare_.
 set exempt [dict get {pce_bank {} pce_top {u_reset_sync}} $level]
 set scan_flops {}
 set plain_flops {}
 set spares 0
+set used_flops 0
+set found_spares [dict create]
 foreach cell $cells {
+    set name [plain_name $cell]
+    if {[string match spare_* $name]} {
+        dict set found_spares $name 1
+    }
     set master [[$cell getMaster] getName]
     if {![regexp {^(DFF|SDF|ASYNC_DFF)} $master]} continue
-    set name [plain_name $cell]
-    if {[string match spare_* [lindex [split $name ./] end]]} {
+    if {$name in $listed_spares} {
+        incr used_flops
+    } elseif {[string match spare_* [lindex [split $name ./] end]]} {
         incr spares
         continue
     }
@@ -228,7 +266,14 @@ item scan_flops {
     if {$total == 0} {
         error "no flops found"
     }
+    set missing [lmap name $listed_spares {expr {[dict exists $found_spares $name] ? [continue] : $name}}]
+    if {[llength $missing]} {
+        error "listed spare [lindex $missing 0] is not in the layout"
+    }
     set value "[llength $scan_flops]/$total,spare_flops_exempt=$spares"
+    if {[llength $listed_spares]} {
+        append value ",used_spare_flops=$used_flops"
+    }
     if {$plain_flops ne ""} {
         append value ":[plain_name [lindex $plain_flops 0]]"
     }

@@ -33,6 +33,42 @@ if {![file readable $env(CHECK_DATABASE)]} {
     result input_file 0 missing $env(CHECK_DATABASE)
     finish
 }
+
+# USED SPARES
+# A change in metal lists every pin that it connects as "instance pin net". The spares named there are used, and
+# the other instances are existing cells whose pin moves. Without a list every spare is unused.
+set connections {}
+if {[info exists env(CHECK_USED)] && [string trim $env(CHECK_USED)] ne ""} {
+    if {![file readable $env(CHECK_USED)]} {
+        result input_used 0 missing $env(CHECK_USED)
+        finish
+    }
+    set file [open $env(CHECK_USED)]
+    set lines [split [read $file] "\n"]
+    close $file
+    set listed_pins [dict create]
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> instance pin net]
+            || [dict exists $listed_pins $instance/$pin]} {
+            result input_used 0 line_$number:[regsub -all {\s+} $line _] "instance_pin_net,one_line_a_pin"
+            finish
+        }
+        dict set listed_pins $instance/$pin $net
+        lappend connections [list $instance $pin $net]
+    }
+    if {![llength $connections]} {
+        result input_used 0 no_connections $env(CHECK_USED)
+        finish
+    }
+}
+set listed_spares [lsort -unique [lmap row $connections {
+    expr {[string match spare_* [lindex $row 0]] ? [lindex $row 0] : [continue]}
+}]]
+
 if {[catch {read_db $env(CHECK_DATABASE)} message]} {
     result input_read 0 error [join [split $message] _]
     finish
@@ -95,8 +131,16 @@ proc spares_of {kinds} {
     return $found
 }
 
-set gates [spares_of $gate_kinds]
-set flops [spares_of sdfh]
+# The counts and the input, output and scan items judge the unused spares. The other items cover every spare.
+proc unused {names} {
+    return [lmap name $names {expr {$name in $::listed_spares ? [continue] : $name}}]
+}
+
+set gates [unused [spares_of $gate_kinds]]
+set flops [unused [spares_of sdfh]]
+set all_flops [spares_of sdfh]
+set used [lmap name $listed_spares {expr {[dict exists $spares $name] ? $name : [continue]}}]
+set used_flops [lmap name $used {expr {[lindex [dict get $spares $name] 2] eq "sdfh" ? $name : [continue]}}]
 set ties [spares_of $tie_kinds]
 set clusters [lsort [dict keys $members]]
 
@@ -410,6 +454,25 @@ proc tie_fault {iterm cluster tie} {
     return ""
 }
 
+# The rail of the tie cell that drives an input, or nothing when no tie drives it.
+proc tie_rail {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set master [[[$other getInst] getMaster] getName]
+        if {[string match TIEHI* $master]} {
+            return high
+        }
+        if {[string match TIELO* $master]} {
+            return low
+        }
+    }
+    return ""
+}
+
 item spare_inputs {
     set total 0
     set faults {}
@@ -508,11 +571,11 @@ item spare_outputs {
 # A spare flop must share its clock net with a functional scan flop, so that it is clocked in every mode.
 set clock_nets [dict create]
 item spare_flops_clocked {
-    if {![llength $flops]} {
+    if {![llength $all_flops]} {
         error "no spare flops"
     }
     set faults {}
-    foreach name $flops {
+    foreach name $all_flops {
         lassign [dict get $spares $name] inst cluster
         set net [[$inst findITerm CLK] getNet]
         if {$net eq "NULL"} {
@@ -533,7 +596,7 @@ item spare_flops_clocked {
             lappend faults $name:no_functional_flop_on_[plain_name $net]
         }
     }
-    result spare_flops_clocked [expr {![llength $faults]}] [tally [llength $flops] $faults] \
+    result spare_flops_clocked [expr {![llength $faults]}] [tally [llength $all_flops] $faults] \
         "clock_net_shared_with_a_functional_flop"
 }
 
@@ -549,9 +612,10 @@ item spare_dont_touch {
 }
 
 # SCAN
-# A spare flop is off every chain when its scan input comes from a tie and its output drives nothing.
+# A spare flop is off every chain when its scan input comes from a tie and its output drives nothing. A used one
+# must be on a chain.
 item spare_scan {
-    if {![llength $flops]} {
+    if {![llength $all_flops]} {
         error "no spare flops"
     }
     set faults {}
@@ -564,7 +628,174 @@ item spare_scan {
             lappend faults $name/QN:[plain_name [[$inst findITerm QN] getNet]]
         }
     }
-    result spare_scan [expr {![llength $faults]}] [tally [llength $flops] $faults] "SI_tied,QN_open"
+    foreach name $used_flops {
+        set inst [lindex [dict get $spares $name] 0]
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] eq "NULL" || [tie_rail $scan_input] ne ""} {
+            lappend faults $name/SI:used_off_chain
+        } elseif {![loaded [$inst findITerm QN]]} {
+            lappend faults $name/QN:used_open
+        }
+    }
+    set limit [expr {[llength $connections] ? "SI_tied,QN_open,used_on_a_chain" : "SI_tied,QN_open"}]
+    result spare_scan [expr {![llength $faults]}] [tally [llength $all_flops] $faults] $limit
+}
+
+# USED SPARES
+# Every listed pin must be on its listed net, and a listed input off every tie. The other inputs of a used spare
+# keep the tie of its own cluster, as built, and its other outputs stay open. A spare that is wired but not
+# listed fails too.
+if {[llength $connections]} {
+    set instances [dict create]
+    set wanted [dict create]
+    foreach row $connections {
+        dict set wanted [lindex $row 0] 1
+    }
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        if {[dict exists $wanted $name]} {
+            dict set instances $name $inst
+        }
+    }
+
+    item used_spares {
+        set faults [lmap name $listed_spares {expr {[dict exists $spares $name] ? [continue] : "$name:missing"}}]
+        result used_spares [expr {![llength $faults]}] [tally [llength $listed_spares] $faults] \
+            "listed_spares_in_layout"
+    }
+
+    item used_connections {
+        set faults {}
+        foreach row $connections {
+            lassign $row name pin net
+            if {![dict exists $instances $name]} {
+                lappend faults $name:missing
+                continue
+            }
+            set iterm [[dict get $instances $name] findITerm $pin]
+            if {$iterm eq "NULL"} {
+                lappend faults $name/$pin:no_such_pin
+                continue
+            }
+            set found [expr {[$iterm getNet] eq "NULL" ? "open" : [plain_name [$iterm getNet]]}]
+            if {$found ne $net} {
+                lappend faults $name/$pin:$found!=$net
+            }
+        }
+        result used_connections [expr {![llength $faults]}] [tally [llength $connections] $faults] \
+            "listed_pins_on_listed_nets"
+    }
+
+    item used_inputs {
+        set total 0
+        set faults {}
+        foreach name $used {
+            lassign [dict get $spares $name] inst cluster kind
+            set nets {}
+            set tied {}
+            foreach iterm [signal_pins $inst INPUT] {
+                set pin [[$iterm getMTerm] getName]
+                set net [expr {[$iterm getNet] eq "NULL" ? "open" : [plain_name [$iterm getNet]]}]
+                if {$kind eq "sdfh" && $pin eq "CLK"} {
+                    lappend nets $pin=$net
+                    continue
+                }
+                incr total
+                set rail [tie_rail $iterm]
+                if {[dict exists $listed_pins $name/$pin]} {
+                    lappend nets $pin=$net
+                    if {$rail ne ""} {
+                        lappend faults $name/$pin:listed_but_tied_$rail
+                    }
+                    continue
+                }
+                lappend tied $pin:[expr {$rail eq "" ? $net : $rail}]
+                set fault [tie_fault $iterm $cluster [tie_for $kind]]
+                if {$fault ne ""} {
+                    lappend faults $name/$pin:unlisted_$fault
+                }
+            }
+            foreach iterm [signal_pins $inst OUTPUT] {
+                set net [expr {[$iterm getNet] eq "NULL" ? "open" : [plain_name [$iterm getNet]]}]
+                lappend nets [[$iterm getMTerm] getName]=$net
+            }
+            puts "INFO used_spare $name [join $nets ,] tied=[expr {[llength $tied] ? [join $tied ,] : "none"}]"
+        }
+        if {!$total} {
+            error "no inputs of used spares"
+        }
+        result used_inputs [expr {![llength $faults]}] [tally $total $faults] "listed_off_ties,others_on_own_tie"
+    }
+
+    item used_outputs {
+        set total 0
+        set faults {}
+        foreach name $used {
+            set inst [lindex [dict get $spares $name] 0]
+            foreach iterm [signal_pins $inst OUTPUT] {
+                set pin [[$iterm getMTerm] getName]
+                incr total
+                if {[dict exists $listed_pins $name/$pin]} {
+                    if {![loaded $iterm]} {
+                        lappend faults $name/$pin:listed_but_open
+                    }
+                } elseif {[loaded $iterm]} {
+                    lappend faults $name/$pin:unlisted_[plain_name [$iterm getNet]]
+                }
+            }
+        }
+        if {!$total} {
+            error "no outputs of used spares"
+        }
+        result used_outputs [expr {![llength $faults]}] [tally $total $faults] "listed_loaded,others_open"
+    }
+
+    item unlisted_spares {
+        set faults {}
+        foreach name [concat $gates $flops] {
+            lassign [dict get $spares $name] inst cluster kind
+            set wired {}
+            foreach iterm [signal_pins $inst INPUT] {
+                set pin [[$iterm getMTerm] getName]
+                if {$kind eq "sdfh" && $pin eq "CLK"} continue
+                set fault [tie_fault $iterm $cluster [tie_for $kind]]
+                if {$fault ne ""} {
+                    lappend wired $pin=$fault
+                }
+            }
+            foreach iterm [signal_pins $inst OUTPUT] {
+                if {[loaded $iterm]} {
+                    lappend wired [[$iterm getMTerm] getName]=[plain_name [$iterm getNet]]
+                }
+            }
+            if {[llength $wired]} {
+                lappend faults $name:[join $wired +]
+            }
+        }
+        result unlisted_spares [expr {![llength $faults]}] [tally [llength [concat $gates $flops]] $faults] \
+            "unused_spares_on_ties_and_open"
+    }
+
+    # UNUSED SPARES
+    set by_kind [dict create]
+    set by_cluster [dict create]
+    foreach name [concat [spares_of $gate_kinds] $all_flops] {
+        lassign [dict get $spares $name] inst cluster kind
+        set left [expr {$name ni $listed_spares}]
+        foreach {table key} [list by_kind $kind by_cluster $cluster] {
+            if {![dict exists [set $table] $key]} {
+                dict set $table $key {0 0}
+            }
+            lassign [dict get [set $table] $key] count_left count_all
+            dict set $table $key [list [expr {$count_left + $left}] [expr {$count_all + 1}]]
+        }
+    }
+    set gate_total [llength [spares_of $gate_kinds]]
+    puts "INFO unused_spares gates=[llength $gates]/$gate_total,flops=[llength $flops]/[llength $all_flops]"
+    foreach {label counts} [list kind $by_kind cluster $by_cluster] {
+        set listing [lmap {key count} $counts {string cat $key=[join $count /]}]
+        puts "INFO unused_spares_by_$label [join $listing ,]"
+    }
 }
 
 # CLUSTER TABLE
@@ -585,9 +816,22 @@ if {[info exists env(CHECK_TABLE)] && $env(CHECK_TABLE) ne ""} {
             if {[dict exists $clock_nets $cluster]} {
                 set clock [join [lmap net [lsort -unique [dict get $clock_nets $cluster]] {string cat ``$net``}] ", "]
             }
-            lappend lines [list $cluster [format %.1f [um $x]] [format %.1f [um $y]] $gate_count $flop_count $clock]
+            set place [list $cluster [format %.1f [um $x]] [format %.1f [um $y]]]
+            if {[llength $connections]} {
+                set left [unused [dict get $members $cluster]]
+                set kinds_left [lmap name $left {lindex [dict get $spares $name] 2}]
+                set gates_left [llength [lmap kind $kinds_left {expr {$kind in $gate_kinds ? 1 : [continue]}}]]
+                set flops_left [llength [lsearch -all -exact $kinds_left sdfh]]
+                lappend lines [list {*}$place $gate_count $gates_left $flop_count $flops_left $clock]
+            } else {
+                lappend lines [list {*}$place $gate_count $flop_count $clock]
+            }
         }
         set header {Cluster "x (um)" "y (um)" "Spare gates" "Spare flops" "Flop clock net"}
+        if {[llength $connections]} {
+            set header {Cluster "x (um)" "y (um)" "Spare gates" "Unused gates" "Spare flops" "Unused flops"
+                "Flop clock net"}
+        }
         set widths [lmap heading $header {string length $heading}]
         foreach line $lines {
             set widths [lmap width $widths field $line {expr {max($width, [string length $field])}}]

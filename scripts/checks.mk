@@ -19,35 +19,45 @@ TOP_MACRO_LEFS ?= build/views/pce_bank/pce_bank.lef
 BANK_SCAN_STITCHED ?= yes
 TOP_SCAN_STITCHED ?= yes
 
+# A change in metal that uses spare cells names them in its connection table. Given a table, the spares check,
+# the floorplan check and the scan shift exempt only the spare flops that it leaves unused. Empty means none.
+BANK_SPARES_USED ?=
+TOP_SPARES_USED ?=
+
 CHECKS_DIR := build/checks
 CHECK_CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 CHECK_LAYOUT = openroad -exit -no_init -no_splash -threads 1
 
 .PHONY: checks check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-power-sources check-selftest \
-	check-selftest-bank check-selftest-top check-selftest-netlists check-selftest-power-sources
+	check-selftest-bank check-selftest-top check-selftest-netlists check-selftest-power-sources check-selftest-scan
 
 checks: check-floorplan-bank check-floorplan-top check-vt-bank check-vt-top check-power-sources
 
 # FLOORPLAN
 # The session's own messages stay in the log, and only the result lines are shown.
-# $(call check_floorplan,LEVEL,DEF,CONFIG,MACRO_LEFS,STITCHED,LOG)
+# $(call check_floorplan,LEVEL,DEF,CONFIG,MACRO_LEFS,STITCHED,LOG,USED)
 check_floorplan = (CHECK_LEVEL=$(strip $(1)) CHECK_DEF=$(strip $(2)) CHECK_CONFIG=$(strip $(3)) \
-	CHECK_MACRO_LEFS="$(strip $(4))" SCAN_STITCHED=$(strip $(5)) FLOW_HOME=$(FLOW_HOME) \
+	CHECK_MACRO_LEFS="$(strip $(4))" SCAN_STITCHED=$(strip $(5)) CHECK_USED=$(strip $(7)) FLOW_HOME=$(FLOW_HOME) \
 	$(CHECK_LAYOUT) scripts/check_floorplan.tcl > $(strip $(6)) 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL) |^[0-9]+ passed' $(strip $(6)); exit $$status)
 
 check-floorplan-bank:
 	@mkdir -p $(CHECKS_DIR)
-	@echo "Floorplan of $(BANK_DEF)"
+	@echo "Floorplan of $(BANK_DEF)$(if $(strip $(BANK_SPARES_USED)), with the spares that $(BANK_SPARES_USED) uses)"
 	@$(call check_floorplan,pce_bank,$(BANK_DEF),flow/pce_bank/config.mk,$(BANK_MACRO_LEFS), \
-		$(BANK_SCAN_STITCHED),$(CHECKS_DIR)/floorplan_bank.log)
+		$(BANK_SCAN_STITCHED),$(CHECKS_DIR)/floorplan_bank.log,$(BANK_SPARES_USED))
 
 check-floorplan-top:
 	@mkdir -p $(CHECKS_DIR)
-	@echo "Floorplan of $(TOP_DEF)"
+	@echo "Floorplan of $(TOP_DEF)$(if $(strip $(TOP_SPARES_USED)), with the spares that $(TOP_SPARES_USED) uses)"
 	@$(call check_floorplan,pce_top,$(TOP_DEF),flow/pce_top/config.mk,$(TOP_MACRO_LEFS), \
-		$(TOP_SCAN_STITCHED),$(CHECKS_DIR)/floorplan_top.log)
+		$(TOP_SCAN_STITCHED),$(CHECKS_DIR)/floorplan_top.log,$(TOP_SPARES_USED))
+
+# SCAN SHIFT
+# The shift script takes the table of used spares of the level that it traces from the environment.
+sim-scan-bank: override export SCAN_SPARES_USED = $(BANK_SPARES_USED)
+sim-scan-top: override export SCAN_SPARES_USED = $(TOP_SPARES_USED)
 
 # THRESHOLD VOLTAGES
 check-vt-bank:
@@ -82,6 +92,18 @@ define expect_failure
 	  echo "PASS selftest_$(1) $(2)"; \
 	else \
 	  echo "FAIL selftest_$(1) no_line '$(2)', see $(CHECKS_DIR)/cases/$(1).txt"; exit 1; \
+	fi
+endef
+
+# A good input beside the bad ones must pass, so that each bad one fails for its own fault.
+# $(call expect_pass,CASE,COMMAND)
+define expect_pass
+	@mkdir -p $(CHECKS_DIR)/cases
+	@rm -f $(CHECKS_DIR)/cases/$(1).*
+	@if ( $(2) ) > $(CHECKS_DIR)/cases/$(1).txt 2>&1; then \
+	  echo "PASS selftest_$(1) passed_a_good_input"; \
+	else \
+	  echo "FAIL selftest_$(1) failed_a_good_input, see $(CHECKS_DIR)/cases/$(1).txt"; exit 1; \
 	fi
 endef
 
@@ -144,5 +166,46 @@ check-selftest-power-sources:
 		python3 tests/cases/move_feed_points.py $(TOP_POWER_SOURCES) --dx 27 \
 		-o $(CHECKS_DIR)/cases/power_sources_moved.toml && \
 		$(call compare_power_sources,$(CHECKS_DIR)/cases/power_sources_moved.toml,signoff/pce_top.power_sources.toml))
+
+# SCAN SELF-TEST
+# The bank after spares with cluster c00 wired and listed, its spare flop joined to a chain through a spare
+# inverter, must pass the floorplan check and the scan shift. Both must fail when the table lists a spare flop
+# that is off its chain, and the shift must fail when the spare flop joins without its inverter, since the chain
+# then inverts. The floorplan check looks through inverters, so it has no polarity case. The top after spares with
+# one inverter added in front of a scan input is the other inverted chain.
+check-selftest-scan: THREADS = 1
+
+# $(call used_layout,MUTATION,COPY)
+used_layout = MUTATION=$(strip $(1)) MUTATE_IN=$(SPARES_BANK_DATABASE) MUTATE_OUT=$(strip $(2)) \
+	$(call layout_script,tests/cases/use_spares.tcl,$(strip $(2)).layout.log)
+
+# $(call scan_case,TARGET,CASE,SETTINGS)
+scan_case = mkdir -p $(CHECKS_DIR)/cases/$(2) && $(SIM_MAKE) $(1) SIM_DIR=$(CHECKS_DIR)/cases/$(2) SIM_CELLS=$(SIM_CELLS) $(3)
+
+check-selftest-scan:
+	$(call expect_pass,used_layout, \
+		$(call used_layout,used,$(CHECKS_DIR)/cases/used_layout) \
+		&& $(call used_layout,no_inverter,$(CHECKS_DIR)/cases/used_layout_no_inverter))
+	$(call expect_pass,floorplan_used_spares, \
+		$(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/used_layout.def,flow/pce_bank/config.mk, \
+		$(BANK_MACRO_LEFS),yes,$(CHECKS_DIR)/cases/floorplan_used_spares.log,$(CHECKS_DIR)/cases/used_layout.tsv))
+	$(call expect_failure,floorplan_used_flop_off_chain,FAIL scan_chains chains=4$(comma)unchained_flops=1, \
+		$(call check_floorplan,pce_bank,$(SPARES_BANK)/final.def,flow/pce_bank/config.mk,$(BANK_MACRO_LEFS), \
+		yes,$(CHECKS_DIR)/cases/floorplan_used_flop_off_chain.log,$(CHECKS_DIR)/cases/used_layout.tsv))
+	$(call expect_pass,scan_used_spares, \
+		$(call scan_case,sim-scan-bank,scan_used_spares,SIM_BANK_NETLIST=$(CHECKS_DIR)/cases/used_layout.v \
+		BANK_SPARES_USED=$(CHECKS_DIR)/cases/used_layout.tsv))
+	$(call expect_failure,scan_used_flop_off_chain,FAIL scan_flops 3082/3083_level_flops_chained, \
+		$(call scan_case,sim-scan-bank,scan_used_flop_off_chain,SIM_BANK_NETLIST=$(SPARES_BANK)/final.v \
+		BANK_SPARES_USED=$(CHECKS_DIR)/cases/used_layout.tsv))
+	$(call expect_failure,scan_no_inverter,FAIL scan_polarity scan_chain_0_inverted$(comma)3/4_chains_not_inverted, \
+		$(call scan_case,sim-scan-bank,scan_no_inverter, \
+		SIM_BANK_NETLIST=$(CHECKS_DIR)/cases/used_layout_no_inverter.v \
+		BANK_SPARES_USED=$(CHECKS_DIR)/cases/used_layout_no_inverter.tsv))
+	$(call expect_failure,scan_chain_inverted,FAIL scan_polarity scan_chain_5_inverted$(comma)31/32_chains_not_inverted, \
+		python3 tests/cases/invert_chain.py $(SPARES_TOP)/final.v $(SPARES_BANK)/final.v --top pce_top --chain 5 \
+		-o $(CHECKS_DIR)/cases/scan_chain_inverted.v \
+		&& $(call scan_case,sim-scan-top,scan_chain_inverted,SIM_TOP_NETLIST=$(CHECKS_DIR)/cases/scan_chain_inverted.v \
+		SIM_BANK_NETLIST=$(SPARES_BANK)/final.v TOP_SPARES_USED=))
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -198,13 +199,32 @@ def is_spare(name):
     return re.split(r"[./]", name)[-1].startswith("spare_")
 
 
-def scan_flops(module):
-    """The functional scan flops of a module, and its spare ones, which stay off the chains."""
+def scan_flops(module, used=frozenset()):
+    """The scan flops of a module that must sit on a chain, and its unused spare ones, which stay off."""
     names = [instance.name for instance in module.instances if SCAN_FLOP.match(instance.master)]
-    return [name for name in names if not is_spare(name)], [name for name in names if is_spare(name)]
+    exempt = [name for name in names if is_spare(name) and name not in used]
+    return [name for name in names if name not in exempt], exempt
 
 
-def trace_level(netlists, top, chains, block_chains):
+def read_used(path):
+    """The spares that a change in metal uses, from its table of "instance pin net" lines."""
+    used = set()
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                raise ValueError(f"{path} line {number} is not an instance, a pin and a net")
+            if is_spare(fields[0]):
+                used.add(fields[0])
+    if not used:
+        raise ValueError(f"{path} lists no spare")
+    return used
+
+
+def trace_level(netlists, top, chains, block_chains, used=frozenset()):
     modules = {}
     for path in netlists:
         read_netlist(path, modules)
@@ -228,10 +248,15 @@ def trace_level(netlists, top, chains, block_chains):
         block_flops += len(functional) * copies
         spares += len(spare) * copies
 
+    # The used spares are instances of the level itself, and every spare of its blocks stays unused.
+    missing = sorted(used.difference(instance.name for instance in modules[top].instances))
+    if missing:
+        raise ValueError(f"the used spare {missing[0]} is not in {top}")
     taken = set()
     traced = [trace_chain(modules[top], chain, modules, blocks, taken) for chain in range(chains)]
-    functional, spare = scan_flops(modules[top])
-    return traced, len(functional), len(taken.intersection(functional)), block_flops, spares + len(spare)
+    functional, spare = scan_flops(modules[top], used)
+    used_flops = len(used.intersection(functional))
+    return traced, len(functional), len(taken.intersection(functional)), block_flops, spares + len(spare), used_flops
 
 
 # SIMULATION
@@ -280,11 +305,14 @@ def main():
     parser.add_argument("--block-chains", type=int, default=0)
     parser.add_argument("--srams", type=int, default=0, help="SRAM macros of the level, held off in shift")
     parser.add_argument("--log", help="the shift run's log; without it, print the shift cycles that it needs")
+    parser.add_argument("--used", default=os.environ.get("SCAN_SPARES_USED", ""),
+                        help="connection table of the level's used spares, which must sit on a chain")
     arguments = parser.parse_args()
 
     try:
-        traced, flops, flops_on_chains, block_flops, spares = trace_level(arguments.netlist, arguments.top,
-                                                                          arguments.chains, arguments.block_chains)
+        used = read_used(arguments.used) if arguments.used.strip() else set()
+        traced, flops, flops_on_chains, block_flops, spares, used_flops = trace_level(
+            arguments.netlist, arguments.top, arguments.chains, arguments.block_chains, used)
     except (OSError, ValueError) as error:
         if arguments.log is None:
             print(0)
@@ -308,9 +336,11 @@ def main():
         failed += 1
 
     polarity_name = ("not_inverted", "inverted")
+    outcomes = []
     for chain, (length, inversions, fault) in enumerate(traced):
         name = f"scan_chain_{chain}"
         result = measure(driven[chain], seen[chain]) if chain in driven and chain in seen else None
+        outcomes.append(result)
         if result is None:
             measured = "pattern_not_intact_at_scan_out"
         else:
@@ -324,10 +354,23 @@ def main():
             print(f"FAIL {name} {measured} {expected}")
             failed += 1
 
-    # Every scan flop of the level but the spares must sit on a chain.
+    # A chain must shift its pattern out as it went in. A chain whose pattern is not intact can't show that.
+    faults = [f"scan_chain_{chain}_{'pattern_not_intact' if result is None else 'inverted'}"
+              for chain, result in enumerate(outcomes) if result is None or result[1]]
+    figure = f"{len(outcomes) - len(faults)}/{arguments.chains}_chains_not_inverted"
+    if faults or len(outcomes) != arguments.chains:
+        print(f"FAIL scan_polarity {','.join(faults[:1] + [figure])}")
+        failed += 1
+    else:
+        print(f"PASS scan_polarity {figure}")
+        passed += 1
+
+    # Every scan flop of the level but the unused spares must sit on a chain.
     total = sum(length for length, _, fault in traced if fault is None)
     figure = f"{flops_on_chains}/{flops}_level_flops_chained,{total}/{flops + block_flops}_flops_in_chains," \
         f"{spares}_spare_flops_exempt"
+    if used:
+        figure += f",{used_flops}_used_spare_flops"
     if flops_on_chains == flops and total == flops + block_flops and flops > 0:
         print(f"PASS scan_flops {figure}")
         passed += 1
