@@ -100,3 +100,126 @@ $(ECO2_OUT)/timing/final_slow.txt: $(ECO2_OUT)/timing/inputs.sha256
 	$(call eco2_timing,$(call spares_top_liberty,SS,slow),$(ECO2_DATABASE),$(ECO2_OUT)/final.spef,$@)
 $(ECO2_OUT)/timing/final_fast.txt: $(ECO2_OUT)/timing/inputs.sha256
 	$(call eco2_timing,$(call spares_top_liberty,FF,fast),$(ECO2_DATABASE),$(ECO2_OUT)/final.spef,$@)
+
+# PICTURE
+# ECO 2's region, with the used spares and their wires highlighted, at 0.03 um a pixel.
+ECO2_PICTURE ?= $(PICTURES)/pce_top_eco2.png
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_PICTURE)
+
+$(eval $(call stamp,$(ECO2_PICTURE:.png=.sha256),$(ECO2_OUT)/final.def $(ECO2_CONNECTIONS) \
+	$(SPARES_BANK_VIEWS)/pce_bank.lef flow/eco2_picture.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+$(ECO2_PICTURE): THREADS = $(ECO2_THREADS)
+$(ECO2_PICTURE): $(ECO2_PICTURE:.png=.sha256)
+	mkdir -p $(@D)
+	PICTURE_LEFS="$(PICTURE_LEFS) $(SPARES_BANK_VIEWS)/pce_bank.lef" PICTURE_DEF=$(ECO2_OUT)/final.def \
+	  PICTURE_CONNECTIONS=$(ECO2_CONNECTIONS) PICTURE_PNG=$@ \
+	  $(call picture_window,flow/eco2_picture.tcl,$(@:.png=.log))
+
+# VIEWS
+# The LEF and each corner's timing view of the top after ECO 2, each corner in a session of its own, with the
+# bank's views after spares.
+ECO2_VIEWS = $(ECO2_OUT)/views
+
+.PHONY: abstract-eco2
+abstract-eco2: $(ECO2_VIEWS)/pce_top.lef
+
+$(eval $(call stamp,$(ECO2_VIEWS)/inputs.sha256,$(ECO2_OUT)/final.def $(ECO2_DATABASE) $(TOP_CONFIG) $(TOP_SDC) \
+	$(SPARES_TOP_BANK_VIEWS) $(SPARES_BANK_VIEWS)/pce_bank_typical.lib flow/views.tcl tools/tools.mk, \
+	$(TOOL_VERSIONS)))
+$(ECO2_VIEWS)/pce_top.lef: $(ECO2_VIEWS)/inputs.sha256
+	rm -f $(ECO2_VIEWS)/pce_top*
+	mkdir -p $(ECO2_VIEWS)
+	for view in "slow SS" "fast FF" "typical TT"; do \
+	  set -- $$view; \
+	  case $$1 in \
+	    slow) libs="$(call spares_top_liberty,SS,slow)";; \
+	    fast) libs="$(call spares_top_liberty,FF,fast)";; \
+	    typical) libs="$(call spares_top_liberty,TT,typical)";; \
+	  esac; \
+	  $(call flow,$(TOP_CONFIG),$(ECO2_WORK),$(ECO2_SYNTH)/synth.v,run) FLOW_VARIANT=eco2 \
+	    $(SPARES_TOP_FLOW_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$1 \
+	    VIEW_NAME=pce_top VIEW_CORNER=$$1 VIEW_LIBS="$$libs" VIEW_DB=$(CURDIR)/$(ECO2_DATABASE) \
+	    VIEW_DIR=$(CURDIR)/$(ECO2_VIEWS) > $(ECO2_VIEWS)/views_$$1.log 2>&1 || exit 1; \
+	done
+	cmp $(ECO2_VIEWS)/pce_top.lef $(SPARES_TOP_VIEWS)/pce_top.lef || \
+	  { echo "the top's LEF after ECO 2 differs from the top's after spares"; rm -f $@; exit 1; }
+
+$(foreach view,slow fast typical,$(ECO2_VIEWS)/pce_top_$(view).lib): $(ECO2_VIEWS)/pce_top.lef ;
+
+# CHECKS OF THE TOP AFTER ECO 2
+# The project's own scripts run on the top after ECO 2 with the bank after spares, with results in folders of
+# their own. The spares check, the floorplan check and the scan shift learn the used spares from the connection
+# table. The simulations take ECO 2's patched RTL and testbench.
+ECO2_CHECK_DIR = $(ECO2)/checks
+ECO2_SIM ?= $(ECO2)/sim
+ECO2_FLAT = $(ECO2)/flat
+ECO2_TOP_SETTINGS = TOP_SPARES_USED=$(ECO2_CONNECTIONS)
+ECO2_SIM_SETTINGS = SIM_TOP_NETLIST=$(ECO2)/final.v SIM_BANK_NETLIST=$(SPARES_BANK)/final.v SIM_DIR=$(ECO2_SIM)
+ECO2_FLAT_SETTINGS = FLAT_DIR=$(ECO2_FLAT) FLAT_TOP_NETLIST=$(ECO2)/final.v FLAT_TOP_DEF=$(ECO2)/final.def \
+	FLAT_BANK_NETLIST=$(SPARES_BANK)/final.v FLAT_BANK_DEF=$(SPARES_BANK)/final.def \
+	FLAT_BANK_LEF=$(SPARES_BANK_VIEWS)/pce_bank.lef
+
+.PHONY: eco2-checks eco2-floorplan eco2-vt eco2-scan eco2-xcheck eco2-latency eco2-flat eco2-budgets \
+	eco2-spares eco2-clock-wires equiv-eco2
+
+eco2-checks: eco2-floorplan eco2-vt check-power-sources eco2-scan eco2-xcheck eco2-latency eco2-flat eco2-budgets \
+	eco2-spares eco2-clock-wires equiv-eco2 eco2-long-netlist
+
+eco2-floorplan:
+	$(ECO2_CHECK_MAKE) check-floorplan-top TOP_DEF=$(ECO2)/final.def TOP_MACRO_LEFS=$(SPARES_BANK_VIEWS)/pce_bank.lef \
+		CHECKS_DIR=$(ECO2_CHECK_DIR) $(ECO2_TOP_SETTINGS)
+
+eco2-vt:
+	$(ECO2_CHECK_MAKE) check-vt-top TOP_VT_INPUT=$(ECO2)/final.def
+
+eco2-spares:
+	$(ECO2_CHECK_MAKE) check-spares-top SPARES_TOP_DATABASE=$(ECO2_DATABASE) SPARES_CHECKS=$(ECO2_CHECK_DIR) \
+		$(ECO2_TOP_SETTINGS)
+
+# Every clock net keeps its wiring, since ECO 2 gives none of them a new pin.
+eco2-clock-wires:
+	mkdir -p $(ECO2_CHECK_DIR)
+	: > $(ECO2_CHECK_DIR)/no_changed_clock_nets.txt
+	python3 scripts/clock_wires.py $(SPARES_TOP)/final.def $(ECO2)/final.def \
+		--changed $(ECO2_CHECK_DIR)/no_changed_clock_nets.txt
+
+eco2-scan:
+	$(ECO2_CHECK_MAKE) sim-scan-top $(ECO2_SIM_SETTINGS) $(ECO2_TOP_SETTINGS)
+
+eco2-xcheck: $(ECO2_SOURCE)/rtl.applied
+	$(ECO2_CHECK_MAKE) sim-xcheck $(ECO2_SIM_SETTINGS) SIM_RTL="$(ECO2_RTL)"
+
+eco2-latency: $(ECO2_SOURCE)/tb.applied
+	$(ECO2_CHECK_MAKE) sim-latency-netlist $(ECO2_SIM_SETTINGS) SIM_BENCH="$(ECO2_BENCH)"
+
+eco2-flat:
+	$(ECO2_CHECK_MAKE) flat-timing $(ECO2_FLAT_SETTINGS)
+
+eco2-budgets: eco2-flat
+	$(ECO2_CHECK_MAKE) check-budgets $(ECO2_FLAT_SETTINGS) BUDGET_DIR=$(ECO2)/budgets
+
+# EQUIVALENCE
+# The routed top after ECO 2 against ECO 2's patched RTL, with the stages of its synthesis as hints.
+equiv-eco2: $(EQUIV)/pce_top_eco2/passed
+
+$(eval $(call stamp,$(EQUIV)/pce_top_eco2.sha256,$(ECO2_RTL) $(ECO2_SYNTH)/synth.v $(ECO2_SYNTH)/inputs.sha256 \
+	$(ECO2)/final.def $(ECO2)/final.v $(EQUIV_TOOLS),$(TOOL_VERSIONS) threads $(EQUIV_THREADS)))
+$(EQUIV)/pce_top_eco2/passed: $(EQUIV)/pce_top_eco2.sha256
+	$(call equivalence,pce_top,$(ECO2_RTL),$(ECO2)/final.v,$(ECO2_SYNTH)/stages,$(EQUIV)/pce_top_eco2,pce_bank)
+	touch $@
+
+# SCAN SELF-TEST
+# The stage run again with a table that joins the flag flop to its chain without the inverter must give a layout
+# whose chain inverts end to end, and the scan shift must fail it.
+ECO2_CASES = $(ECO2)/cases
+
+.PHONY: eco2-scan-selftest
+eco2-scan-selftest: CHECKS_DIR = $(ECO2_CASES)
+eco2-scan-selftest:
+	$(call expect_failure,eco2_no_inverter,FAIL scan_polarity, \
+		$(ECO2_CHECK_MAKE) eco2 ECO2_OUT=$(ECO2_CASES)/no_inverter ECO2_CONNECTIONS=tests/cases/eco2_no_inverter.tsv \
+		&& $(ECO2_CHECK_MAKE) sim-scan-top SIM_TOP_NETLIST=$(ECO2_CASES)/no_inverter/final.v \
+		SIM_BANK_NETLIST=$(SPARES_BANK)/final.v SIM_DIR=$(ECO2_CASES)/no_inverter/sim \
+		TOP_SPARES_USED=tests/cases/eco2_no_inverter.tsv)

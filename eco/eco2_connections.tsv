@@ -17,7 +17,7 @@ spare_c02_aoi21_0	B	eco2_overflow_n
 spare_c02_aoi21_0	Y	eco2_overflow_hold
 spare_c03_oai21_0	A1	eco2_overflow_set
 spare_c03_oai21_0	A2	eco2_overflow_hold
-spare_c03_oai21_0	B	net2938
+spare_c03_oai21_0	B	_04507_
 spare_c03_oai21_0	Y	eco2_overflow_next_n
 spare_c03_inv4_0	A	eco2_overflow_next_n
 spare_c03_inv4_0	Y	eco2_overflow_next

@@ -118,14 +118,6 @@ foreach net [$block getNets] {
 }
 set rerouted [lsort $rerouted]
 
-# CLEARANCE
-# Every rerouted net keeps three times the minimum spacing on M2 to M7, which leaves one track free between its
-# wires and any other wire, the held clock wires included.
-create_ndr -name eco2_clear -spacing {M2:M7 *3}
-foreach name $rerouted {
-    assign_ndr -ndr eco2_clear -net $name
-}
-
 if {[info exists ::env(FASTROUTE_TCL)]} {
     source $::env(FASTROUTE_TCL)
 } else {
@@ -133,15 +125,58 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 }
 global_route -end_incremental
 
-# HELD CLOCK WIRES
-# Every clock net is made special for the detailed route, with its shapes as special wires and its own wire set
-# aside, and takes that wire back afterwards. The router otherwise moves clock wires beside new pins.
+# PIN BOXES
+# The box of every pin on a changed net.
+proc overlaps {box x1 y1 x2 y2} {
+    return [expr {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]}]
+}
+
+set pin_boxes {}
+foreach name $rerouted {
+    foreach iterm [[$block findNet $name] getITerms] {
+        lappend pin_boxes [$iterm getBBox]
+    }
+}
+
+# HELD WIRES
+# Every net that keeps its pins is made special for the detailed route, with its shapes as special wires and its
+# own wire set aside, and takes that wire back afterwards. The router otherwise moves the wires of neighbouring
+# nets, clock nets included, beside new pins. A held clock wire from M2 up gets a band one routing pitch wider on
+# each side while it is held, so that new wires leave the next track free, but where the band would cover a pin
+# of a changed net, which needs its via.
+# The spans of LO to HI that stay clear of some blocked spans.
+proc clear_spans {lo hi blocked} {
+    set spans [list [list $lo $hi]]
+    foreach cut $blocked {
+        lassign $cut a b
+        set next {}
+        foreach span $spans {
+            lassign $span c d
+            if {$b <= $c || $a >= $d} {
+                lappend next $span
+                continue
+            }
+            if {$a > $c} {
+                lappend next [list $c $a]
+            }
+            if {$b < $d} {
+                lappend next [list $b $d]
+            }
+        }
+        set spans $next
+    }
+    return $spans
+}
+
 set held {}
 set clock_shapes {}
+set widened 0
+set at_pins 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net isSpecial] || [lsearch -exact -sorted $rerouted [$net getName]] >= 0} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     set swire [odb::dbSWire_create $net ROUTED]
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
@@ -153,18 +188,51 @@ foreach net [$block getNets] {
                 set via [$shape getVia]
             }
             odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+            continue
+        }
+        set rect [$shape getBox]
+        set layer [$shape getTechLayer]
+        lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        if {!$clock} continue
+        lappend clock_shapes [list $layer $x1 $y1 $x2 $y2 [$net getName]]
+        if {[$layer getRoutingLevel] < 2} continue
+
+        # The widened band is cut where it would cover a pin of a changed net, with a pitch to spare.
+        set pitch [$layer getPitch]
+        set along_x [expr {$x2 - $x1 >= $y2 - $y1}]
+        set blocked {}
+        foreach pin $pin_boxes {
+            if {![overlaps $pin [expr {$x1 - 2 * $pitch}] [expr {$y1 - 2 * $pitch}] [expr {$x2 + 2 * $pitch}] \
+                    [expr {$y2 + 2 * $pitch}]]} continue
+            if {$along_x} {
+                lappend blocked [list [expr {[$pin xMin] - $pitch}] [expr {[$pin xMax] + $pitch}]]
+            } else {
+                lappend blocked [list [expr {[$pin yMin] - $pitch}] [expr {[$pin yMax] + $pitch}]]
+            }
+        }
+        if {[llength $blocked]} {
+            incr at_pins
         } else {
-            set rect [$shape getBox]
-            set layer [$shape getTechLayer]
-            odb::dbSBox_create $swire $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] NONE
-            lappend clock_shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            incr widened
+        }
+        if {$along_x} {
+            foreach span [clear_spans [expr {$x1 - $pitch}] [expr {$x2 + $pitch}] $blocked] {
+                odb::dbSBox_create $swire $layer [lindex $span 0] [expr {$y1 - $pitch}] [lindex $span 1] \
+                    [expr {$y2 + $pitch}] NONE
+            }
+        } else {
+            foreach span [clear_spans [expr {$y1 - $pitch}] [expr {$y2 + $pitch}] $blocked] {
+                odb::dbSBox_create $swire $layer [expr {$x1 - $pitch}] [lindex $span 0] [expr {$x2 + $pitch}] \
+                    [lindex $span 1] NONE
+            }
         }
     }
     $wire detach
     $net setSpecial
     lappend held [list $net $wire $swire]
 }
-puts "Clock nets held: [llength $held]"
+puts "Nets held: [llength $held], clock wires widened: $widened in full, $at_pins but beside pins of changed nets"
 
 proc release_held {} {
     foreach item $::held {
@@ -203,12 +271,12 @@ if {[catch route message]} {
 release_held
 
 # The clearance is measured, not assumed: no wire of a rerouted net may come within one track of a clock wire on
-# its layer, but for pin access inside the outline of a cell that the net connects. Clock shapes are binned by
-# layer and 2 um squares.
+# its layer, but for the access to a pin of the net, within one pitch of the pin. Clock shapes are binned by layer
+# and 2 um squares.
 set bin [expr {2 * $dbu}]
 set bins [dict create]
 foreach item $clock_shapes {
-    lassign $item layer x1 y1 x2 y2
+    lassign $item layer x1 y1 x2 y2 clock_net
     for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
         for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
             dict lappend bins "[$layer getName] $i $j" $item
@@ -221,7 +289,7 @@ foreach name $rerouted {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set outlines [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     $shapes begin $wire
@@ -229,10 +297,11 @@ foreach name $rerouted {
         if {[$shape isVia]} continue
         set layer [$shape getTechLayer]
         set rect [$shape getBox]
+        set reach [$layer getPitch]
         set inside 0
-        foreach outline $outlines {
-            if {[$rect xMin] < [$outline xMax] && [$rect xMax] > [$outline xMin] && [$rect yMin] < [$outline yMax] &&
-                [$rect yMax] > [$outline yMin]} {
+        foreach box $pins {
+            if {[overlaps $box [expr {[$rect xMin] - $reach}] [expr {[$rect yMin] - $reach}] \
+                    [expr {[$rect xMax] + $reach}] [expr {[$rect yMax] + $reach}]]} {
                 set inside 1
                 break
             }
@@ -250,11 +319,12 @@ foreach name $rerouted {
                 foreach item [dict get $bins $key] {
                     if {[dict exists $seen $item]} continue
                     dict set seen $item 1
-                    lassign $item clock_layer x1 y1 x2 y2
+                    lassign $item clock_layer x1 y1 x2 y2 clock_net
                     set dx [expr {max(0, max($x1 - [$rect xMax], [$rect xMin] - $x2))}]
                     set dy [expr {max(0, max($y1 - [$rect yMax], [$rect yMin] - $y2))}]
                     if {max($dx, $dy) < $limit} {
-                        lappend near "$name [$layer getName] [expr {double(max($dx, $dy)) / $dbu}] um"
+                        lappend near [format "%s %s %.3f um from %s at (%d %d %d %d)" $name [$layer getName] \
+                            [expr {double(max($dx, $dy)) / $dbu}] $clock_net $x1 $y1 $x2 $y2]
                     }
                 }
             }

@@ -28,13 +28,18 @@ foreach line [split [read $file] \n] {
 close $file
 
 # SLACK
-# For each tapped net, every endpoint whose worst path runs through it, with that path's slack. The new
-# endpoints are listed on their own. A start layout lacks the new nets, so those endpoints read absent.
+# For each tapped net, every endpoint of a path through it, with the worst such path's slack and the endpoint's
+# own worst slack. The new endpoints are listed on their own.
 set out [open $::env(ECO2_TIMING_REPORT) w]
-puts $out "kind source endpoint setup_ps hold_ps"
+puts $out "kind source endpoint setup_ps hold_ps endpoint_setup_ps endpoint_hold_ps"
 
 proc slack_ps {path} {
     return [format %.1f [expr {[get_property $path slack] * 1.0}]]
+}
+
+proc endpoint_slack {pin delay} {
+    set path [lindex [find_timing_paths -to $pin -path_delay $delay] 0]
+    return [expr {$path eq "" ? "-" : [slack_ps $path]}]
 }
 
 proc through {net delay} {
@@ -55,7 +60,11 @@ foreach net [lsort -unique $tapped] {
     foreach endpoint [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
         set s [expr {[dict exists $setup $endpoint] ? [dict get $setup $endpoint] : "-"}]
         set h [expr {[dict exists $hold $endpoint] ? [dict get $hold $endpoint] : "-"}]
-        puts $out "tapped $net $endpoint $s $h"
+        set pin [get_pins -quiet $endpoint]
+        if {$pin eq ""} {
+            set pin [get_ports $endpoint]
+        }
+        puts $out "tapped $net $endpoint $s $h [endpoint_slack $pin max] [endpoint_slack $pin min]"
     }
 }
 
@@ -69,7 +78,7 @@ foreach endpoint $endpoints {
     set net [get_full_name [get_nets -of_objects $pin]]
     set s [expr {$setup eq "" ? "-" : [slack_ps $setup]}]
     set h [expr {$hold eq "" ? "-" : [slack_ps $hold]}]
-    puts $out "new $net $endpoint $s $h"
+    puts $out "new $net $endpoint $s $h $s $h"
 }
 close $out
 puts "Timing of ECO 2's nets written to $::env(ECO2_TIMING_REPORT)"

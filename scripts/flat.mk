@@ -73,7 +73,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LIBERTY="$(FLA
 	$(call layout_script,scripts/flat_timing.tcl,$(FLAT_DIR)/$(5).log)
 
 # $(call flat_results,NAME,SUMMARY)
-flat_results = grep -E '^(PASS|FAIL) ' $(FLAT_DIR)/$(1).log | tee -a $(2); \
+flat_results = grep -E '^(PASS|FAIL|INFO) ' $(FLAT_DIR)/$(1).log | tee -a $(2); \
 	grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(FLAT_DIR)/$(1).log || \
 	echo "FAIL session_$(1) ended early, see $(FLAT_DIR)/$(1).log" | tee -a $(2)
 

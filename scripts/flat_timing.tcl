@@ -118,6 +118,11 @@ set ::clock_tree_built 1
 read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# The register that the port delays count from, with its clock arrival, is reported for the record.
+set reference [dict get [at_mean_arrival clk] -reference_pin]
+puts [format "INFO reference_register_%s %s %.1fps" $tag [get_full_name $reference] \
+    [get_property $reference arrival_max_rise]]
+
 with_output_to_variable gaps {check_setup -verbose}
 set file [open $env(FLAT_REPORTS)/${tag}_check_setup.rpt w]
 puts $file $gaps

@@ -96,7 +96,7 @@ stage = "layout"
 reason = "the top's flops join the bank chains after global placement, the flops of ECO 1 join them in ECO 1, and the flag flop of ECO 2 joins one in ECO 2"
 
 # SIZE OF THE CHANGE
-# A trial of the stage on a scratch copy (ECO2_OUT=build/trial/eco2f) routed 30 nets again, as [frozen] counts
+# A trial of the stage on a scratch copy (ECO2_OUT=build/trial/eco2g) routed 30 nets again, as [frozen] counts
 # them, with no cell added, removed, moved or resized. The bound on rerouted nets is 10% above.
 [[goal]]
 figure = "nets_rerouted"
