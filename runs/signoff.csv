@@ -57,6 +57,19 @@ pce_top_eco1,setup_slack_ns,0.021666
 pce_top_eco1,synth_cells,9125
 pce_top_eco1,timed_endpoints,14492
 pce_top_eco1,wire_length_um,399955
+pce_top_eco2,cell_area_um2,2509.54
+pce_top_eco2,core_area_um2,202677
+pce_top_eco2,die_area_um2,203699
+pce_top_eco2,excepted_endpoints,72
+pce_top_eco2,exceptions,6
+pce_top_eco2,hold_slack_ns,0.017786
+pce_top_eco2,max_delays_ns,0.709
+pce_top_eco2,period_ns,0.709
+pce_top_eco2,power_mw,496.156
+pce_top_eco2,setup_slack_ns,0.021455
+pce_top_eco2,synth_cells,9120
+pce_top_eco2,timed_endpoints,14496
+pce_top_eco2,wire_length_um,400890
 pce_top_spares,bench_frame_cycles,1024
 pce_top_spares,bench_latency_cycles,15
 pce_top_spares,cell_area_um2,2509.54
