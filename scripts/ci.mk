@@ -34,11 +34,12 @@ $(TOP_PLACED_DEF): $(TOP_FLOW)/placed_def.sha256
 CI_BANK_TARGETS := final-bank abstract-bank placed-def-bank
 CI_TOP_TARGETS := final-top placed-def-top
 
-CI_STEPS := function-spares-top bench-eco1-selftest function-spares-bank flow-bank flow-top flow-spares-bank \
-	flow-eco1 flow-spares-top early-bank layout-bank layout-spares-bank layout-spares-top floorplan-bank \
-	floorplan-spares vt-bank vt-spares spares-check power-sources selftest equiv-bank equiv-spares-bank \
-	equiv-spares-top scan-bank scan-spares xcheck-spares latency-spares sim-selftest flat budgets sram-model
-CI_RESULTS := $(CI_STEPS) spares-selftest flat-selftest budgets-selftest
+CI_STEPS := function-eco2 bench-eco1-selftest bench-eco2-selftest function-spares-bank flow-bank flow-top \
+	flow-spares-bank flow-eco1 flow-spares-top flow-eco2 early-bank layout-bank layout-spares-bank \
+	layout-spares-top layout-eco2 floorplan-bank floorplan-spares checks-eco2 vt-bank vt-spares spares-check \
+	power-sources selftest equiv-bank equiv-spares-bank equiv-eco2 scan-bank scan-spares scan-eco2 xcheck-eco2 \
+	latency-eco2 long-eco2 sim-selftest flat budgets sram-model
+CI_RESULTS := $(CI_STEPS) spares-selftest scan-eco2-selftest flat-selftest budgets-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -81,11 +82,11 @@ ci: $(addprefix ci-,$(filter-out flow-top flow-spares-bank,$(CI_STEPS)))
 	test "$$failed" -eq 0
 
 # FUNCTION
-# The bench, its design description, coverage and the mutants of both levels after spares, whose function is that
-# of the bank and of the top after ECO 1. The top's patched testbench runs on the patched RTL.
-ci-function-spares-top:
-	$(call ci_step,function-spares-top,$(MAKE) --no-print-directory eco1-source && \
-		$(SIGNOFF_RUN) signoff/pce_top_spares.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/function_spares_top)
+# The bench, its design description, coverage and the mutants of the bank after spares and of the top after ECO 2.
+# The top's patched testbench runs on the patched RTL.
+ci-function-eco2:
+	$(call ci_step,function-eco2,$(MAKE) --no-print-directory eco2-source && \
+		$(SIGNOFF_RUN) signoff/pce_top_eco2.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/function_eco2)
 
 ci-function-spares-bank:
 	$(call ci_step,function-spares-bank,$(SIGNOFF_RUN) signoff/pce_bank_spares.toml --only $(CI_FUNCTION_CHECKS) \
@@ -118,6 +119,9 @@ ci-flow-eco1: ci-flow-top-and-spares-bank
 ci-flow-spares-top: ci-flow-eco1
 	$(call ci_step,flow-spares-top,$(MAKE) --no-print-directory spares-top)
 
+ci-flow-eco2: ci-flow-spares-top
+	$(call ci_step,flow-eco2,$(MAKE) --no-print-directory eco2 eco2-timing)
+
 # CONSTRAINTS BEFORE ROUTING
 ci-early-bank: ci-flow-bank
 	$(call ci_step,early-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --early $(BANK_PLACED_DEF) \
@@ -141,14 +145,23 @@ ci-layout-spares-top: ci-flow-spares-top
 	$(call ci_step,layout-spares-top,$(SIGNOFF_RUN) signoff/pce_top_spares.toml --only $(CI_LAYOUT_CHECKS),frozen \
 		--out $(CI_DIR)/signoff/layout_spares_top)
 
+ci-layout-eco2: ci-flow-eco2
+	$(call ci_step,layout-eco2,$(SIGNOFF_RUN) signoff/pce_top_eco2.toml --only $(CI_LAYOUT_CHECKS),frozen \
+		--out $(CI_DIR)/signoff/layout_eco2)
+
 # OWN CHECKS
-# The bank of release 1.0 and both levels after spares. The checks of release 1.0's top and of ECO 1 run in the
-# release run.
+# The bank of release 1.0, both levels after spares and the top after ECO 2. The checks of release 1.0's top and
+# of ECO 1 run in the release run.
 ci-floorplan-bank: ci-flow-bank
 	$(call ci_step,floorplan-bank,$(MAKE) --no-print-directory check-floorplan-bank)
 
 ci-floorplan-spares: ci-flow-spares-top
 	$(call ci_step,floorplan-spares,$(MAKE) --no-print-directory spares-floorplan)
+
+# The top after ECO 2: floorplan and scan chains, threshold voltages, its spares with the ones it uses, and the
+# clock wiring, which it must leave as it was.
+ci-checks-eco2: ci-flow-eco2
+	$(call ci_step,checks-eco2,$(MAKE) --no-print-directory -k eco2-floorplan eco2-vt eco2-spares eco2-clock-wires)
 
 ci-vt-bank: ci-flow-bank
 	$(call ci_step,vt-bank,$(MAKE) --no-print-directory check-vt-bank)
@@ -163,8 +176,8 @@ ci-spares-check: ci-flow-spares-top
 ci-power-sources: ci-flow-top-and-spares-bank
 	$(call ci_step,power-sources,$(MAKE) --no-print-directory check-power-sources)
 
-ci-selftest: ci-flow-top-and-spares-bank
-	$(call ci_step,selftest,$(MAKE) --no-print-directory check-selftest)
+ci-selftest: ci-flow-spares-top
+	$(call ci_step,selftest,$(MAKE) --no-print-directory check-selftest check-selftest-scan)
 
 # EQUIVALENCE
 # The last netlist of each level's flow against the RTL.
@@ -174,8 +187,8 @@ ci-equiv-bank: ci-flow-bank
 ci-equiv-spares-bank: ci-flow-spares-top
 	$(call ci_step,equiv-spares-bank,$(MAKE) --no-print-directory equiv-spares-bank)
 
-ci-equiv-spares-top: ci-flow-spares-top
-	$(call ci_step,equiv-spares-top,$(MAKE) --no-print-directory equiv-spares-top)
+ci-equiv-eco2: ci-flow-eco2
+	$(call ci_step,equiv-eco2,$(MAKE) --no-print-directory equiv-eco2)
 
 # NETLIST SIMULATIONS
 # Scan shift through every chain, no unknown control output after reset, and each bank's latency on the final
@@ -189,43 +202,55 @@ ci-scan-bank: ci-flow-bank
 ci-scan-spares: ci-flow-spares-top
 	$(call ci_step,scan-spares,$(MAKE) --no-print-directory spares-scan)
 
-ci-xcheck-spares: ci-flow-spares-top
-	$(call ci_step,xcheck-spares,$(MAKE) --no-print-directory spares-xcheck)
+# The top after ECO 2 is shifted through, and the stage's layout without the flag flop's inverter must fail.
+ci-scan-eco2: ci-flow-eco2
+	$(call ci_step,scan-eco2,$(MAKE) --no-print-directory eco2-scan)
+	$(call ci_step,scan-eco2-selftest,$(MAKE) --no-print-directory eco2-scan-selftest)
 
-ci-latency-spares: ci-flow-spares-top
-	$(call ci_step,latency-spares,$(MAKE) --no-print-directory spares-latency)
+ci-xcheck-eco2: ci-flow-eco2
+	$(call ci_step,xcheck-eco2,$(MAKE) --no-print-directory eco2-xcheck)
+
+ci-latency-eco2: ci-flow-eco2
+	$(call ci_step,latency-eco2,$(MAKE) --no-print-directory eco2-latency)
+
+ci-long-eco2: ci-flow-eco2
+	$(call ci_step,long-eco2,$(MAKE) --no-print-directory eco2-long-netlist)
 
 ci-bench-eco1-selftest:
 	$(call ci_step,bench-eco1-selftest,$(MAKE) --no-print-directory eco1-bench-selftest)
+
+ci-bench-eco2-selftest:
+	$(call ci_step,bench-eco2-selftest,$(MAKE) --no-print-directory eco2-bench-selftest)
 
 ci-sim-selftest: ci-flow-top-and-spares-bank
 	$(call ci_step,sim-selftest,$(MAKE) --no-print-directory sim-selftest)
 
 # FLAT TIMING
-# Both levels after spares read flat, which is the design that is handed off. The self-test must pass whatever
-# the design's own figures are.
-ci-flat: ci-flow-spares-top
-	$(call ci_own_step,flat,flat_timing,$(MAKE) --no-print-directory spares-flat)
-	$(call ci_step,flat-selftest,$(MAKE) --no-print-directory flat-selftest $(SPARES_FLAT_SETTINGS))
+# The bank after spares and the top after ECO 2 read flat, which is the design that is handed off. The self-test
+# must pass whatever the design's own figures are.
+ci-flat: ci-flow-eco2
+	$(call ci_own_step,flat,flat_timing,$(MAKE) --no-print-directory eco2-flat)
+	$(call ci_step,flat-selftest,$(MAKE) --no-print-directory flat-selftest $(ECO2_FLAT_SETTINGS))
 
 # PORT BUDGETS
 # The bank's budgets at all eight placements, on the parasitics that the flat timing extracted. The self-test must
 # pass whatever the design's own figures are.
 ci-budgets: ci-flat
-	$(call ci_step,budgets,$(MAKE) --no-print-directory spares-budgets)
-	$(call ci_step,budgets-selftest,$(MAKE) --no-print-directory check-budgets-selftest $(SPARES_FLAT_SETTINGS) \
-		BUDGET_DIR=$(SPARES_OUT)/budgets)
+	$(call ci_step,budgets,$(MAKE) --no-print-directory eco2-budgets)
+	$(call ci_step,budgets-selftest,$(MAKE) --no-print-directory check-budgets-selftest $(ECO2_FLAT_SETTINGS) \
+		BUDGET_DIR=$(ECO2)/budgets)
 
 # SIGN-OFF
-# Every level from its sources to GDS: release 1.0's bank and top, ECO 1 on that top, and the spare cells of both
-# levels. Release 1.0's and ECO 1's netlists and DEF files must equal those of run R22. The sign-off command then
-# runs at the release bars on all five configurations, one after the other, each top finding its bank's run in
-# the default folder, and the project's own scripts run on every level. The flat timing, the budgets and the
-# hand-off take the levels after spares, which are handed off. It runs outside CI.
-.PHONY: signoff signoff-bank signoff-top signoff-eco1 signoff-spares-bank signoff-spares-top signoff-scripts \
-	release-builds
+# Every level from its sources to GDS: release 1.0's bank and top, ECO 1 on that top, the spare cells of both
+# levels and ECO 2 on the top after spares. Release 1.0's and ECO 1's netlists and DEF files must equal those of
+# run R22, and both levels after spares those of run R24. The sign-off command then runs at the release bars on
+# all six configurations, one after the other, each top finding its bank's run in the default folder, and the
+# project's own scripts run on every level. The flat timing, the budgets and the hand-off take the bank after
+# spares and the top after ECO 2, which are handed off. It runs outside CI.
+.PHONY: signoff signoff-bank signoff-top signoff-eco1 signoff-spares-bank signoff-spares-top signoff-eco2 \
+	signoff-scripts release-builds
 
-signoff: release-builds signoff-spares-top signoff-scripts
+signoff: release-builds signoff-eco2 signoff-scripts
 
 R22_SHA256 := \
 	build/synth/pce_bank/synth.v=b625ca6fb361a83e3d32372b26cd3a077ce1415aca7d63bda340faddc846839e \
@@ -238,13 +263,24 @@ R22_SHA256 := \
 	build/eco1/final.def=e06e009b8416f8a2c9f070c752e56f8ce6b7d046d7a14b44ad67729b4bbeb16a \
 	build/eco1/final.v=40d33504bd67874992300b62c8c51002310ce837cc32b4aa7c502e8e69f2b8fe
 
-release-builds: final-bank final-top eco1
-	@failed=0; for pair in $(R22_SHA256); do \
+R24_SHA256 := \
+	build/spares/pce_bank/final.def=74442d8195c0189c5d8310a79702778043997d94635ac8bc6d83277ee4be1533 \
+	build/spares/pce_bank/final.v=e6e8efcf746a7fb1adb19e616773333572e8e80251b6149acc2afb55d781a289 \
+	build/spares/pce_bank/views/pce_bank.lef=fe456f4b7d9cbe080ccad664ba7be769c0154d60c2ef9cd076c741cfda4c6c3e \
+	build/spares/pce_top/final.def=97b5f150a6006628e61b3093842878f5ecb73fc1cffcbc94241f37176506813b \
+	build/spares/pce_top/final.v=d62e99567abb81eb0a7ba941762d7117251d87e460599d561d50775a7de33d5e
+
+# $(call release_sha256,RUN,PAIRS)
+release_sha256 = for pair in $(2); do \
 	  file=$${pair%%=*}; expected=$${pair#*=}; \
 	  actual=$$(sha256sum < $$file | cut -d' ' -f1); \
-	  if [ "$$actual" = "$$expected" ]; then echo "PASS r22_sha256 $$file $${actual:0:8}"; \
-	  else echo "FAIL r22_sha256 $$file $${actual:0:8} ==$${expected:0:8}"; failed=$$((failed + 1)); fi; \
-	done; test $$failed -eq 0
+	  if [ "$$actual" = "$$expected" ]; then echo "PASS $(1)_sha256 $$file $${actual:0:8}"; \
+	  else echo "FAIL $(1)_sha256 $$file $${actual:0:8} ==$${expected:0:8}"; failed=$$((failed + 1)); fi; \
+	done
+
+release-builds: final-bank final-top eco1 spares abstract-spares-bank
+	@failed=0; $(call release_sha256,r22,$(R22_SHA256)); $(call release_sha256,r24,$(R24_SHA256)); \
+	test $$failed -eq 0
 
 signoff-bank: final-bank abstract-bank
 	$(SIGNOFF_RUN) signoff/pce_bank.toml --release
@@ -261,13 +297,18 @@ signoff-spares-bank: signoff-eco1 spares-bank abstract-spares-bank
 signoff-spares-top: signoff-spares-bank spares-top
 	$(SIGNOFF_RUN) signoff/pce_top_spares.toml --release
 
-# The scripts of release 1.0's top and of ECO 1, then those of the levels after spares with the hand-off. Each
-# group runs to its end, and a failure in either fails the target.
-signoff-scripts: final-top eco1 spares placed-def-bank placed-def-top
+signoff-eco2: signoff-spares-top eco2 eco2-source
+	$(SIGNOFF_RUN) signoff/pce_top_eco2.toml --release
+
+# The scripts of release 1.0's top and of ECO 1, then those of the levels after spares, then those of the top
+# after ECO 2 with the hand-off. Each group runs to its end, and a failure in any fails the target.
+signoff-scripts: final-top eco1 spares eco2 placed-def-bank placed-def-top
 	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest eco1-checks eco1-bench-selftest \
 		flat-selftest check-budgets-selftest $(ECO1_FLAT_SETTINGS) BUDGET_DIR=$(ECO1)/budgets; first=$$?; \
-	$(MAKE) --no-print-directory -k spares-checks check-spares-selftest spares-pictures handoff handoff-timing \
-		handoff-selftest; second=$$?; \
-	test $$first -eq 0 -a $$second -eq 0
+	$(MAKE) --no-print-directory -k spares-checks check-spares-selftest check-selftest-scan spares-pictures; \
+		second=$$?; \
+	$(MAKE) --no-print-directory -k eco2-checks eco2-timing eco2-bench eco2-bench-selftest eco2-scan-selftest \
+		eco2-picture handoff handoff-timing handoff-selftest; third=$$?; \
+	test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
 
 .DEFAULT_GOAL := $(CI_DEFAULT_GOAL)
