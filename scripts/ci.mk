@@ -271,8 +271,9 @@ R24_SHA256 := \
 	build/spares/pce_top/final.v=d62e99567abb81eb0a7ba941762d7117251d87e460599d561d50775a7de33d5e
 
 # $(call release_sha256,RUN,PAIRS)
+# Each pair is FILE=SHA256. A '#' would start a comment in this definition, so cut splits the pairs.
 release_sha256 = for pair in $(2); do \
-	  file=$${pair%%=*}; expected=$${pair#*=}; \
+	  file=$$(echo $$pair | cut -d= -f1); expected=$$(echo $$pair | cut -d= -f2); \
 	  actual=$$(sha256sum < $$file | cut -d' ' -f1); \
 	  if [ "$$actual" = "$$expected" ]; then echo "PASS $(1)_sha256 $$file $${actual:0:8}"; \
 	  else echo "FAIL $(1)_sha256 $$file $${actual:0:8} ==$${expected:0:8}"; failed=$$((failed + 1)); fi; \
