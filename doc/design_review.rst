@@ -226,6 +226,46 @@ Design review
      - The bank's spare stage and views run beside the top's flow. The sign-off groups and checks of
        release 1.0's top and of ECO 1 moved to the release run.
      - A timed CI run from a fresh clone (run R24).
+   * - E2-1
+     - The flag flop drives only QN, so joining it to a chain of even length makes that chain invert
+       from ``scan_in`` to ``scan_out``. The scan shift compares each chain only with its own
+       netlist trace, and the floorplan check looks through inverters, so neither fails.
+     - high
+     - A spare inverter of the flag flop's cluster (``spare_c02_inv4_0``) goes between its QN and
+       the next flop's scan input. The scan shift gains ``scan_polarity``, which fails on any chain
+       that inverts.
+     - The scan shift on the top after ECO 2 (32 of 32 chains not inverted, chain 1 with 873 flops),
+       and the stage run again without the inverter, whose chain 1 inverts and fails the shift
+       (``make eco2-scan-selftest``; run R25).
+   * - E2-2
+     - Flat setup after spares is +0.1 ps on ``ts_south[130]``, and the register that the port
+       delays count from moves with any change of clock arrivals, while the plan asked for an
+       explanation only above 1 ps.
+     - high
+     - Flat setup and hold of 0 ps or more at both corners was a condition of the trial before its
+       goals were committed. New wires keep one track clear of the held clock wires, and every
+       other net is held. The flat timing reports the reference register and its arrival.
+     - Flat timing on the trial and on the top after ECO 2 at SS and FF (setup +1.4 ps, hold
+       +5.8 ps), with the reference register before and after, in CI (run R25).
+   * - E2-3
+     - The count at 65,535 exists only as two half nets driven by x1 inverters on DROPPED's worst
+       path, and ECO 2 may not resize. The plan timed only the new paths.
+     - high
+     - Each tapped net takes exactly one added pin. The first trial also tapped the term that
+       leaves the word undropped, on ``dropped[8]``'s path, which lost 31 ps. The set term now
+       takes the three error events from the ERRORS cones, which have slack to spare.
+     - ``make eco2-timing``: every endpoint behind a tapped net at SS and FF before and after,
+       DROPPED's 16 flops at +26.4 ps or more at SS (``dropped[8]``, +28.3 before) and +49.5 ps
+       of hold or more at FF, and sign-off's slack group (run R25).
+   * - E2-4
+     - The ties as built give NAND functions from NAND2, AOI21 and AOI22 and NOR functions from
+       NOR2 and OAI21. A patch written from the reverse builds the wrong function.
+     - medium
+     - The patch uses the ties as built and re-ties nothing. ``spare_c02_oai21_0`` keeps B high as a
+       NOR, and ``spare_c03_aoi22_0`` keeps B1 and B2 low as a NAND.
+     - The equivalence proof of the routed netlist against ECO 2's synthesis, and the spares check,
+       which reports each used spare's tied pins and rails and fails on a listed pin left on its
+       tie (run R25).
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults they could show, DR-1 to
@@ -252,4 +292,12 @@ Release 1.2 (spare cells) had a review of its own, by a reviewer who had the req
 of the change, the integration notes, the record of ECO 1 and the project's configurations and flow
 settings. It found SP-1 to SP-5, in the clocking and scan of the spare flops, their reach beside the
 timestamp inputs, the build folders and the time of CI.
+
+The plan of release 1.3 (ECO 2, ERRORS bit 5 in metal alone) was reviewed once by reading. It found
+E2-1 to E2-4, in the scan polarity of the flag flop, the flat margin, the taps on DROPPED's worst
+path and the ties of the spares.
+
+In release 1.3 the bench has a thirteenth case, the overflow run, which fills DROPPED twice and
+checks ERRORS bit 5 (run R25). Sign-off takes at most twelve runs, so ECO 2's design file runs
+shifts and noshift one after the other in one simulation.
 
