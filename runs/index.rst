@@ -259,3 +259,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - 210,450 placed cells in all, 496.2 mW, IR 1.23%
+   * - R25
+     - 9bba2a5, e5f741f, 555f599
+     - top
+     - ECO 2 in metal alone: 11 spares used, 0 cells added, removed, moved or resized, 30 nets routed again, clock wires held, M8, M9 and V7 to V9 unchanged; SIGNOFF PASS on the top after ECO 2 (recording run)
+     - top +21.5; flat +1.4
+     - 0
+     - top +17.8; flat +5.8
+     - 0
+     - 0
+     - 18,300 placed cells, 496.2 mW
