@@ -220,15 +220,19 @@ reset synchronizer is not scanned.
 level      chains  flops per chain
 =========  ======  ==================================================
 pce_bank   4       772, 770, 770, 770 (run R12)
-pce_top    32      868 to 872, each one bank chain and 98, 100 or 102
-                   top flops, 3,168 top flops in all (run R21)
+pce_top    32      868 to 873, each one bank chain and 98, 100, 102
+                   or 103 top flops, 3,169 top flops in all (run R25)
 =========  ======  ==================================================
 
 Release 1.1 (ECO 1) added the sixteen flops of DROPPED in pairs to chains 1, 2 and 16 to 21, so every
 chain still has an even length. Before it, the top's chains held 98 or 100 top flops each, 3,152 in
 all (run R12). Every chain was shifted through on the routed netlists of release 1.0 (run R12), of
 the top after ECO 1 (run R21) and of both levels after spares (run R23). The spare flops of release 1.2
-are on no chain (*Spare cells*). ASAP7's scan flop has only an
+are on no chain (*Spare cells*), except the one that ECO 2 used. Release 1.3 (ECO 2) put that flop,
+the ERRORS bit 5 flag, on chain 1 between ``u_shifter.coarse_window[12]`` and
+``u_packet.rsp_stage_word[18]``, with the spare inverter ``spare_c02_inv4_0`` after its output, so
+chain 1 has 873 flops and 103 top flops, and still does not invert. The scan shift's
+``scan_polarity`` item checks every chain for that (run R25). ASAP7's scan flop has only an
 inverting output, so every stage inverts, and every chain has an even length, so no chain inverts from
 ``scan_in`` to ``scan_out``.
 
@@ -298,6 +302,18 @@ cells, their placement, the fill and the base layers stay as they are, and the f
 metal and via layers, M1 to M7 in the top and M1 to M6 in a bank. A fix inside the bank changes all
 eight placements, since the bank is one master.
 
+Spares used by ECO 2
+--------------------
+
+Release 1.3 (ECO 2) adds ERRORS bit 5, ``DROP_OVERFLOW`` (``doc/interface.rst``), to the top in
+metal alone with eleven spares of clusters c02 and c03: in c03 ``nor2``, ``aoi22``, ``aoi21``,
+``oai21`` and ``inv4``; in c02 ``aoi21``, ``nor2``, ``oai21``, ``inv2``, ``inv4`` and the flop
+``sdfh``, which is the flag and stays on leaf ``clknet_leaf_12_clk_tap_0``. Every connection is in
+``eco/eco2_connections.tsv``, and run R25 gives them as a table. ECO 2 changed the layers M1 to M7
+and V1 to V6 of the top; M8, M9 and V7 to V9, every cell and every clock wire are as in release
+1.2. The bank is unchanged. The top's table above counts the unused spares by cluster and kind
+after ECO 2, written by the spares check from the list of used spares.
+
 What rests on estimates
 =======================
 
@@ -322,7 +338,10 @@ their views in ``build/handoff``, one folder for each level, with ``manifest.txt
 source and the checksum of every copy. From release 1.2 on, the views are those of both levels after
 spares (``build/spares``): ``pce_bank`` is release 1.0's bank with its spares, and ``pce_top`` the top
 after ECO 1 with its spares, built on that bank, with the patched synthesis as its synthesized netlist.
-The manifest says so. Both LEF files are byte for byte those of release 1.1, since neither ECO 1 nor the
+From release 1.3 on, ``pce_top`` is the top after ECO 2 (``build/eco2``), with ECO 2's synthesis as
+its synthesized netlist, and ``pce_bank`` is still the bank after spares. The manifest says so. The
+hand-off of release 1.3 is made by the release run; its timing against sign-off had not been run
+when this was written (run R25). Both LEF files are byte for byte those of release 1.1, since neither ECO 1 nor the
 spares changed an outline or a pin. ``make handoff-views`` gathers the views again from what is built
 and never starts a flow.
 
