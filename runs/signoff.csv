@@ -57,6 +57,8 @@ pce_top_eco1,setup_slack_ns,0.021666
 pce_top_eco1,synth_cells,9125
 pce_top_eco1,timed_endpoints,14492
 pce_top_eco1,wire_length_um,399955
+pce_top_eco2,bench_frame_cycles,1024
+pce_top_eco2,bench_latency_cycles,15
 pce_top_eco2,cell_area_um2,2509.54
 pce_top_eco2,core_area_um2,202677
 pce_top_eco2,die_area_um2,203699
