@@ -119,14 +119,16 @@ $(ECO2_PICTURE): $(ECO2_PICTURE:.png=.sha256)
 
 # VIEWS
 # The LEF and each corner's timing view of the top after ECO 2, each corner in a session of its own, with the
-# bank's views after spares.
+# bank's views after spares. The LEF must equal the top's after spares, which is an input, so that a clean build
+# makes it first.
 ECO2_VIEWS = $(ECO2_OUT)/views
 
 .PHONY: abstract-eco2
 abstract-eco2: $(ECO2_VIEWS)/pce_top.lef
 
 $(eval $(call stamp,$(ECO2_VIEWS)/inputs.sha256,$(ECO2_OUT)/final.def $(ECO2_DATABASE) $(TOP_CONFIG) $(TOP_SDC) \
-	$(SPARES_TOP_BANK_VIEWS) $(SPARES_BANK_VIEWS)/pce_bank_typical.lib flow/views.tcl tools/tools.mk, \
+	$(SPARES_TOP_BANK_VIEWS) $(SPARES_BANK_VIEWS)/pce_bank_typical.lib $(SPARES_TOP_VIEWS)/pce_top.lef flow/views.tcl \
+	tools/tools.mk, \
 	$(TOOL_VERSIONS)))
 $(ECO2_VIEWS)/pce_top.lef: $(ECO2_VIEWS)/inputs.sha256
 	rm -f $(ECO2_VIEWS)/pce_top*
