@@ -269,3 +269,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - 18,300 placed cells, 496.2 mW
+   * - R26
+     - ef023bc, 6a1362e, 501c0fe
+     - both
+     - release 1.3: make signoff from a fresh clone, in three parts in one clone after two fixes (a missing recorded figure, a missing input of ECO 2's views); every level equal to R22, R24 and R25, SIGNOFF PASS at the release bars on all six configurations, every script and the hand-off of the top after ECO 2 pass
+     - bank +27.2, top +21.5; flat +1.4
+     - 0
+     - bank +10.5, top +17.8; flat +5.8
+     - 0
+     - 0
+     - 210,450 placed cells in all, 496.2 mW, IR 1.23%

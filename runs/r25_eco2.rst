@@ -40,8 +40,8 @@ spare_c02_nor2_0     A ``eco1_08488`` (not ERRORS), B ``eco2_overflow_n``    bit
                      -> ``eco2_read_overflow``
 spare_c02_oai21_0    A1 ``eco1_08511`` (old bit 5), A2 read_overflow         read bit 5, inverted
                      (B tied high) -> ``eco2_read_value_5_n``
-spare_c02_inv2_0     -> ``eco2_read_value_5`` -> ``u_packet.rsp_stage_word[5]``  read bit 5
-                     D
+spare_c02_inv2_0     -> ``eco2_read_value_5`` ->                             read bit 5
+                     ``u_packet.rsp_stage_word[5]`` D
 spare_c02_inv4_0     A ``eco2_overflow_n`` -> ``eco2_scan_overflow`` ->      scan polarity (E2-1)
                      ``u_packet.rsp_stage_word[18]`` SI
 ===================  ======================================================  ==========================
@@ -113,29 +113,29 @@ above 0 ps at both corners.
 Sign-off and flat timing
 ========================
 
-==========================  ===================  =====================
-figure                      after spares (R24)   after ECO 2
-==========================  ===================  =====================
-sign-off setup (SS)         +21.5 ps             +21.5 ps (+21.455)
-sign-off hold (FF)          +17.8 ps             +17.8 ps (+17.786)
-flat setup (SS)             +0.1 ps              +1.4 ps
-flat hold (FF)              +5.3 ps              +5.8 ps
-reference register, SS      ``g_bank[0]...``     ``g_bank[0].u_bank/``
-                            ``buffer_part[102]``  ``g_lane[7].u_lane.``
-                            at 586.7 ps          ``count_3[2]`` at 585.6 ps
-reference register, FF      ``g_bank[4]...``     ``g_bank[4]...bias_2[6]``
-                            ``count_1[2]`` at     at 369.0 ps
+==========================  ======================  =====================
+figure                      after spares (R24)      after ECO 2
+==========================  ======================  =====================
+sign-off setup (SS)         +21.5 ps                +21.5 ps (+21.455)
+sign-off hold (FF)          +17.8 ps                +17.8 ps (+17.786)
+flat setup (SS)             +0.1 ps                 +1.4 ps
+flat hold (FF)              +5.3 ps                 +5.8 ps
+reference register, SS      ``g_bank[0]...``        ``g_bank[0].u_bank/``
+                            ``buffer_part[102]``    ``g_lane[7].u_lane.``
+                            at 586.7 ps             ``count_3[2]`` at 585.6 ps
+reference register, FF      ``g_bank[4]...``        ``g_bank[4]...bias_2[6]``
+                            ``count_1[2]`` at       at 369.0 ps
                             369.3 ps
-power (sign-off)            496.2 mW (496.153)   496.2 mW (496.156)
-timed endpoints             14,492               14,496
-wire length                 400,678 um           400,890 um
-==========================  ===================  =====================
+power (sign-off)            496.2 mW (496.153)      496.2 mW (496.156)
+timed endpoints             14,492                  14,496
+wire length                 400,678 um              400,890 um
+==========================  ======================  =====================
 
 The worst flat setup path is still ``ts_south[130]`` into station 1 and moved by 1.3 ps. The port
 delays count from the latest register clock arrival in the banks; the new reference register
 arrives 1.1 ps earlier, so the port's data arrives 1.1 ps earlier, which gives most of the 1.3 ps.
-Why the latest arrival moved by 1.1 ps was not traced: no clock wire and no bank changed. IR drop
-after ECO 2 is read from the release run's report; the spares' record (R23) gives 1.23% before.
+Why the latest arrival moved by 1.1 ps was not traced: no clock wire and no bank changed. Static IR
+drop after ECO 2 is 1.13% on VDD and 1.23% on VSS in the release run (R26), as before it (R23).
 
 Checks on the top after ECO 2
 =============================
@@ -151,6 +151,7 @@ overflow run on the netlist (28.2 s; about 1.7 s on RTL), the bench's 12 runs, a
 copies of ECO 2, each failing.
 
 Sign-off with ``--record`` on ``pce_top_eco2`` gave SIGNOFF PASS and the row in ``runs/signoff.csv``.
+That row lacked the bench's two figures, which the release run found (R26).
 Its mutant run left survivors 20, 29 and 97, none in ECO 2's logic.
 
 Picture

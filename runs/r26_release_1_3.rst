@@ -1,0 +1,132 @@
+=====================
+R26: release 1.3 run
+=====================
+
+A fresh clone of commit ef023bc, in an empty folder with no build folder and no folder beside it, ran
+``make signoff`` with the environment cleared but for ``PATH`` and an empty home folder. That builds
+release 1.0 at both levels from RTL to GDS, ECO 1 on the routed top (run R21), the spare cells of both
+levels (run R23) and ECO 2 on the top after spares (run R25), checks the netlists and DEF files of the
+first four against runs R22 and R24 by SHA-256, runs the sign-off command with ``--release`` on all six
+configurations one after the other, and then the project's scripts on every level, with the hand-off.
+
+The run did not pass in one go. It found two faults, each fixed by a commit that changes no design file,
+and the rest of the run was finished in the same clone after each fix:
+
+1. ``pce_top_eco2`` failed only its ``record`` check, 14 of 15 items, after 2 h 54 min of wall time:
+   ``runs/signoff.csv`` held no ``bench_frame_cycles`` or ``bench_latency_cycles`` for it. The row of
+   run R25 had every other figure. Why those two were missing was not traced. A recording run of the
+   bench alone on the release build (``--only bench --record``, 15 of 15 items) gave 1,024 cycles a
+   frame and a latency of 15 cycles, as for the top after spares, and commit 6a1362e adds the two
+   lines. In the same clone at that commit, the sign-off command with ``--release`` on
+   ``pce_top_eco2`` then gave SIGNOFF PASS in 33 min 54 s.
+2. The project's scripts (``make signoff-scripts``) passed their first two groups, the scripts of
+   release 1.0's top and ECO 1 and those of both levels after spares, but the third group stopped at
+   the views of the top after ECO 2: their recipe compares the new LEF with the LEF of the top after
+   spares, which no earlier target of a clean build had made, so the comparison failed and the
+   hand-off and its timing had nothing to read. The working folders of run R25 had that LEF from an
+   earlier stage. Commit 501c0fe makes it an input of the views, and ``make signoff-scripts`` was run
+   again in the same clone at that commit.
+
+So no single run from a fresh clone has passed end to end at the release's last commit. What passed,
+in one clone and on one build, is: the builds and checksums and the first five sign-off configurations
+at ef023bc, the sixth at 6a1362e, and all project scripts at 501c0fe. Commit 6a1362e adds two lines to
+the rows of ``pce_top_eco2`` alone, and 501c0fe changes only the recipe of ECO 2's views, so neither
+changes what the builds or the first five configurations use.
+
+Builds
+======
+
+Every level was built from RTL in the clone. The netlists and DEF files of release 1.0, ECO 1 and both
+levels after spares equal those of runs R22 and R24::
+
+    PASS r22_sha256 build/synth/pce_bank/synth.v b625ca6f
+    PASS r22_sha256 build/flow/pce_bank/final.def a4905868
+    PASS r22_sha256 build/flow/pce_bank/final.v af4dbc91
+    PASS r22_sha256 build/synth/pce_top/synth.v 646bcc42
+    PASS r22_sha256 build/flow/pce_top/final.def b23a5a96
+    PASS r22_sha256 build/flow/pce_top/final.v 0fac2278
+    PASS r22_sha256 build/eco1/synth/synth.v e6c1364f
+    PASS r22_sha256 build/eco1/final.def e06e009b
+    PASS r22_sha256 build/eco1/final.v 40d33504
+    PASS r24_sha256 build/spares/pce_bank/final.def 74442d81
+    PASS r24_sha256 build/spares/pce_bank/final.v e6e8efcf
+    PASS r24_sha256 build/spares/pce_bank/views/pce_bank.lef fe456f4b
+    PASS r24_sha256 build/spares/pce_top/final.def 97b5f150
+    PASS r24_sha256 build/spares/pce_top/final.v d62e9956
+
+ECO 2's build gave run R25's files: final DEF ``4f4a5577`` and netlist ``69d6f12c``.
+
+Sign-off
+========
+
+::
+
+    SIGNOFF PASS pce_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pce_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pce_top_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    SIGNOFF PASS pce_bank_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pce_top_spares: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    FAIL  record       14 of 15 items passed, 0 s
+    SIGNOFF FAIL pce_top_eco2 (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+
+and after commit 6a1362e::
+
+    PASS  frozen       12 of 12 items passed, 119 s
+    PASS  ir           2 of 2 items passed, 916 s
+    PASS  drc          3 of 3 items passed, 2024 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pce_top_eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+``lock`` is not applicable in a clone with no locked folder beside it. On ``pce_top_eco2`` the
+``frozen`` items are 0 changes to ports, pins, pin order, outline, placement, base layers, clock tree
+and M8, M9, V7, V8 and V9, and the goals hold 30 nets routed again (33 at most) and 0 cells added,
+removed, moved or resized. Its figures equal those of run R25: setup +21.5 ps at SS, hold +17.8 ps at
+FF, 496.16 mW, 14,496 timed endpoints, 400,890 um of wire and 9,120 synthesized cells. Static IR drop
+is 1.13% on VDD and 1.23% (8.59 mV) on VSS, the figures of the top after spares in this run, and the
+port register skew 8.5 ps at FF. The mutants of the twice-patched top caught 28 of 30 in the general
+draw and 19 of 20 in the control draw, with survivors 20, 29 and 97, as before ECO 2.
+
+Project scripts
+===============
+
+The first ``make signoff-scripts``, at commit 6a1362e, passed the scripts of release 1.0's top and ECO 1
+and those of both levels after spares as in run R24, and on the top after ECO 2 the floorplan, SLVT
+share, spares, clock wire, scan, unknown-output, latency, flat timing and budget checks, the
+equivalence proof, ECO 2's timing figures, the bench's 12 runs and its wrong copies, and the picture;
+it failed on ECO 2's views, the hand-off and the hand-off timing (above). The second, at commit
+501c0fe, ended with exit 0 after 23 min 52 s. It ran every check again but the equivalence proof and
+ECO 2's timing figures, whose content stamps had not changed since they passed in the first. On the top
+after ECO 2:
+
+- floorplan 23 of 23 items with the spares that ECO 2 uses; SLVT share 5.94% (1,087 of 18,300);
+  supply feed points;
+- scan shift through all 32 chains, ``scan_polarity`` 32 of 32, 3,169 top flops chained with 1 used
+  and 287 unused spare flops exempt, and its self-test on the layout without the flag flop's inverter
+  failing ``scan_polarity`` as it must;
+- spares check 18 of 18: the 11 used spares and their 36 connections as listed, 310 of 320 gates and
+  31 of 32 flops unused; clock wires: 295 clock nets, none with a new pin, all keep their wiring;
+- unknown outputs after reset 8 of 8, latency 15 cycles at every bank;
+- flat timing 148 of 148 items: setup +1.4 ps at SS (``ts_south[130]`` into station 1) and hold
+  +5.8 ps at FF (station 3 to ``ts_north[40]``), with reference registers ``count_3[2]`` at 585.6 ps
+  (SS) and ``bias_2[6]`` at 369.0 ps (FF), as in run R25; bank port budgets 160 of 160;
+- the equivalence proof of the routed netlist against the patched RTL: equivalent;
+- ECO 2's timing figures, as in run R25: the flag flop's D +134.2 ps setup at SS and +64.5 ps hold at
+  FF, ``rsp_stage_word[5]`` +103.8 ps and +45.0 ps, and the worst hold of a flop behind a tap +34.8 ps
+  at FF (``rsp_line[5]``);
+- the bench's 12 runs on the patched RTL, its overflow run on the routed netlist (38.1 s), and its
+  five wrong copies of ECO 2, each failing;
+- the picture, equal byte for byte to ``runs/pce_top_eco2.png``;
+- the views: the top's LEF after ECO 2 equals the LEF after spares (``4dc63945``);
+- the hand-off in ``build/handoff``, whose manifest names release 1.3 and takes ``pce_top`` from
+  ``build/eco2`` (DEF ``4f4a5577``, routed netlist ``69d6f12c``) and ``pce_bank`` from
+  ``build/spares``; the hand-off timing 32 of 32, the plain SDC within 0.7 ps of sign-off at every
+  level, mode and corner (top after ECO 2: setup +20.8 ps against +21.5 ps at SS, hold +17.5 ps against
+  +17.8 ps at FF), and its four bad inputs, each failing.
+
+What was not run
+================
+
+- No run from a fresh clone passed end to end at one commit (above).
+- ``make signoff`` does not run the spares check's bad layouts on the top's database, only on the
+  bank's.
