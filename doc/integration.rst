@@ -202,6 +202,7 @@ level              power, workload     static IR drop
 =================  ==================  =====================
 ``pce_bank``       59.2 mW (R23)       0.61%, 4.2 mV (R23)
 ``pce_top``        496.2 mW (R23)      1.23%, 8.6 mV (R23)
+top after ECO 2    496.2 mW (R25)      1.23%, 8.6 mV (R26)
 =================  ==================  =====================
 
 A bank draws about 49 mW of its power in its SRAMs (run R05). The two drops add to 1.84% of the 3%
@@ -340,8 +341,8 @@ spares (``build/spares``): ``pce_bank`` is release 1.0's bank with its spares, a
 after ECO 1 with its spares, built on that bank, with the patched synthesis as its synthesized netlist.
 From release 1.3 on, ``pce_top`` is the top after ECO 2 (``build/eco2``), with ECO 2's synthesis as
 its synthesized netlist, and ``pce_bank`` is still the bank after spares. The manifest says so. The
-hand-off of release 1.3 is made by the release run; its timing against sign-off had not been run
-when this was written (run R25). Both LEF files are byte for byte those of release 1.1, since neither ECO 1 nor the
+release run made the hand-off of release 1.3, and its plain SDC came within 0.7 ps of sign-off at
+every level, mode and corner (run R26). Both LEF files are byte for byte those of release 1.1, since neither ECO 1 nor the
 spares changed an outline or a pin. ``make handoff-views`` gathers the views again from what is built
 and never starts a flow.
 
