@@ -124,6 +124,13 @@ after ECO 2:
   level, mode and corner (top after ECO 2: setup +20.8 ps against +21.5 ps at SS, hold +17.5 ps against
   +17.8 ps at FF), and its four bad inputs, each failing.
 
+CI
+==
+
+``.ci/run`` from a fresh clone of commit 3fba138, with an empty home folder and nothing else running
+on the machine, passed 40 of 40 steps in 66 min 39 s. That misses the aim of about 40 min. The load
+stayed near 1 to 3 for most of the run, since most steps wait for the one before.
+
 What was not run
 ================
 
