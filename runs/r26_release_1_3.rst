@@ -129,7 +129,8 @@ CI
 
 ``.ci/run`` from a fresh clone of commit 3fba138, with an empty home folder and nothing else running
 on the machine, passed 40 of 40 steps in 66 min 39 s. That misses the aim of about 40 min. The load
-stayed near 1 to 3 for most of the run, since most steps wait for the one before.
+average read once, 60 min in, was 1.3 over one minute and 2.9 over fifteen: the steps run one after
+the other, and only some of them use several threads.
 
 What was not run
 ================
