@@ -270,9 +270,9 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 18,300 placed cells, 496.2 mW
    * - R26
-     - ef023bc, 6a1362e, 501c0fe
+     - 633cd17 (earlier in parts: ef023bc, 6a1362e, 501c0fe)
      - both
-     - release 1.3: make signoff from a fresh clone, in three parts in one clone after two fixes (a missing recorded figure, a missing input of ECO 2's views); every level equal to R22, R24 and R25, SIGNOFF PASS at the release bars on all six configurations, every script and the hand-off of the top after ECO 2 pass
+     - release 1.3: make signoff from a fresh clone of 633cd17, end to end in 222 min, exit 0; every level equal to R22, R24 and R25, SIGNOFF PASS at the release bars on all six configurations, every script and the hand-off of the top after ECO 2 pass. An earlier run passed only in three parts, after two fixes (a missing recorded figure, a missing input of ECO 2's views)
      - bank +27.2, top +21.5; flat +1.4
      - 0
      - bank +10.5, top +17.8; flat +5.8

@@ -2,6 +2,69 @@
 R26: release 1.3 run
 =====================
 
+End to end at 633cd17
+=====================
+
+A fresh clone of commit 633cd17, the last commit of release 1.3's records, in an empty folder with no
+build folder and no folder beside it, ran ``make signoff`` with the environment cleared but for
+``PATH`` and an empty home folder, alone on the machine. It ended with exit 0 after 222 min 1 s, with
+no step failing and no step run again by hand. The wall times, read from the times of the run's own
+files (the small gaps between parts are left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Start (UTC)
+     - Wall time
+   * - builds of release 1.0, ECO 1 and both levels after spares, and the SHA-256 checks
+     - 00:37
+     - 9 min 42 s
+   * - sign-off of ``pce_bank``
+     - 00:46
+     - 15 min 36 s
+   * - sign-off of ``pce_top``
+     - 01:02
+     - 38 min 54 s
+   * - sign-off of ``pce_top_eco1``
+     - 01:41
+     - 33 min 5 s
+   * - sign-off of ``pce_bank_spares``
+     - 02:14
+     - 13 min 33 s
+   * - sign-off of ``pce_top_spares``
+     - 02:28
+     - 37 min 40 s
+   * - ECO 2's build and the sign-off of ``pce_top_eco2``
+     - 03:06
+     - 38 min 53 s
+   * - the project's scripts on every level, with the hand-off
+     - 03:45
+     - 34 min 3 s
+
+What it showed:
+
+- the 14 files of release 1.0, ECO 1 and both levels after spares equal runs R22 and R24 by SHA-256
+  (the hashes in *Builds* below), and ECO 2 gave run R25's DEF (``4f4a5577``) and routed netlist
+  (``69d6f12c``);
+- SIGNOFF PASS with ``--release`` on all six configurations, each in one go (the six summary lines
+  are the five SIGNOFF PASS lines and the last line of *Sign-off* below); on ``pce_top_eco2``, ``frozen`` 12 of 12, ``goals`` 9 of 9 and ``record`` 17 of 17, the
+  recorded figures repeated (setup +21.455 ps, hold +17.786 ps, 496.16 mW), and the mutants with
+  survivors 20, 29 and 97;
+- every project script passed, on the top after ECO 2 with the figures of *Project scripts* below:
+  floorplan 23 of 23, SLVT 5.94%, scan 35 of 35 with ``scan_polarity`` 32 of 32, spares 18 of 18, 295
+  clock nets held, unknown outputs 8 of 8, latency 15 cycles at every bank, flat timing 148 of 148
+  (setup +1.4 ps, hold +5.8 ps, the same reference registers), budgets 160 of 160, the equivalence
+  proof, the bench's 12 runs and its five wrong copies failing, the overflow run on the routed netlist
+  (50.7 s here), the picture equal byte for byte to ``runs/pce_top_eco2.png``, and the hand-off (its
+  manifest naming release 1.3, from commit 633cd17) with its timing 32 of 32 within 0.7 ps of
+  sign-off.
+
+The rest of this record is the earlier run, which passed only in parts, and the CI run.
+
+Earlier run, in parts
+=====================
+
 A fresh clone of commit ef023bc, in an empty folder with no build folder and no folder beside it, ran
 ``make signoff`` with the environment cleared but for ``PATH`` and an empty home folder. That builds
 release 1.0 at both levels from RTL to GDS, ECO 1 on the routed top (run R21), the spare cells of both
@@ -27,7 +90,7 @@ and the rest of the run was finished in the same clone after each fix:
    earlier stage. Commit 501c0fe makes it an input of the views, and ``make signoff-scripts`` was run
    again in the same clone at that commit.
 
-So no single run from a fresh clone has passed end to end at the release's last commit. What passed,
+So that run did not pass end to end at one commit; the run at 633cd17 above did. What passed of it,
 in one clone and on one build, is: the builds and checksums and the first five sign-off configurations
 at ef023bc, the sixth at 6a1362e, and all project scripts at 501c0fe. Commit 6a1362e adds two lines to
 the rows of ``pce_top_eco2`` alone, and 501c0fe changes only the recipe of ECO 2's views, so neither
@@ -135,6 +198,5 @@ the other, and only some of them use several threads.
 What was not run
 ================
 
-- No run from a fresh clone passed end to end at one commit (above).
 - ``make signoff`` does not run the spares check's bad layouts on the top's database, only on the
   bank's.
