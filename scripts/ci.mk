@@ -74,7 +74,29 @@ define ci_own_step
 	@cat $(CI_DIR)/$(1).result
 endef
 
-ci: $(addprefix ci-,$(filter-out flow-top flow-spares-bank,$(CI_STEPS)))
+# ORDER
+# The function steps and the bench's self-tests read only the sources and their patched copies, which are made
+# first, so they run beside the flow, each make on one job. Once every level is built, the five sign-off runs on
+# the layouts run side by side, each in a folder of its own, and the project's own checks then run one after the
+# other, since several of them share stages. The later makes take the flow steps as done (-o).
+CI_FLOW_STEPS := flow-bank flow-top-and-spares-bank flow-top flow-spares-bank flow-eco1 flow-spares-top flow-eco2
+CI_FLOW_BUILT := $(addprefix -o ci-,$(CI_FLOW_STEPS))
+CI_BESIDE_FLOW := function-eco2 bench-eco1-selftest bench-eco2-selftest function-spares-bank
+CI_LAYOUT_STEPS := early-bank layout-bank layout-spares-bank layout-spares-top layout-eco2
+CI_LAYOUT_JOBS := 5
+CI_CHECK_STEPS := $(filter-out $(CI_FLOW_STEPS) $(CI_BESIDE_FLOW) $(CI_LAYOUT_STEPS),$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR)
+	-@$(MAKE) --no-print-directory eco1-source eco2-source
+	@$(MAKE) --no-print-directory $(addprefix ci-,$(CI_BESIDE_FLOW)) > $(CI_DIR)/beside_flow.out 2>&1 & \
+	  beside=$$!; \
+	  $(MAKE) --no-print-directory ci-flow-eco2; \
+	  wait $$beside; \
+	  cat $(CI_DIR)/beside_flow.out
+	@$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) --output-sync=target $(CI_FLOW_BUILT) \
+	  $(addprefix ci-,$(CI_LAYOUT_STEPS))
+	@$(MAKE) --no-print-directory $(CI_FLOW_BUILT) $(addprefix ci-,$(CI_CHECK_STEPS))
 	@cat $(foreach step,$(CI_RESULTS),$(CI_DIR)/$(step).result)
 	@passed=$$(cat $(foreach step,$(CI_RESULTS),$(CI_DIR)/$(step).result) | grep -c '^PASS' || true); \
 	failed=$$(cat $(foreach step,$(CI_RESULTS),$(CI_DIR)/$(step).result) | grep -c '^FAIL' || true); \
