@@ -153,6 +153,8 @@ ci-early-bank: ci-flow-bank
 # Illegal macros, unconnected supplies, unrouted nets, router violations and negative slack, each failing unless
 # signoff/pending lists it.
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,slack
+# A comma written into an argument of $(call) would split it, so the list with [frozen] is a variable of its own.
+CI_LAYOUT_FROZEN_CHECKS := $(CI_LAYOUT_CHECKS),frozen
 
 ci-layout-bank: ci-flow-bank
 	$(call ci_step,layout-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --only $(CI_LAYOUT_CHECKS) \
@@ -160,15 +162,15 @@ ci-layout-bank: ci-flow-bank
 
 # The levels after spares also keep to their frozen items.
 ci-layout-spares-bank: ci-flow-spares-bank
-	$(call ci_step,layout-spares-bank,$(SIGNOFF_RUN) signoff/pce_bank_spares.toml --only $(CI_LAYOUT_CHECKS),frozen \
+	$(call ci_step,layout-spares-bank,$(SIGNOFF_RUN) signoff/pce_bank_spares.toml --only $(CI_LAYOUT_FROZEN_CHECKS) \
 		--out $(CI_DIR)/signoff/layout_spares_bank)
 
 ci-layout-spares-top: ci-flow-spares-top
-	$(call ci_step,layout-spares-top,$(SIGNOFF_RUN) signoff/pce_top_spares.toml --only $(CI_LAYOUT_CHECKS),frozen \
+	$(call ci_step,layout-spares-top,$(SIGNOFF_RUN) signoff/pce_top_spares.toml --only $(CI_LAYOUT_FROZEN_CHECKS) \
 		--out $(CI_DIR)/signoff/layout_spares_top)
 
 ci-layout-eco2: ci-flow-eco2
-	$(call ci_step,layout-eco2,$(SIGNOFF_RUN) signoff/pce_top_eco2.toml --only $(CI_LAYOUT_CHECKS),frozen \
+	$(call ci_step,layout-eco2,$(SIGNOFF_RUN) signoff/pce_top_eco2.toml --only $(CI_LAYOUT_FROZEN_CHECKS) \
 		--out $(CI_DIR)/signoff/layout_eco2)
 
 # OWN CHECKS
