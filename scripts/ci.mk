@@ -77,13 +77,14 @@ endef
 # ORDER
 # The function steps and the bench's self-tests read only the sources and their patched copies, which are made
 # first, so they run beside the flow, each make on one job. Once every level is built, the five sign-off runs on
-# the layouts run side by side, each in a folder of its own, and the project's own checks then run one after the
-# other, since several of them share stages. The later makes take the flow steps as done (-o).
+# the layouts run, each in a folder of its own, and the project's own checks then run one after the other, since
+# several of them share stages. The later makes take the flow steps as done (-o). Five layout runs side by side
+# ran out of memory (the kernel stopped a router of the bank's routing check), so they run one at a time.
 CI_FLOW_STEPS := flow-bank flow-top-and-spares-bank flow-top flow-spares-bank flow-eco1 flow-spares-top flow-eco2
 CI_FLOW_BUILT := $(addprefix -o ci-,$(CI_FLOW_STEPS))
 CI_BESIDE_FLOW := function-eco2 bench-eco1-selftest bench-eco2-selftest function-spares-bank
 CI_LAYOUT_STEPS := early-bank layout-bank layout-spares-bank layout-spares-top layout-eco2
-CI_LAYOUT_JOBS := 5
+CI_LAYOUT_JOBS := 1
 CI_CHECK_STEPS := $(filter-out $(CI_FLOW_STEPS) $(CI_BESIDE_FLOW) $(CI_LAYOUT_STEPS),$(CI_STEPS))
 
 ci:
