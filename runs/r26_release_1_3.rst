@@ -195,8 +195,44 @@ on the machine, passed 40 of 40 steps in 66 min 39 s. That misses the aim of abo
 average read once, 60 min in, was 1.3 over one minute and 2.9 over fifteen: the steps run one after
 the other, and only some of them use several threads.
 
+Three later CI runs, each from a fresh clone and alone on the machine, changed the order of the steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Result
+   * - 9434a08
+     - function steps and the bench's self-tests beside the flow; the five sign-off runs on layouts
+       side by side
+     - 40 of 40 in 34 min 21 s; but the logs show no ``frozen`` check in the layout runs on the
+       levels after spares and on the top after ECO 2 (below)
+   * - 51d0c3d
+     - ``frozen`` given back to those three runs
+     - 39 of 40 in 39 min 12 s: the kernel ran out of memory and stopped a router of the bank's
+       ``routing`` check (``openroad exited with -9``), with five runs side by side; all three
+       ``frozen`` checks passed (8, 8 and 12 items)
+   * - 12784ff
+     - the sign-off runs on layouts one at a time
+     - 40 of 40 in 46 min 19 s, ``frozen`` passing on all three
+
+That still misses the aim of about 40 min.
+
+The missing ``frozen`` check: the three layout steps were written as ``$(call ci_step,NAME,... --only
+$(CI_LAYOUT_CHECKS),frozen --out ...)``. Make splits a ``$(call)`` at every comma written into it, so
+the command ended at ``--only placement,macros,grid,routing,slack`` and ``frozen`` and ``--out`` went
+into an argument that the step never reads. The runs then passed without ``[frozen]``, in the default
+folder. This was so from the first CI step with ``[frozen]`` (ECO 1, release 1.1), and the README's CI
+description said the opposite. A scan of every ``$(call)`` in the project's make files against the
+highest argument its definition reads found these three and no other. The release runs (``make
+signoff``) run the whole configuration with ``--release``, ``[frozen]`` included, and did not depend
+on this.
+
 What was not run
 ================
 
+- CI's layout runs before commit 51d0c3d did not check ``[frozen]`` (above); no check of the project
+  catches a comma that splits a ``$(call)``: the scan above ran once and is not part of the project.
 - ``make signoff`` does not run the spares check's bad layouts on the top's database, only on the
   bank's.
