@@ -118,7 +118,8 @@ abstract-spares-top: $(SPARES_TOP)/views/pce_top.lef
 
 $(eval $(call stamp,$(SPARES_TOP)/layout.sha256,$(ECO1_DATABASE) $(ECO1_DEF) $(ECO1)/final.spef $(ECO1_SYNTH)/synth.v \
 	$(SPARES_TOP_BANK_VIEWS) $(SPARES_BANK)/final.gds $(TOP_CONFIG) $(TOP_SDC) flow/spares.tcl flow/spares_clusters.tcl \
-	flow/spares_skew.tcl scripts/clock_wires.py scripts/flat_extract.tcl tools/tools.mk,$(SPARES_SETTINGS) pitch $(SPARES_PITCH_pce_top)))
+	flow/spares_skew.tcl scripts/clock_wires.py scripts/flat_extract.tcl \
+	tools/tools.mk,$(SPARES_SETTINGS) pitch $(SPARES_PITCH_pce_top)))
 $(SPARES_TOP)/final.def: $(SPARES_TOP)/layout.sha256
 	rm -rf $(SPARES_TOP_WORK) $(SPARES_TOP)/final.* $(SPARES_TOP)/*.txt
 	mkdir -p $(SPARES_TOP_RESULTS) $(subst /results/,/logs/,$(SPARES_TOP_RESULTS))
