@@ -366,6 +366,7 @@ include scripts/spares_checks.mk
 include eco/eco2.mk
 include scripts/eco2_checks.mk
 include flow/pce_1500.mk
+include scripts/grade_checks.mk
 include scripts/checks.mk
 include tests/sim.mk
 include scripts/ci.mk

@@ -84,7 +84,7 @@ $(eval $(call grade_stage,BANK,place,3_place,2_floorplan,$(GRADE_BANK_CONFIG) $(
 	flow/pce_bank/scan_stitch.tcl tools/tools.mk,$(BANK_SETTINGS),3_*))
 $(eval $(call grade_stage,BANK,cts,4_cts,3_place,$(GRADE_BANK_HOOKS) $(GRADE_BANK_SDC) \
 	flow/pce_bank/cts_prepare.tcl flow/pce_bank/cts_repair.tcl tools/tools.mk,$(BANK_SETTINGS),4_*))
-$(eval $(call grade_stage,BANK,grt,5_1_grt,4_cts,$(GRADE_BANK_HOOKS) tools/tools.mk,$(BANK_SETTINGS),5_* route.guide))
+$(eval $(call grade_stage,BANK,grt,5_1_grt,4_cts,$(GRADE_BANK_HOOKS) tools/tools.mk,$(BANK_SETTINGS),5_1_* route.guide))
 $(eval $(call grade_stage,BANK,route,5_route,5_1_grt,$(GRADE_BANK_HOOKS) tools/tools.mk,$(BANK_SETTINGS), \
 	5_2_* 5_3_* 5_route.*))
 
@@ -138,7 +138,8 @@ $(eval $(call grade_stage,TOP,cts,4_cts,3_place,$(GRADE_TOP_HOOKS) $(GRADE_TOP_S
 	flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl flow/pce_top/clock_groups.tcl \
 	flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS),4_*))
 $(eval $(call grade_stage,TOP,grt,5_1_grt,4_cts,$(GRADE_TOP_HOOKS) $(GRADE_TOP_SDC) $(GRADE_TOP_LIBS) \
-	flow/pce_top/route_constraints.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS),5_* route.guide))
+	flow/pce_top/route_constraints.tcl flow/pce_top_1500/route_constraints.tcl flow/pce_top/data_cells.tcl \
+	tools/tools.mk,$(TOP_SETTINGS),5_1_* route.guide))
 $(eval $(call grade_stage,TOP,route,5_route,5_1_grt,$(GRADE_TOP_HOOKS) $(GRADE_TOP_LIBS) tools/tools.mk, \
 	$(TOP_SETTINGS),5_2_* 5_3_* 5_route.*))
 

@@ -239,4 +239,92 @@ foreach {check side} $checks {
     }
 }
 
+# TIMESTAMP STATIONS
+# In functional mode, the terms of the worst timestamp path into station 1 and out of station 3, for the record.
+# The port delays count from the reference register, so station 1's setup slack is the period less the
+# uncertainty, the input delay and the setup time, plus station 1's clock arrival less the reference's, less the
+# data path from the pin. The setup time is given as what the other terms leave, and so holds the common path
+# pessimism removed. The port registers' clock arrivals are given against the reference's.
+proc pin_arrival {pin side} {
+    set rise [get_property $pin arrival_${side}_rise]
+    if {[string match */CLK [get_full_name $pin]]} {
+        return $rise
+    }
+    set fall [get_property $pin arrival_${side}_fall]
+    if {$side eq "max"} {
+        return [expr {max($rise, $fall)}]
+    }
+    return [expr {min($rise, $fall)}]
+}
+
+proc station_terms {name check side through} {
+    global tag reference
+    set ends [find_timing_paths -path_delay $side -through $through -sort_by_slack -group_path_count 1]
+    if {![llength $ends]} {
+        puts "INFO ${name}_${check}_$tag no_path"
+        return
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    set start [get_full_name [get_property $end startpoint]]
+    set stop [get_full_name [get_property $end endpoint]]
+    set early [expr {$side eq "max" ? "min" : "max"}]
+    set late $side
+    set period [get_property [get_clocks clk] period]
+    if {[string match ts_south* $start]} {
+        set register [file dirname $stop]
+        set clock [pin_arrival [get_pins $register/CLK] $early]
+        set ref [pin_arrival $reference $late]
+        set data [expr {[pin_arrival [get_pins $stop] $late] - $ref - ($side eq "max" ? 390 : 0)}]
+        set rest [expr {$side eq "max" ? $period - 25 - 390 + ($clock - $ref) - $data - $slack \
+            : $data - ($clock - $ref) - 8 - $slack}]
+        puts [format "INFO %s_%s_%s slack=%.1fps station_clock=%.1fps reference_clock=%.1fps\
+            clock_offset=%+.1fps data_from_pin=%.1fps %s=%.1fps path=%s->%s" $name $check $tag $slack $clock $ref \
+            [expr {$clock - $ref}] $data [expr {$side eq "max" ? "setup_time" : "hold_time"}] $rest $start $stop]
+    } else {
+        set register [file dirname $start]
+        set clock [pin_arrival [get_pins $register/CLK] $late]
+        set ref [pin_arrival $reference $early]
+        set data [expr {[pin_arrival [get_ports $stop] $late] - $clock}]
+        puts [format "INFO %s_%s_%s slack=%.1fps station_clock=%.1fps reference_clock=%.1fps\
+            clock_offset=%+.1fps data_to_pin=%.1fps path=%s->%s" $name $check $tag $slack $clock $ref \
+            [expr {$clock - $ref}] $data $start $stop]
+    }
+}
+
+if {$env(FLAT_MODE) eq "func"} {
+    set side [expr {$setup_checked ? "max" : "min"}]
+    set check [expr {$setup_checked ? "setup" : "hold"}]
+    station_terms timestamp_station1 $check $side [get_ports ts_south*]
+    station_terms timestamp_station3 $check $side [get_ports ts_north*]
+
+    # Port registers: the registers at the end of each path from a functional data input, and at the start of
+    # each path to a functional data output.
+    set ref [get_property $reference arrival_max_rise]
+    set worst 0
+    set worst_name ""
+    set registers {}
+    foreach end [find_timing_paths -path_delay $side -from [get_ports {in_* ts_south*}] -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        lappend registers [file dirname [get_full_name [get_property $end endpoint]]]
+    }
+    foreach end [find_timing_paths -path_delay $side -to [get_ports {est_* ts_north*}] -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        lappend registers [file dirname [get_full_name [get_property $end startpoint]]]
+    }
+    set registers [lsort -unique $registers]
+    set count 0
+    foreach register $registers {
+        set pin [get_pins -quiet $register/CLK]
+        if {![llength $pin]} continue
+        set clock [get_property $pin arrival_max_rise]
+        incr count
+        if {abs($clock - $ref) > abs($worst)} {
+            set worst [expr {$clock - $ref}]
+            set worst_name $register
+        }
+    }
+    puts [format "INFO port_register_skew_%s registers=%d worst=%+.1fps at %s" $tag $count $worst $worst_name]
+}
+
 finish

@@ -17,3 +17,7 @@ export GRADE_PRE_CTS_TCL := $(PRE_CTS_TCL)
 export GRADE_POST_CTS_TCL := $(POST_CTS_TCL)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/spares_before_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/spares_after_tree.tcl
+
+# ROUTING
+export GRADE_PRE_GLOBAL_ROUTE_TCL := $(PRE_GLOBAL_ROUTE_TCL)
+export PRE_GLOBAL_ROUTE_TCL = $(GRADE_TOP_DIR)/route_constraints.tcl

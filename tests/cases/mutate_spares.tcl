@@ -138,6 +138,11 @@ switch $env(MUTATION) {
         disconnect [[$block findInst $name] findITerm CLK]
         puts "disconnected $name/CLK"
     }
+    not_kept {
+        set name [lindex [lsort $gates] 0]
+        [$block findInst $name] setDoNotTouch 0
+        puts "cleared dont_touch of $name"
+    }
     default {
         error "unknown mutation $env(MUTATION)"
     }
