@@ -13,6 +13,20 @@ pce_bank,setup_slack_ns,0.026591
 pce_bank,synth_cells,21033
 pce_bank,timed_endpoints,14424
 pce_bank,wire_length_um,159534
+pce_bank_1500,bench_frame_cycles,1024
+pce_bank_1500,bench_latency_cycles,15
+pce_bank_1500,cell_area_um2,3179.87
+pce_bank_1500,core_area_um2,19155.1
+pce_bank_1500,die_area_um2,19757.7
+pce_bank_1500,excepted_endpoints,8
+pce_bank_1500,exceptions,4
+pce_bank_1500,hold_slack_ns,0.009555
+pce_bank_1500,period_ns,0.666
+pce_bank_1500,power_mw,61.4861
+pce_bank_1500,setup_slack_ns,0.004816
+pce_bank_1500,synth_cells,21541
+pce_bank_1500,timed_endpoints,14424
+pce_bank_1500,wire_length_um,164807
 pce_bank_spares,bench_frame_cycles,1024
 pce_bank_spares,bench_latency_cycles,15
 pce_bank_spares,cell_area_um2,3130.81
