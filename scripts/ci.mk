@@ -35,11 +35,11 @@ CI_BANK_TARGETS := final-bank abstract-bank placed-def-bank
 CI_TOP_TARGETS := final-top placed-def-top
 
 CI_STEPS := function-eco2 bench-eco1-selftest bench-eco2-selftest function-spares-bank flow-bank flow-top \
-	flow-spares-bank flow-eco1 flow-spares-top flow-eco2 early-bank layout-bank layout-spares-bank \
-	layout-spares-top layout-eco2 floorplan-bank floorplan-spares checks-eco2 vt-bank vt-spares spares-check \
-	power-sources selftest equiv-bank equiv-spares-bank equiv-eco2 scan-bank scan-spares scan-eco2 xcheck-eco2 \
-	latency-eco2 long-eco2 sim-selftest flat budgets sram-model
-CI_RESULTS := $(CI_STEPS) spares-selftest scan-eco2-selftest flat-selftest budgets-selftest
+	flow-spares-bank flow-eco1 flow-spares-top flow-eco2 flow-grade layout-bank-1500 layout-top-1500 floorplan-bank \
+	floorplan-spares checks-eco2 vt-bank vt-spares spares-check power-sources selftest equiv-bank equiv-spares-bank \
+	equiv-eco2 scan-bank scan-spares scan-eco2 xcheck-eco2 latency-eco2 long-eco2 sim-selftest flat budgets \
+	sram-model checks-grade equiv-grade scan-grade xcheck-grade latency-grade flat-grade budgets-grade
+CI_RESULTS := $(CI_STEPS) spares-selftest scan-eco2-selftest flat-selftest budgets-selftest spares-selftest-grade
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -76,15 +76,16 @@ endef
 
 # ORDER
 # The function steps and the bench's self-tests read only the sources and their patched copies, which are made
-# first, so they run beside the flow, each make on one job. Once every level is built, the five sign-off runs on
-# the layouts run, each in a folder of its own, and the project's own checks then run one after the other, since
-# several of them share stages. The later makes take the flow steps as done (-o). Five layout runs side by side
-# ran out of memory (the kernel stopped a router of the bank's routing check), so they run one at a time.
-CI_FLOW_STEPS := flow-bank flow-top-and-spares-bank flow-top flow-spares-bank flow-eco1 flow-spares-top flow-eco2
+# first, so they run beside the flow, each make on one job, and so does the flow of the 1,500 MHz grade, whose
+# bank reads only the patched sources. Once every level is built, the grade's two sign-off runs on the layouts
+# run one after the other, and the project's own checks then run one after the other, since several of them share
+# stages. The later makes take the flow steps as done (-o). The sign-off runs on the layouts of release 1.0 to 1.3
+# run in the release run, since five of them side by side ran out of memory and one at a time took 20 minutes.
+CI_FLOW_STEPS := flow-bank flow-top-and-spares-bank flow-top flow-spares-bank flow-eco1 flow-spares-top flow-eco2 \
+	flow-grade
 CI_FLOW_BUILT := $(addprefix -o ci-,$(CI_FLOW_STEPS))
 CI_BESIDE_FLOW := function-eco2 bench-eco1-selftest bench-eco2-selftest function-spares-bank
-CI_LAYOUT_STEPS := early-bank layout-bank layout-spares-bank layout-spares-top layout-eco2
-CI_LAYOUT_JOBS := 1
+CI_LAYOUT_STEPS := layout-bank-1500 layout-top-1500
 CI_CHECK_STEPS := $(filter-out $(CI_FLOW_STEPS) $(CI_BESIDE_FLOW) $(CI_LAYOUT_STEPS),$(CI_STEPS))
 
 ci:
@@ -92,11 +93,12 @@ ci:
 	-@$(MAKE) --no-print-directory eco1-source eco2-source
 	@$(MAKE) --no-print-directory $(addprefix ci-,$(CI_BESIDE_FLOW)) > $(CI_DIR)/beside_flow.out 2>&1 & \
 	  beside=$$!; \
+	  $(MAKE) --no-print-directory ci-flow-grade > $(CI_DIR)/grade_flow.out 2>&1 & \
+	  grade=$$!; \
 	  $(MAKE) --no-print-directory ci-flow-eco2; \
-	  wait $$beside; \
-	  cat $(CI_DIR)/beside_flow.out
-	@$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) --output-sync=target $(CI_FLOW_BUILT) \
-	  $(addprefix ci-,$(CI_LAYOUT_STEPS))
+	  wait $$beside; wait $$grade; \
+	  cat $(CI_DIR)/beside_flow.out $(CI_DIR)/grade_flow.out
+	@$(MAKE) --no-print-directory $(CI_FLOW_BUILT) $(addprefix ci-,$(CI_LAYOUT_STEPS))
 	@$(MAKE) --no-print-directory $(CI_FLOW_BUILT) $(addprefix ci-,$(CI_CHECK_STEPS))
 	@cat $(foreach step,$(CI_RESULTS),$(CI_DIR)/$(step).result)
 	@passed=$$(cat $(foreach step,$(CI_RESULTS),$(CI_DIR)/$(step).result) | grep -c '^PASS' || true); \
@@ -145,34 +147,50 @@ ci-flow-spares-top: ci-flow-eco1
 ci-flow-eco2: ci-flow-spares-top
 	$(call ci_step,flow-eco2,$(MAKE) --no-print-directory eco2 eco2-timing)
 
-# CONSTRAINTS BEFORE ROUTING
-ci-early-bank: ci-flow-bank
-	$(call ci_step,early-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --early $(BANK_PLACED_DEF) \
-		--out $(CI_DIR)/signoff/early_bank)
+# THE 1,500 MHz GRADE
+# Both levels to their views. The grade's bank reads only ECO 2's patched sources, which are made first.
+ci-flow-grade:
+	$(call ci_step,flow-grade,$(MAKE) --no-print-directory -j 1 grade)
 
 # LAYOUT AND SLACK
-# Illegal macros, unconnected supplies, unrouted nets, router violations and negative slack, each failing unless
-# signoff/pending lists it.
+# Illegal macros, unconnected supplies, unrouted nets, router violations and negative slack on both levels of the
+# grade, each failing unless signoff/pending lists it, and the top's frozen ports, pins and outline.
 CI_LAYOUT_CHECKS := placement,macros,grid,routing,slack
 # A comma written into an argument of $(call) would split it, so the list with [frozen] is a variable of its own.
 CI_LAYOUT_FROZEN_CHECKS := $(CI_LAYOUT_CHECKS),frozen
 
-ci-layout-bank: ci-flow-bank
-	$(call ci_step,layout-bank,$(SIGNOFF_RUN) signoff/pce_bank.toml --only $(CI_LAYOUT_CHECKS) \
-		--out $(CI_DIR)/signoff/layout_bank)
+ci-layout-bank-1500: ci-flow-grade
+	$(call ci_step,layout-bank-1500,$(SIGNOFF_RUN) signoff/pce_bank_1500.toml --only $(CI_LAYOUT_CHECKS) \
+		--out $(CI_DIR)/signoff/layout_bank_1500)
 
-# The levels after spares also keep to their frozen items.
-ci-layout-spares-bank: ci-flow-spares-bank
-	$(call ci_step,layout-spares-bank,$(SIGNOFF_RUN) signoff/pce_bank_spares.toml --only $(CI_LAYOUT_FROZEN_CHECKS) \
-		--out $(CI_DIR)/signoff/layout_spares_bank)
+ci-layout-top-1500: ci-flow-grade ci-flow-eco2
+	$(call ci_step,layout-top-1500,$(SIGNOFF_RUN) signoff/pce_top_1500.toml --only $(CI_LAYOUT_FROZEN_CHECKS) \
+		--out $(CI_DIR)/signoff/layout_top_1500)
 
-ci-layout-spares-top: ci-flow-spares-top
-	$(call ci_step,layout-spares-top,$(SIGNOFF_RUN) signoff/pce_top_spares.toml --only $(CI_LAYOUT_FROZEN_CHECKS) \
-		--out $(CI_DIR)/signoff/layout_spares_top)
+# The grade's own checks: floorplan, threshold voltages, feed points, spares with their bad inputs, equivalence,
+# scan shift, unknown outputs after reset, latency, flat timing and the bank's port budgets.
+ci-checks-grade: ci-flow-grade
+	$(call ci_step,checks-grade,$(MAKE) --no-print-directory -k grade-floorplan grade-vt grade-power-sources \
+		grade-spares)
+	$(call ci_step,spares-selftest-grade,$(MAKE) --no-print-directory grade-spares-selftest)
 
-ci-layout-eco2: ci-flow-eco2
-	$(call ci_step,layout-eco2,$(SIGNOFF_RUN) signoff/pce_top_eco2.toml --only $(CI_LAYOUT_FROZEN_CHECKS) \
-		--out $(CI_DIR)/signoff/layout_eco2)
+ci-equiv-grade: ci-flow-grade
+	$(call ci_step,equiv-grade,$(MAKE) --no-print-directory equiv-bank-1500 equiv-top-1500)
+
+ci-scan-grade: ci-flow-grade
+	$(call ci_step,scan-grade,$(MAKE) --no-print-directory grade-scan)
+
+ci-xcheck-grade: ci-flow-grade
+	$(call ci_step,xcheck-grade,$(MAKE) --no-print-directory grade-xcheck)
+
+ci-latency-grade: ci-flow-grade
+	$(call ci_step,latency-grade,$(MAKE) --no-print-directory grade-latency)
+
+ci-flat-grade: ci-flow-grade
+	$(call ci_own_step,flat-grade,grade_flat_timing,$(MAKE) --no-print-directory grade-flat)
+
+ci-budgets-grade: ci-flow-grade
+	$(call ci_step,budgets-grade,$(MAKE) --no-print-directory grade-budgets)
 
 # OWN CHECKS
 # The bank of release 1.0, both levels after spares and the top after ECO 2. The checks of release 1.0's top and
@@ -267,15 +285,27 @@ ci-budgets: ci-flat
 
 # SIGN-OFF
 # Every level from its sources to GDS: release 1.0's bank and top, ECO 1 on that top, the spare cells of both
-# levels and ECO 2 on the top after spares. Release 1.0's and ECO 1's netlists and DEF files must equal those of
-# run R22, and both levels after spares those of run R24. The sign-off command then runs at the release bars on
-# all six configurations, one after the other, each top finding its bank's run in the default folder, and the
-# project's own scripts run on every level. The flat timing, the budgets and the hand-off take the bank after
-# spares and the top after ECO 2, which are handed off. It runs outside CI.
+# levels, ECO 2 on the top after spares, and both levels of the 1,500 MHz grade. Release 1.0's and ECO 1's
+# netlists and DEF files must equal those of run R22, both levels after spares those of run R24, and the top after
+# ECO 2 that of run R25. The sign-off command then runs at the release bars on all eight configurations, each top
+# finding its bank's run in the default folder: release 1.0 to 1.3 one after the other, and the grade's two beside
+# them. Each run's wall time and peak memory go to SIGNOFF_TIMES. The project's own scripts then run on every
+# level. The flat timing, the budgets and the hand-off take the bank after spares and the top after ECO 2, and the
+# grade's levels, which are handed off. It runs outside CI.
 .PHONY: signoff signoff-bank signoff-top signoff-eco1 signoff-spares-bank signoff-spares-top signoff-eco2 \
-	signoff-scripts release-builds
+	signoff-bank-1500 signoff-top-1500 signoff-runs signoff-scripts release-builds
 
-signoff: release-builds signoff-eco2 signoff-scripts
+SIGNOFF_TIMES := build/signoff_times.txt
+
+signoff: release-builds grade
+	@rm -f $(SIGNOFF_TIMES)
+	$(MAKE) --no-print-directory -j 2 signoff-eco2 signoff-top-1500
+	$(MAKE) --no-print-directory signoff-scripts
+	@cat $(SIGNOFF_TIMES)
+
+# $(call signoff_timed,CONFIGURATION), a release run with its wall time and peak memory written down
+signoff_timed = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f '$(1): wall %e s, peak %M KB, exit %x' \
+	$(SIGNOFF_RUN) signoff/$(1).toml --release
 
 R22_SHA256 := \
 	build/synth/pce_bank/synth.v=b625ca6fb361a83e3d32372b26cd3a077ce1415aca7d63bda340faddc846839e \
@@ -295,6 +325,10 @@ R24_SHA256 := \
 	build/spares/pce_top/final.def=97b5f150a6006628e61b3093842878f5ecb73fc1cffcbc94241f37176506813b \
 	build/spares/pce_top/final.v=d62e99567abb81eb0a7ba941762d7117251d87e460599d561d50775a7de33d5e
 
+R25_SHA256 := \
+	build/eco2/final.def=4f4a55778be6d784187759fdd04dbe41647b11a729221ebd548efc84c1831dea \
+	build/eco2/final.v=69d6f12c55ad88f73946279b3c3be748c6f690b6ed7d741b26670b4163e40df1
+
 # $(call release_sha256,RUN,PAIRS)
 # Each pair is FILE=SHA256. A '#' would start a comment in this definition, so cut splits the pairs.
 release_sha256 = for pair in $(2); do \
@@ -304,30 +338,38 @@ release_sha256 = for pair in $(2); do \
 	  else echo "FAIL $(1)_sha256 $$file $${actual:0:8} ==$${expected:0:8}"; failed=$$((failed + 1)); fi; \
 	done
 
-release-builds: final-bank final-top eco1 spares abstract-spares-bank
+release-builds: final-bank final-top eco1 spares abstract-spares-bank eco2
 	@failed=0; $(call release_sha256,r22,$(R22_SHA256)); $(call release_sha256,r24,$(R24_SHA256)); \
-	test $$failed -eq 0
+	$(call release_sha256,r25,$(R25_SHA256)); test $$failed -eq 0
 
 signoff-bank: final-bank abstract-bank
-	$(SIGNOFF_RUN) signoff/pce_bank.toml --release
+	$(call signoff_timed,pce_bank)
 
 signoff-top: signoff-bank final-top
-	$(SIGNOFF_RUN) signoff/pce_top.toml --release
+	$(call signoff_timed,pce_top)
 
 signoff-eco1: signoff-top eco1 eco1-source
-	$(SIGNOFF_RUN) signoff/pce_top_eco1.toml --release
+	$(call signoff_timed,pce_top_eco1)
 
 signoff-spares-bank: signoff-eco1 spares-bank abstract-spares-bank
-	$(SIGNOFF_RUN) signoff/pce_bank_spares.toml --release
+	$(call signoff_timed,pce_bank_spares)
 
 signoff-spares-top: signoff-spares-bank spares-top
-	$(SIGNOFF_RUN) signoff/pce_top_spares.toml --release
+	$(call signoff_timed,pce_top_spares)
 
 signoff-eco2: signoff-spares-top eco2 eco2-source
-	$(SIGNOFF_RUN) signoff/pce_top_eco2.toml --release
+	$(call signoff_timed,pce_top_eco2)
+
+# The grade's two levels, beside release 1.0 to 1.3.
+signoff-bank-1500: grade
+	$(call signoff_timed,pce_bank_1500)
+
+signoff-top-1500: signoff-bank-1500 grade
+	$(call signoff_timed,pce_top_1500)
 
 # The scripts of release 1.0's top and of ECO 1, then those of the levels after spares, then those of the top
-# after ECO 2 with the hand-off. Each group runs to its end, and a failure in any fails the target.
+# after ECO 2 with the hand-off, then those of the grade. Each group runs to its end, and a failure in any fails the
+# target.
 signoff-scripts: final-top eco1 spares eco2 placed-def-bank placed-def-top
 	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest eco1-checks eco1-bench-selftest \
 		flat-selftest check-budgets-selftest $(ECO1_FLAT_SETTINGS) BUDGET_DIR=$(ECO1)/budgets; first=$$?; \
@@ -335,6 +377,7 @@ signoff-scripts: final-top eco1 spares eco2 placed-def-bank placed-def-top
 		second=$$?; \
 	$(MAKE) --no-print-directory -k eco2-checks eco2-timing eco2-bench eco2-bench-selftest eco2-scan-selftest \
 		eco2-picture handoff handoff-timing handoff-selftest; third=$$?; \
-	test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0
+	$(MAKE) --no-print-directory -k grade-checks grade-pictures; fourth=$$?; \
+	test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0
 
 .DEFAULT_GOAL := $(CI_DEFAULT_GOAL)

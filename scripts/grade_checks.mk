@@ -53,7 +53,10 @@ grade-long-netlist: $(ECO2_SOURCE)/tb.applied
 grade-flat:
 	$(GRADE_MAKE) flat-timing $(GRADE_FLAT_SETTINGS)
 
-grade-budgets: grade-flat
+# The budgets read the parasitics that the flat timing extracts, and are judged whatever the flat timing's own
+# verdict is.
+grade-budgets:
+	$(GRADE_MAKE) flat-spef $(GRADE_FLAT_SETTINGS)
 	$(GRADE_MAKE) check-budgets $(GRADE_FLAT_SETTINGS) BUDGET_PORTS=signoff/pce_bank_1500.toml \
 		BUDGET_DIR=$(GRADE)/budgets
 
@@ -98,3 +101,25 @@ $(EQUIV)/pce_top_1500/passed: $(EQUIV)/pce_top_1500.sha256
 	$(call equivalence,pce_top,$(GRADE_RTL),$(GRADE_TOP_FLOW)/final.v,$(GRADE_TOP_SYNTH)/stages, \
 	  $(EQUIV)/pce_top_1500,pce_bank)
 	touch $@
+
+# PICTURES
+# The routed levels of the grade, drawn as release 1.3's are, and kept in runs/ at most 700 pixels wide.
+.PHONY: grade-pictures
+grade-pictures: $(PICTURES)/pce_bank_1500_route.png $(PICTURES)/pce_top_1500_route.png
+	for picture in pce_bank_1500_route pce_top_1500_route; do \
+	  convert $(PICTURES)/$$picture.png -resize '700x>' runs/$$picture.png || exit 1; \
+	done
+
+$(eval $(call stamp,$(PICTURES)/pce_bank_1500_route.sha256,$(GRADE_BANK_FLOW)/final.def flow/picture.tcl \
+	tools/tools.mk,$(TOOL_VERSIONS)))
+$(PICTURES)/pce_bank_1500_route.png: $(PICTURES)/pce_bank_1500_route.sha256
+	mkdir -p $(PICTURES)
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(GRADE_BANK_FLOW)/final.def PICTURE_PNG=$@ \
+	  $(call picture,flow/picture.tcl,$(PICTURES)/pce_bank_1500_route.log)
+
+$(eval $(call stamp,$(PICTURES)/pce_top_1500_route.sha256,$(GRADE_TOP_FLOW)/final.def \
+	$(GRADE_BANK_VIEWS)/pce_bank.lef flow/picture.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+$(PICTURES)/pce_top_1500_route.png: $(PICTURES)/pce_top_1500_route.sha256
+	mkdir -p $(PICTURES)
+	PICTURE_LEFS="$(PICTURE_LEFS) $(GRADE_BANK_VIEWS)/pce_bank.lef" PICTURE_DEF=$(GRADE_TOP_FLOW)/final.def \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(call picture,flow/picture.tcl,$(PICTURES)/pce_top_1500_route.log)
