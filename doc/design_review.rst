@@ -266,6 +266,55 @@ Design review
      - The equivalence proof of the routed netlist against ECO 2's synthesis, and the spares check,
        which reports each used spare's tied pins and rails and fails on a listed pin left on its
        tie (run R25).
+   * - G15-1
+     - Station 1's flat setup slack at 666 ps is 666 - 25 - 390 - setup time + (station 1's clock
+       arrival - reference arrival) - data path from the pin; a form with the clock terms reversed
+       would clock station 1 earlier and lose margin.
+     - high
+     - The plan gives the equation in this form. The flat timing prints each term of the worst
+       ``ts_south`` path into station 1, and of the worst path from station 3 to ``ts_north``.
+     - The grade's routed reports of both stations, term by term, at SS and FF (run R27). No placed
+       report was taken flat: the first flat report is of the routed grade.
+   * - G15-2
+     - The top alone and the flat timing count from different references, so a station closed to
+       0 ps in the top's view can still miss flat.
+     - high
+     - The ``ts_south`` chains' repair aims on global routes are set from the measured gaps between
+       global routes and flat timing (``flow/pce_top_1500/route_constraints.tcl``).
+     - Flat timing at SS and FF on the routed grade (run R27): setup holds, and hold on the
+       ``ts_south`` chains still misses by 22.0 ps at SS and 0.4 ps at FF. Open, in
+       ``signoff/pending``.
+   * - G15-3
+     - Port registers must stay within 30 ps of the mean clock arrival, so most of station 1's
+       margin must come from its data path, not its clock.
+     - high
+     - The clock of station 1 is left where release 1.3's tree puts it, and the flat timing prints
+       the worst port register's offset from the reference at each corner.
+     - Flat port register offsets of +16.0 ps at SS and -15.9 ps at FF (run R27), and sign-off's
+       clocks check on ``pce_top_1500``.
+   * - G15-4
+     - Kept at 450 ps at 666 ps, ``est_valid`` would leave the bank 191 ps.
+     - high
+     - The grade's bank gives ``est_valid`` 216 ps and the top 425 ps, from what the routed top of
+       release 1.3 used (``constraints/pce_bank_1500.sdc``, ``doc/plan.rst``).
+     - The bank's sign-off at 666 ps (SIGNOFF PASS, run R27) and the budgets at all eight placements
+       of the routed grade, ``make grade-budgets`` (run R27).
+   * - G15-5
+     - CI and the release run would grow past their times with the grade.
+     - medium
+     - CI runs the grade's flow beside release 1.3's builds and leaves release 1.0 to 1.3's layout
+       groups to the release run. ``make signoff`` writes each sign-off run's wall time and peak
+       memory, and runs the grade's two runs beside release 1.0 to 1.3's.
+     - The grade's two recording runs' wall time and peak memory (run R27). A timed CI run and a
+       timed ``make signoff`` from a fresh clone are not yet run.
+   * - G15-6
+     - Spares set dont_touch before the clock tree stop the tree builder.
+     - high
+     - The clusters go in before the tree with every spare but the flops kept from the builder, and
+       the flops join them once the tree is built, before any repair
+       (``flow/spares_before_tree.tcl``, ``flow/spares_after_tree.tcl``).
+     - The spares check on both routed levels of the grade, and its bad inputs on both: a spare
+       without dont_touch and a spare flop without a clock (``make grade-spares-selftest``, run R27).
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults they could show, DR-1 to
@@ -296,6 +345,10 @@ timestamp inputs, the build folders and the time of CI.
 The plan of release 1.3 (ECO 2, ERRORS bit 5 in metal alone) was reviewed once by reading. It found
 E2-1 to E2-4, in the scan polarity of the flag flop, the flat margin, the taps on DROPPED's worst
 path and the ties of the spares.
+
+The plan of release 1.4 (the 1,500 MHz grade) was reviewed once by reading. It found G15-1 to G15-6,
+in the timestamp stations' timing, the port registers' skew, the bank's budget of ``est_valid``, the
+run times and the spares before the clock tree.
 
 In release 1.3 the bench has a thirteenth case, the overflow run, which fills DROPPED twice and
 checks ERRORS bit 5 (run R25). Sign-off takes at most twelve runs, so ECO 2's design file runs

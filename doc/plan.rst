@@ -422,6 +422,45 @@ port group                            period  top (ps)  bank (ps)  earliest chan
 flat, against each bank's own mean arrival, with setup at the slow corner and hold at the fast one
 (run R17).
 
+Period split of the 1,500 MHz grade
+-----------------------------------
+
+The grade runs the same function at 666 ps, in the same outlines and pins. The port delays stay in
+picoseconds, because the neighbours' and the host's own logic and wires set them. The bank's budgets
+are set before the grade's bank is built, from the split that the routed top of release 1.3
+measured at all eight placements (``make eco2-budgets`` on the release 1.3 build):
+
+====================================  ======  ========  =========  ===================================
+port group                            period  top (ps)  bank (ps)  release 1.3 used (top, bank)
+====================================  ======  ========  =========  ===================================
+``seg_*``, ``cfg_*``, ``rst_n`` (in)  666 ps  450       191        295, about 100
+``est_data`` (out)                    666 ps  300       341        218, under 384
+``est_valid`` (out)                   666 ps  425       216        380.3, 144.7
+====================================  ======  ========  =========  ===================================
+
+- The top's share of an output is the period less the uncertainty less the time after the bank's
+  mean at which the top needs it: at its worst placement the top needed ``est_valid`` 303.7 ps after
+  the bank's mean, so it used 709 - 25 - 303.7 = 380.3 ps. The bank's side of ``est_valid`` met its
+  234 ps with 89.3 ps to spare at its sign-off, so it used 144.7 ps.
+- Kept at 450 ps, ``est_valid`` would leave the bank 666 - 25 - 450 = 191 ps. With 425 ps for the
+  top and 216 ps for the bank each side has about 45 and 70 ps more than it used at 709 ps, and
+  ``est_valid`` stays a class of its own in the closure of both levels. The other groups keep their
+  budgets: the top used at most 295 ps of 450 on the inputs and 218 ps of 300 on ``est_data``.
+- The scan groups keep their budgets in the 5 ns shift period.
+
+The timestamp inputs count from the reference register of the flat timing (``at_mean_arrival``),
+so station 1's setup slack is::
+
+    666 - 25 - 390 - setup time + (station 1's clock arrival - reference arrival) - data path from the pin
+
+A later station 1 clock and an earlier reference gain margin. Station 1's flops are port registers,
+which sign-off keeps within 30 ps of the mean arrival, so most of the margin comes from the data
+path. Its hold slack at either corner is the data path from the pin less (station 1's clock
+arrival - reference arrival) less the 8 ps of uncertainty and the hold time, with the clock arrival
+taken late and the reference early, so the same offset counts twice over with the clock derates at
+the slow corner. Station 3 into ``ts_north`` is the mirror image. The flat timing prints each term
+of the worst path of both stations at both corners (run R27).
+
 Latency
 -------
 

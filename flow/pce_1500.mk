@@ -133,7 +133,8 @@ $(GRADE_TOP_RESULTS)/2_floorplan.odb: $(GRADE_TOP_FLOW)/floorplan.sha256
 $(GRADE_TOP_RESULTS)/2_floorplan.sdc: $(GRADE_TOP_RESULTS)/2_floorplan.odb ;
 
 $(eval $(call grade_stage,TOP,place,3_place,2_floorplan,$(GRADE_TOP_CONFIG) $(TOP_CONFIG) $(GRADE_TOP_LIBS) \
-	flow/pce_top/scan_stitch.tcl flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS),3_*))
+	flow/pce_top/scan_stitch.tcl flow/pce_top_1500/scan_polarity.tcl flow/pce_top/data_cells.tcl tools/tools.mk, \
+	$(TOP_SETTINGS),3_*))
 $(eval $(call grade_stage,TOP,cts,4_cts,3_place,$(GRADE_TOP_HOOKS) $(GRADE_TOP_SDC) $(GRADE_TOP_BANK_VIEWS) \
 	flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl flow/pce_top/clock_groups.tcl \
 	flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS),4_*))

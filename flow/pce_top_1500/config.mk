@@ -21,3 +21,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/spares_after_tree.tcl
 # ROUTING
 export GRADE_PRE_GLOBAL_ROUTE_TCL := $(PRE_GLOBAL_ROUTE_TCL)
 export PRE_GLOBAL_ROUTE_TCL = $(GRADE_TOP_DIR)/route_constraints.tcl
+
+# SCAN
+export GRADE_POST_GLOBAL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
+export POST_GLOBAL_PLACE_TCL = $(GRADE_TOP_DIR)/scan_polarity.tcl

@@ -9,4 +9,4 @@
 # constraints as written.
 source $::env(GRADE_PRE_GLOBAL_ROUTE_TCL)
 set_input_delay {*}$outside -max [expr {390 - 28}] [get_ports ts_south*]
-set_input_delay {*}$outside -min -85 [get_ports ts_south*]
+set_input_delay {*}$outside -min -70 [get_ports ts_south*]
