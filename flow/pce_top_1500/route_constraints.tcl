@@ -1,12 +1,13 @@
 # REPAIR AIMS OF THE TIMESTAMP INPUTS
 # Release 1.3's hook reads the constraints again on global routes. The grade's repair then aims the ts_south
-# chains by what the first routed grade measured between global routes and flat timing (run R27). On global
-# routes the worst station 1 input read +10.4 ps of setup and about +26 ps of hold, and flat on the extracted
-# layout +38.2 ps of setup and -53.2 ps of hold at the slow corner: the global routes read these long wires 28 ps
-# slow, and the flat timing also takes the clock derates on the whole tree, so hold lost 79 ps. The flow alone
-# therefore takes the inputs 28 ps earlier for setup and lets them change 50 ps before the reference, so that the
-# hold repair leaves these chains about 50 ps more than its margin. Sign-off and the final stages read the
-# constraints as written.
+# chains by what the routed grade measured between global routes and flat timing (run R27). In the first routed
+# grade the worst station 1 input read +10.4 ps of setup and about +26 ps of hold on global routes, and flat on the
+# extracted layout +38.2 ps of setup and -53.2 ps of hold at the slow corner: the global routes read these long
+# wires 28 ps slow, and the flat timing takes the clock derates on the whole tree, so hold lost 79 ps. The flow
+# alone therefore takes the inputs 28 ps earlier for setup and lets them change before the reference, so that the
+# hold repair leaves these chains more than its margin. Of the aims tried, 70 ps before the reference left flat
+# hold met at both corners with the least setup lost. Sign-off and the final stages read the constraints as
+# written.
 source $::env(GRADE_PRE_GLOBAL_ROUTE_TCL)
 set_input_delay {*}$outside -max [expr {390 - 28}] [get_ports ts_south*]
 set_input_delay {*}$outside -min -70 [get_ports ts_south*]
