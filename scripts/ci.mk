@@ -39,7 +39,8 @@ CI_STEPS := function-eco2 bench-eco1-selftest bench-eco2-selftest function-spare
 	floorplan-spares checks-eco2 vt-bank vt-spares spares-check power-sources selftest equiv-bank equiv-spares-bank \
 	equiv-eco2 scan-bank scan-spares scan-eco2 xcheck-eco2 latency-eco2 long-eco2 sim-selftest flat budgets \
 	sram-model checks-grade equiv-grade scan-grade xcheck-grade latency-grade flat-grade budgets-grade
-CI_RESULTS := $(CI_STEPS) spares-selftest scan-eco2-selftest flat-selftest budgets-selftest spares-selftest-grade
+CI_RESULTS := $(CI_STEPS) spares-selftest scan-eco2-selftest flat-selftest budgets-selftest spares-selftest-grade \
+	spares-top-grade
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -171,7 +172,9 @@ ci-layout-top-1500: ci-flow-grade ci-flow-eco2
 # scan shift, unknown outputs after reset, latency, flat timing and the bank's port budgets.
 ci-checks-grade: ci-flow-grade
 	$(call ci_step,checks-grade,$(MAKE) --no-print-directory -k grade-floorplan grade-vt grade-power-sources \
-		grade-spares)
+		check-spares-bank SPARES_BANK_DATABASE=$(GRADE_BANK_DATABASE) SPARES_CHECKS=$(GRADE_CHECKS))
+	$(call ci_own_step,spares-top-grade,grade_spares_top,$(MAKE) --no-print-directory check-spares-top \
+		SPARES_TOP_DATABASE=$(GRADE_TOP_DATABASE) SPARES_CHECKS=$(GRADE_CHECKS))
 	$(call ci_step,spares-selftest-grade,$(MAKE) --no-print-directory grade-spares-selftest)
 
 ci-equiv-grade: ci-flow-grade
