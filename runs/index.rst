@@ -279,3 +279,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - 210,450 placed cells in all, 496.2 mW, IR 1.23%
+   * - R27
+     - d55394a to 754c8fc
+     - both, 1,500 MHz grade
+     - release 1.4 in progress: both levels built at 666 ps with spares before the tree; the bank's recording run SIGNOFF PASS; the top's SIGNOFF FAIL on ts_south setup, frozen pins, bench, levels and goals, each pending
+     - bank +4.8, top -14.1; flat -5.9
+     - top -714 (sign-off)
+     - bank +9.6, top +1.2; flat +1.6
+     - 0
+     - 0
+     - 61.5 mW a bank, 23.97 mW top alone
