@@ -14,13 +14,14 @@ BUILD := build
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when they change, so a
-# stage is redone for a change of content and never for a date.
+# stage is redone for a change of content and never for a date. Each make writes its own temporary file (named
+# with the shell's process number) and renames it, so that makes running side by side may check one stamp.
 # $(call stamp,STAMP,FILES,SETTINGS)
 define stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # BANK
