@@ -123,7 +123,8 @@ $(GRADE_TOP_SYNTH)/synth.v: $(GRADE_TOP_SYNTH)/inputs.sha256
 	$(call synthesize,pce_top,$(GRADE_RTL),$(GRADE_TOP_FUNC),$@,$(GRADE_TOP_SYNTH),$(GRADE_BANK_VIEWS)/pce_bank_slow.lib)
 
 $(eval $(call stamp,$(GRADE_TOP_FLOW)/floorplan.sha256,$(GRADE_TOP_SYNTH)/synth.v $(GRADE_TOP_CONFIG) $(TOP_CONFIG) \
-	$(GRADE_TOP_SDC) $(GRADE_TOP_BANK_VIEWS) flow/pce_top/floorplan.tcl flow/pce_bank/scan_swap.tcl \
+	$(GRADE_TOP_SDC) $(GRADE_TOP_BANK_VIEWS) flow/pce_top/floorplan.tcl flow/pce_top_1500/floorplan.tcl \
+	flow/pce_top_1500/pins.txt flow/pce_bank/scan_swap.tcl \
 	flow/pce_top/pdn.tcl flow/pce_top/rows.tcl tools/router_top.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(GRADE_TOP_RESULTS)/2_floorplan.odb: $(GRADE_TOP_FLOW)/floorplan.sha256
 	rm -rf $(GRADE_TOP_FLOW)/results $(GRADE_TOP_FLOW)/logs $(GRADE_TOP_FLOW)/reports $(GRADE_TOP_FLOW)/objects

@@ -168,10 +168,12 @@ ci-layout-top-1500: ci-flow-grade ci-flow-eco2
 	$(call ci_step,layout-top-1500,$(SIGNOFF_RUN) signoff/pce_top_1500.toml --only $(CI_LAYOUT_FROZEN_CHECKS) \
 		--out $(CI_DIR)/signoff/layout_top_1500)
 
-# The grade's own checks: floorplan, threshold voltages, feed points, spares with their bad inputs, equivalence,
-# scan shift, unknown outputs after reset, latency, flat timing and the bank's port budgets.
+# The grade's own checks: floorplan, threshold voltages, feed points, the pin table with its bad input, spares with
+# their bad inputs, equivalence, scan shift, unknown outputs after reset, latency, flat timing and the bank's port
+# budgets.
 ci-checks-grade: ci-flow-grade
 	$(call ci_step,checks-grade,$(MAKE) --no-print-directory -k grade-floorplan grade-vt grade-power-sources \
+		grade-pins grade-pins-selftest \
 		check-spares-bank SPARES_BANK_DATABASE=$(GRADE_BANK_DATABASE) SPARES_CHECKS=$(GRADE_CHECKS))
 	$(call ci_own_step,spares-top-grade,grade_spares_top,$(MAKE) --no-print-directory check-spares-top \
 		SPARES_TOP_DATABASE=$(GRADE_TOP_DATABASE) SPARES_CHECKS=$(GRADE_CHECKS))

@@ -17,10 +17,12 @@ GRADE_FLAT_SETTINGS = FLAT_DIR=$(GRADE_FLAT) FLAT_TOP_NETLIST=$(GRADE_TOP_FLOW)/
 GRADE_POWER_SOURCES = $(GRADE_TOP_FLOW)/reports/asap7/pce_top_1500/base/power_sources.toml
 
 .PHONY: grade-checks grade-floorplan grade-vt grade-power-sources grade-scan grade-xcheck grade-latency grade-flat \
-	grade-budgets grade-spares grade-spares-selftest grade-long-netlist equiv-bank-1500 equiv-top-1500
+	grade-budgets grade-spares grade-spares-selftest grade-long-netlist equiv-bank-1500 equiv-top-1500 \
+	grade-pin-table grade-pins grade-pins-selftest
 
 grade-checks: grade-floorplan grade-vt grade-power-sources grade-scan grade-xcheck grade-latency grade-flat \
-	grade-budgets grade-spares grade-spares-selftest equiv-bank-1500 equiv-top-1500 grade-long-netlist
+	grade-budgets grade-spares grade-spares-selftest equiv-bank-1500 equiv-top-1500 grade-long-netlist grade-pins \
+	grade-pins-selftest
 
 grade-floorplan:
 	$(GRADE_MAKE) check-floorplan-bank BANK_DEF=$(GRADE_BANK_FLOW)/final.def CHECKS_DIR=$(GRADE_CHECKS)
@@ -63,6 +65,25 @@ grade-budgets:
 grade-spares:
 	$(GRADE_MAKE) check-spares-bank SPARES_BANK_DATABASE=$(GRADE_BANK_DATABASE) SPARES_CHECKS=$(GRADE_CHECKS)
 	$(GRADE_MAKE) check-spares-top SPARES_TOP_DATABASE=$(GRADE_TOP_DATABASE) SPARES_CHECKS=$(GRADE_CHECKS)
+
+# PINS
+# The grade's top takes its signal pins from a table (flow/pce_top_1500/pins.txt), generated from the top after
+# ECO 2 by grade-pin-table. grade-pins fails when the table differs from that top's pins, and its bad input, a
+# table with one pin moved by one track, must fail.
+GRADE_PIN_TABLE := flow/pce_top_1500/pins.txt
+
+grade-pin-table:
+	python3 scripts/pin_table.py write $(ECO2)/final.def $(GRADE_PIN_TABLE)
+
+grade-pins:
+	python3 scripts/pin_table.py check $(ECO2)/final.def $(GRADE_PIN_TABLE)
+
+grade-pins-selftest: CHECKS_DIR = $(GRADE_CHECKS)
+grade-pins-selftest:
+	@mkdir -p $(GRADE_CHECKS)/cases
+	sed 's/^clk M4 0.0420 164.9880 /clk M4 0.0420 165.0360 /' $(GRADE_PIN_TABLE) > $(GRADE_CHECKS)/cases/pins_moved.txt
+	$(call expect_failure,grade_pin_moved,FAIL pin_table 818_pins 2_differ, \
+		python3 scripts/pin_table.py check $(ECO2)/final.def $(GRADE_CHECKS)/cases/pins_moved.txt)
 
 # Each level's database with one spare kept from nothing, and with one spare flop taken off its clock, must fail.
 grade-spares-selftest: CHECKS_DIR = $(GRADE_CHECKS)

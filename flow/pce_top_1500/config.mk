@@ -8,6 +8,13 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/pce_top_1500_func.sdc
 export BANK_VIEWS = $(PROJECT_DIR)/build/pce_1500/views/pce_bank
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pce_1500/flow/pce_bank/final.gds
 
+# FLOORPLAN
+# Release 1.3's floorplan with release 1.3's pins, from the table of the top after ECO 2.
+export GRADE_RELEASE_FLOORPLAN := $(FOOTPRINT_TCL)
+export GRADE_PIN_TABLE = $(GRADE_TOP_DIR)/pins.txt
+export PRE_FLOORPLAN_TCL = $(GRADE_TOP_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(GRADE_TOP_DIR)/floorplan.tcl
+
 # SPARES
 # As in the bank: planned before the tree, kept from repair once it is built.
 export SPARES_LEVEL = pce_top
