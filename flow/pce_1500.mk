@@ -164,17 +164,18 @@ $(GRADE_TOP_RESULTS)/6_final.odb: $(GRADE_TOP_FLOW)/final.sha256
 $(GRADE_TOP_RESULTS)/6_final.sdc: $(GRADE_TOP_RESULTS)/6_final.odb ;
 
 # ECO
-# The last violations are repaired on the same extracted wires by changes of threshold voltage alone, and the DEF,
-# netlist and GDS, with the grade's bank merged, come from a flow variant of their own.
+# The ts_south chains are repaired on the same extracted wires by changes of threshold voltage alone, each against
+# a floor for setup and for hold at both corners (flow/pce_top_1500/eco.tcl). The DEF, netlist and GDS, with the
+# grade's bank merged, come from a flow variant of their own.
 $(eval $(call stamp,$(GRADE_TOP_FLOW)/eco.sha256,$(GRADE_TOP_RESULTS)/6_final.odb $(GRADE_TOP_RESULTS)/6_final.sdc \
 	$(GRADE_TOP_FLOW)/final.sha256 $(GRADE_BANK_FLOW)/final.gds $(GRADE_TOP_HOOKS) $(GRADE_TOP_SDC) \
-	$(GRADE_TOP_BANK_VIEWS) flow/pce_top/eco.tcl tools/tools.mk,$(TOP_SETTINGS)))
+	$(GRADE_TOP_BANK_VIEWS) flow/pce_top_1500/eco.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(GRADE_TOP_FLOW)/final.def: $(GRADE_TOP_FLOW)/eco.sha256
 	rm -rf $(GRADE_TOP_ECO_RESULTS) $(subst /results/,/logs/,$(GRADE_TOP_ECO_RESULTS)) $(GRADE_TOP_FLOW)/final.gds \
 	  $(GRADE_TOP_FLOW)/final.v
 	mkdir -p $(subst /results/,/logs/,$(GRADE_TOP_ECO_RESULTS))
 	$(call flow,$(GRADE_TOP_CONFIG),$(GRADE_TOP_FLOW),$(GRADE_TOP_SYNTH)/synth.v,run) \
-	  RUN_SCRIPT=$(CURDIR)/flow/pce_top/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SPEF=$(CURDIR)/$(GRADE_TOP_FLOW)/route.spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/pce_top_1500/eco.tcl RUN_LOG_NAME_STEM=eco ECO_SPEF=$(CURDIR)/$(GRADE_TOP_FLOW)/route.spef \
 	  ECO_RESULTS=$(CURDIR)/$(GRADE_TOP_ECO_RESULTS) > $(GRADE_TOP_FLOW)/eco.log 2>&1
 	$(call flow,$(GRADE_TOP_CONFIG),$(GRADE_TOP_FLOW),$(GRADE_TOP_SYNTH)/synth.v,do-gds) FLOW_VARIANT=eco \
 	  > $(GRADE_TOP_FLOW)/eco_gds.log 2>&1
