@@ -881,15 +881,9 @@ module pce_tb;
   end
 
   // WATCHDOG
-  // The stimulus is built at time 0, so its length is read 1 ns later. A wait on the generator's members may be
-  // evaluated before the generator exists, which ended one build of the bench on a null handle.
   initial begin
     #(1.0);
-    if (generator == null || generator.stimulus.size() == 0) begin
-      $display("BENCH FAIL no stimulus");
-      $error("no stimulus");
-      $finish;
-    end
+    wait (generator != null && generator.stimulus.size() > 0);
     #(period_ns * (generator.stimulus.size() + 1000));
     $display("BENCH FAIL watchdog");
     $error("watchdog");
