@@ -373,8 +373,8 @@ signoff-top-1500: signoff-bank-1500 grade
 	$(call signoff_timed,pce_top_1500)
 
 # The scripts of release 1.0's top and of ECO 1, then those of the levels after spares, then those of the top
-# after ECO 2 with the hand-off, then those of the grade. Each group runs to its end, and a failure in any fails the
-# target.
+# after ECO 2 with the hand-off, then those of the grade with its hand-off. Each group runs to its end, and a failure
+# in any fails the target.
 signoff-scripts: final-top eco1 spares eco2 placed-def-bank placed-def-top
 	$(MAKE) --no-print-directory -k checks check-selftest sim sim-selftest eco1-checks eco1-bench-selftest \
 		flat-selftest check-budgets-selftest $(ECO1_FLAT_SETTINGS) BUDGET_DIR=$(ECO1)/budgets; first=$$?; \
@@ -382,7 +382,8 @@ signoff-scripts: final-top eco1 spares eco2 placed-def-bank placed-def-top
 		second=$$?; \
 	$(MAKE) --no-print-directory -k eco2-checks eco2-timing eco2-bench eco2-bench-selftest eco2-scan-selftest \
 		eco2-picture handoff handoff-timing handoff-selftest; third=$$?; \
-	$(MAKE) --no-print-directory -k grade-checks grade-pictures; fourth=$$?; \
+	$(MAKE) --no-print-directory -k grade-checks grade-pictures handoff-grade; fourth=$$?; \
+	$(MAKE) --no-print-directory handoff-timing HANDOFF_RELEASE=1.4 || fourth=1; \
 	test $$first -eq 0 -a $$second -eq 0 -a $$third -eq 0 -a $$fourth -eq 0
 
 .DEFAULT_GOAL := $(CI_DEFAULT_GOAL)
