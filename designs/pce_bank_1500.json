@@ -37,8 +37,8 @@
       "build/eco2/source/rtl/pce_output.sv",
       "build/eco2/source/rtl/pce_ts_station.sv",
       "build/eco2/source/rtl/pce_top.sv",
-      "build/eco2/source/tb/pce_model.sv",
-      "build/eco2/source/tb/pce_tb.sv"
+      "build/pce_1500/source/tb/pce_model.sv",
+      "build/pce_1500/source/tb/pce_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -60,7 +60,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/source/tb/pce_model.sv",
+  "model": "build/pce_1500/source/tb/pce_model.sv",
   "macros": [
     "fakeram_256x64"
   ],

@@ -37,8 +37,8 @@
   "bench": {
     "top": "pce_tb",
     "files": [
-      "build/eco2/source/tb/pce_model.sv",
-      "build/eco2/source/tb/pce_tb.sv"
+      "build/pce_1500/source/tb/pce_model.sv",
+      "build/pce_1500/source/tb/pce_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -59,7 +59,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/source/tb/pce_model.sv",
+  "model": "build/pce_1500/source/tb/pce_model.sv",
   "macros": [
     "fakeram_256x64",
     "pce_bank"

@@ -5,6 +5,12 @@
 GRADE := $(BUILD)/pce_1500
 GRADE_RTL := $(ECO2_RTL)
 
+# The grade's testbench is ECO 2's with one patch (eco/grade_bench.patch): the watchdog reads the stimulus's
+# length once it is built, where ECO 2's waits on the generator's members, which the top's bench builds of whole
+# sign-off runs evaluated before the generator existed (runs R27 and R28).
+GRADE_SOURCE := $(GRADE)/source
+GRADE_BENCH := $(GRADE_SOURCE)/tb/pce_model.sv $(GRADE_SOURCE)/tb/pce_tb.sv
+
 GRADE_BANK_SYNTH := $(GRADE)/synth/pce_bank
 GRADE_BANK_FLOW := $(GRADE)/flow/pce_bank
 GRADE_BANK_CONFIG := flow/pce_bank_1500/config.mk
@@ -34,9 +40,10 @@ GRADE_TOP_BANK_VIEWS := $(GRADE_BANK_VIEWS)/pce_bank.lef $(GRADE_TOP_LIBS) $(GRA
 $(GRADE)/synth/pce_bank/% $(GRADE)/flow/pce_bank/% $(GRADE)/views/pce_bank/%: THREADS = $(BANK_THREADS)
 $(GRADE)/synth/pce_top/% $(GRADE)/flow/pce_top/% $(GRADE)/views/pce_top/%: THREADS = $(TOP_THREADS)
 
-.PHONY: grade synth-bank-1500 place-bank-1500 final-bank-1500 abstract-bank-1500 synth-top-1500 place-top-1500 \
+.PHONY: grade grade-source synth-bank-1500 place-bank-1500 final-bank-1500 abstract-bank-1500 synth-top-1500 place-top-1500 \
 	cts-top-1500 grt-top-1500 final-top-1500 abstract-top-1500
-grade: $(GRADE_TOP_VIEWS)/pce_top.lef
+grade: $(GRADE_TOP_VIEWS)/pce_top.lef $(GRADE_SOURCE)/tb.applied
+grade-source: $(GRADE_SOURCE)/tb.applied
 synth-bank-1500: $(GRADE_BANK_SYNTH)/synth.v
 place-bank-1500: $(GRADE_BANK_RESULTS)/3_place.odb
 final-bank-1500: $(GRADE_BANK_FLOW)/final.def
@@ -47,6 +54,14 @@ cts-top-1500: $(GRADE_TOP_RESULTS)/4_cts.odb
 grt-top-1500: $(GRADE_TOP_RESULTS)/5_1_grt.odb
 final-top-1500: $(GRADE_TOP_FLOW)/final.def
 abstract-top-1500: $(GRADE_TOP_VIEWS)/pce_top.lef
+
+# TESTBENCH
+$(eval $(call stamp,$(GRADE_SOURCE)/tb.sha256,$(ECO2_BENCH) eco/grade_bench.patch,))
+$(GRADE_SOURCE)/tb.applied: $(GRADE_SOURCE)/tb.sha256
+	rm -rf $(GRADE_SOURCE)/tb && mkdir -p $(GRADE_SOURCE) && cp -r $(ECO2_SOURCE)/tb $(GRADE_SOURCE)/ && \
+	  patch --forward --no-backup-if-mismatch --reject-file=- -p1 -d $(GRADE_SOURCE) < eco/grade_bench.patch
+	touch $@
+$(GRADE_BENCH): $(GRADE_SOURCE)/tb.applied
 
 # STAGES
 # Each stage of either level is redone when its inputs' content changes, and writes its constraints beside its
@@ -92,7 +107,7 @@ $(eval $(call grade_stage,BANK,route,5_route,5_1_grt,$(GRADE_BANK_HOOKS) tools/t
 $(eval $(call stamp,$(GRADE_BANK_FLOW)/final.sha256,$(GRADE_BANK_RESULTS)/5_route.odb \
 	$(GRADE_BANK_RESULTS)/5_route.sdc $(GRADE_BANK_HOOKS) tools/tools.mk,$(BANK_SETTINGS)))
 $(GRADE_BANK_FLOW)/final.def: $(GRADE_BANK_FLOW)/final.sha256
-	rm -f $(GRADE_BANK_RESULTS)/6_* $(GRADE_BANK_FLOW)/final.*
+	rm -f $(GRADE_BANK_RESULTS)/6_* $(addprefix $(GRADE_BANK_FLOW)/final.,def gds v)
 	$(call flow,$(GRADE_BANK_CONFIG),$(GRADE_BANK_FLOW),$(GRADE_BANK_SYNTH)/synth.v,finish) \
 	  > $(GRADE_BANK_FLOW)/final.log 2>&1
 	cp $(GRADE_BANK_RESULTS)/6_final.gds $(GRADE_BANK_FLOW)/final.gds

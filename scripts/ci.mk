@@ -91,7 +91,7 @@ CI_CHECK_STEPS := $(filter-out $(CI_FLOW_STEPS) $(CI_BESIDE_FLOW) $(CI_LAYOUT_ST
 
 ci:
 	@mkdir -p $(CI_DIR)
-	-@$(MAKE) --no-print-directory eco1-source eco2-source
+	-@$(MAKE) --no-print-directory eco1-source eco2-source grade-source
 	@$(MAKE) --no-print-directory $(addprefix ci-,$(CI_BESIDE_FLOW)) > $(CI_DIR)/beside_flow.out 2>&1 & \
 	  beside=$$!; \
 	  $(MAKE) --no-print-directory ci-flow-grade > $(CI_DIR)/grade_flow.out 2>&1 & \
