@@ -11,3 +11,10 @@
 source $::env(GRADE_PRE_GLOBAL_ROUTE_TCL)
 set_input_delay {*}$outside -max [expr {390 - 28}] [get_ports ts_south*]
 set_input_delay {*}$outside -min -70 [get_ports ts_south*]
+
+# SLEW MARGIN ON GLOBAL ROUTES
+# The repair on global routes keeps every slew 10% under the limit (SLEW_MARGIN of release 1.3). In the grade two
+# timestamp nets of about 156 um, from station 2 in the spine's centre to the buffers before station 3 at the
+# north edge, then read 345 and 376 ps at the slow corner on the routed wires, against 320 ps (run R28). The repair
+# on global routes takes a margin of 30% in the grade.
+set ::env(SLEW_MARGIN) 30
