@@ -58,19 +58,19 @@ pce_top,timed_endpoints,14428
 pce_top,wire_length_um,397265
 pce_top_1500,bench_frame_cycles,1024
 pce_top_1500,bench_latency_cycles,15
-pce_top_1500,cell_area_um2,2524.95
+pce_top_1500,cell_area_um2,2520.97
 pce_top_1500,core_area_um2,202677
 pce_top_1500,die_area_um2,203699
 pce_top_1500,excepted_endpoints,76
 pce_top_1500,exceptions,7
-pce_top_1500,hold_slack_ns,0.001194
+pce_top_1500,hold_slack_ns,0.006865
 pce_top_1500,max_delays_ns,0.666
 pce_top_1500,period_ns,0.666
-pce_top_1500,power_mw,23.9714
-pce_top_1500,setup_slack_ns,-0.014056
+pce_top_1500,power_mw,515.943
+pce_top_1500,setup_slack_ns,0.003809
 pce_top_1500,synth_cells,9083
 pce_top_1500,timed_endpoints,14496
-pce_top_1500,wire_length_um,399236
+pce_top_1500,wire_length_um,400813
 pce_top_eco1,bench_frame_cycles,1024
 pce_top_eco1,bench_latency_cycles,15
 pce_top_eco1,cell_area_um2,2459.15
