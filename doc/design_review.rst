@@ -273,25 +273,28 @@ Design review
      - high
      - The plan gives the equation in this form. The flat timing prints each term of the worst
        ``ts_south`` path into station 1, and of the worst path from station 3 to ``ts_north``.
-     - The grade's routed reports of both stations, term by term, at SS and FF (run R27). No placed
-       report was taken flat: the first flat report is of the routed grade.
+     - The grade's routed reports of both stations, term by term, at SS and FF (runs R27 and R28).
+       No placed report was taken flat: every flat report is of the routed grade.
    * - G15-2
      - The top alone and the flat timing count from different references, so a station closed to
        0 ps in the top's view can still miss flat.
      - high
      - The ``ts_south`` chains' repair aims on global routes are set from the measured gaps between
-       global routes and flat timing (``flow/pce_top_1500/route_constraints.tcl``).
-     - Flat timing at SS and FF on the routed grade (run R27): setup holds, and hold on the
-       ``ts_south`` chains still misses by 22.0 ps at SS and 0.4 ps at FF. Open, in
-       ``signoff/pending``.
+       global routes and flat timing (``flow/pce_top_1500/route_constraints.tcl``). After routing,
+       the grade's repair gives each chain a floor for setup and for hold at both corners, the
+       hold floor at SS covering the 18 ps by which flat timing read that hold worse than the top's
+       view (``flow/pce_top_1500/eco.tcl``).
+     - Each chain read in the top's view and flat at SS and FF, in five trials (run R28): in the
+       kept build the worst chain reads setup +3.7 ps, hold +22.9 ps at SS and +6.8 ps at FF in
+       the top's view, and +9.6, +8.6 and +11.4 ps flat; the flat timing passes 148 of 148.
    * - G15-3
      - Port registers must stay within 30 ps of the mean clock arrival, so most of station 1's
        margin must come from its data path, not its clock.
      - high
      - The clock of station 1 is left where release 1.3's tree puts it, and the flat timing prints
        the worst port register's offset from the reference at each corner.
-     - Flat port register offsets of +16.0 ps at SS and -15.9 ps at FF (run R27), and sign-off's
-       clocks check on ``pce_top_1500``.
+     - Flat port register offsets of +16.0 ps at SS and -15.9 ps at FF (run R27), +16.4 ps and
+       -11.4 ps in the kept build (run R28), and sign-off's clocks check on ``pce_top_1500``.
    * - G15-4
      - Kept at 450 ps at 666 ps, ``est_valid`` would leave the bank 191 ps.
      - high
@@ -305,8 +308,9 @@ Design review
      - CI runs the grade's flow beside release 1.3's builds and leaves release 1.0 to 1.3's layout
        groups to the release run. ``make signoff`` writes each sign-off run's wall time and peak
        memory, and runs the grade's two runs beside release 1.0 to 1.3's.
-     - The grade's two recording runs' wall time and peak memory (run R27). A timed CI run and a
-       timed ``make signoff`` from a fresh clone are not yet run.
+     - The grade's two recording runs' wall time and peak memory (runs R27 and R28), and CI from a
+       fresh clone in 44 min 40 s (run R28). ``make signoff`` from a fresh clone was stopped after
+       its builds, which equalled runs R22, R24 and R25 (run R28); no whole release run is timed.
    * - G15-6
      - Spares set dont_touch before the clock tree stop the tree builder.
      - high
@@ -315,6 +319,8 @@ Design review
        (``flow/spares_before_tree.tcl``, ``flow/spares_after_tree.tcl``).
      - The spares check on both routed levels of the grade, and its bad inputs on both: a spare
        without dont_touch and a spare flop without a clock (``make grade-spares-selftest``, run R27).
+       The tree builder left spare flops on leaves of their own; the hook after the tree moves them
+       to functional leaves, and the check passes 13 of 13 at both levels (run R28).
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults they could show, DR-1 to

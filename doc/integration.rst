@@ -315,6 +315,38 @@ and V1 to V6 of the top; M8, M9 and V7 to V9, every cell and every clock wire ar
 1.2. The bank is unchanged. The top's table above counts the unused spares by cluster and kind
 after ECO 2, written by the spares check from the list of used spares.
 
+The 1,500 MHz grade (release 1.4)
+=================================
+
+Release 1.4 adds a second speed grade of the same function, ``pce_top_1500`` on eight copies of
+``pce_bank_1500``, for a part that runs ``clk`` at 666 ps. It is release 1.3's RTL (after ECO 1 and
+ECO 2) synthesized and laid out afresh at 666 ps (``make grade``, ``build/pce_1500``), so it takes the
+same place on the logic die:
+
+- Outline, ports, pin shapes, layers, places and order are those of the top after ECO 2. The grade's
+  floorplan places every signal pin from a table written from that top
+  (``flow/pce_top_1500/pins.txt``, ``make grade-pins``), and sign-off's ``[frozen]`` check of
+  ``pce_top_1500`` compares ports, pins, pin order and outline with it (run R28).
+- The supply is fed at the same bump points from the same list, and the bank outline, its pins and
+  the banks' places are release 1.3's.
+- The port delays at the block's edge are the same numbers in ps as in the table above, and
+  ``rst_n`` is bounded to 666 ps. Inside the block, ``est_valid`` is split 425 ps for the top and 216
+  ps for the bank (``doc/plan.rst``, *Period split of the 1,500 MHz grade*); the other bank budgets
+  are unchanged.
+- Both levels have release 1.2's 32 spare clusters each, placed before the clock tree, with every
+  spare flop on a clock leaf that a functional scan flop shares (run R28). The clusters' places
+  differ from release 1.3's, since the layout is new; the spares check writes each level's cluster
+  table to ``build/pce_1500/checks``, and no fix has used them.
+- The tightest ports are again ``ts_south`` into station 1 (run R28): in the top's own view setup
+  +3.7 ps at SS and hold +22.9 ps at SS and +6.8 ps at FF, and flat across both levels +9.6 ps,
+  +8.6 ps and +11.4 ps.
+
+``make handoff-grade`` gathers the grade's views in ``build/handoff_1500`` with the same files and
+manifest as release 1.3's hand-off, and ``make handoff-timing HANDOFF_RELEASE=1.4`` holds its plain
+SDC to the grade's sign-off runs. It came within 2.6 ps of sign-off at every level, mode and corner,
+32 of 32 (run R28); the largest differences are the top's at SS, where the plain SDC reads setup
+2.4 ps and hold 2.6 ps worse than sign-off.
+
 What rests on estimates
 =======================
 
