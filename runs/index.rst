@@ -290,9 +290,9 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 61.5 mW a bank, 23.97 mW top alone
    * - R28
-     - bf0e806 to e25e209
+     - bf0e806 to 85c7603
      - both, 1,500 MHz grade
-     - release 1.4 on a kept build: pins from ECO 2's top, the grade's repair of the ts_south chains after routing, spare flops on functional leaves, the grade's bench patch; whole recording runs SIGNOFF PASS on both levels with signoff/pending empty; CI 47 of 47 from a fresh clone of bf0e806 in 44 min 40 s
+     - release 1.4 on a kept build: pins from ECO 2's top, the grade's repair of the ts_south chains after routing, spare flops on functional leaves, the grade's bench patch; whole recording runs SIGNOFF PASS on both levels with signoff/pending empty; CI 47 of 47 from a fresh clone of 85c7603 in 34 min 54 s, its grade files equal to the kept build's by SHA-256
      - bank +4.8, top +3.8; flat +9.6 (station 1)
      - 0
      - bank +9.6, top +6.9; flat +8.6 SS, +11.4 FF (station 1)

@@ -2,8 +2,8 @@
 R28: the 1,500 MHz grade's top closed: pins, station 1, spares
 ===============================================================
 
-This record is of commits bf0e806 to e25e209 on a kept build folder, of a CI run from a fresh
-clone of bf0e806, of a release run from a fresh clone of 62826d5 that was stopped after its
+This record is of commits bf0e806 to 85c7603 on a kept build folder, of CI runs from fresh clones
+of bf0e806 and 85c7603, of a release run from a fresh clone of 62826d5 that was stopped after its
 builds, of the whole recording sign-off runs of both grade levels, and of the project's scripts
 on both levels. Release 1.0 to 1.3 are unchanged.
 
@@ -176,3 +176,27 @@ same copies as before with the new hand-off script.
 
 Pictures: ``runs/pce_bank_1500_route.png`` and ``runs/pce_top_1500_route.png``, drawn again from
 the kept build.
+
+Rebuild from a fresh clone
+==========================
+
+CI from a fresh clone of 85c7603 (the commit after the records' figures; it changes only
+documents, run records and ``signoff/pending`` against e25e209) passed 47 of 47 steps in 2,094 s
+(34 min 54 s), 5.8 GB peak memory, with ``signoff/pending`` empty, among them the grade's layout
+groups (placement, macros, grid, routing, slack and ``[frozen]`` of both levels) and the grade's
+checks. Its build of the grade gave, by SHA-256, the same files as the kept build that the
+recording runs judged:
+
+==============================================  =================
+file                                            SHA-256, first 16
+==============================================  =================
+``build/pce_1500/flow/pce_bank/final.def``      61b770a2eabab281
+``build/pce_1500/flow/pce_bank/final.v``        46481e9a09c1d9bc
+``build/pce_1500/views/pce_bank/pce_bank.lef``  fe456f4b7d9cbe08
+``build/pce_1500/flow/pce_top/final.def``       bcd212cb428c258b
+``build/pce_1500/flow/pce_top/final.v``         814f62cdc55d78ac
+``build/pce_1500/views/pce_top/pce_top.lef``    4dc63945c7e7281e
+==============================================  =================
+
+The GDS files carry dates and are not compared. The grade bank's LEF equals that of the bank after
+spares (run R24), as the outline and pins are release 1.3's.
