@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer with asynchronous assertion into its first stage and an output that changes only at clock edges.
 module pce_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -10,11 +10,15 @@ module pce_reset_sync (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta_n <= 1'b0;
-      reset_n <= 1'b0;
     end else begin
       meta_n <= 1'b1;
-      reset_n <= meta_n;
     end
+  end
+
+  // The output is a plain register, so that every synchronous reset behind it, the port registers' among them,
+  // sees a fall of rst_n at one clock edge.
+  always_ff @(posedge clk) begin
+    reset_n <= meta_n;
   end
 
 endmodule

@@ -99,9 +99,32 @@ module pce_shifter
   // ISSUE
   // Segment s leaves when segment s + 1 of its row arrives, the last segment of a row one cycle after its own
   // arrival. A new frame drops a segment still waiting from a frame that ended short.
-  assign issue_valid = pending && (pending_seg == 2'(ROW_SEGMENTS - 1) || (seg_valid && !seg_start));
+  logic last_ready;
+  logic next_arrives;
+
+  assign next_arrives = seg_valid && !seg_start;
+  assign issue_valid = pending && ((pending_seg == 2'(ROW_SEGMENTS - 1) && (last_ready || seg_valid)) || next_arrives);
   assign issue_row = pending_row;
   assign issue_seg = pending_seg;
+
+  // A bank with fewer than eight lanes takes a segment over several beats, and segment 2 has always left in the
+  // cycle in which the last segment arrived. The last segment therefore waits one more cycle, or its beats would
+  // overlap those of segment 2. A word that arrives meanwhile sends it at once.
+  if (LANE_BEATS == 1) begin : g_last_now
+    assign last_ready = 1'b1;
+  end else begin : g_last_wait
+    logic last_arrived;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        last_arrived <= 1'b0;
+      end else begin
+        last_arrived <= seg_valid && seg_index[1:0] == 2'(ROW_SEGMENTS - 1);
+      end
+    end
+
+    assign last_ready = !last_arrived;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
