@@ -50,6 +50,9 @@ Idle cycles (``in_valid`` = 0) may come anywhere, inside rows too. The block acc
 every cycle, so a frame takes 1,024 cycles when its segments come back to back, and each packet
 takes one more cycle between frames.
 
+The figures of this note are for ``LANES`` = 8, the size that is built. At ``LANES`` = 4 every
+other input cycle must be empty, packets included, so a frame takes at least 2,048 cycles.
+
 The frame count n is the number of frames started since reset or the last clear. A frame that
 starts gets the index f = n (16 bits, wrapping), and n then increments. A frame with
 f mod 16 = 15 is a block-end frame.
@@ -102,6 +105,10 @@ m + 14. With no idle cycles every word is therefore at edge n + 15, for every ba
 delays only the word of the segment before it, and a response never meets an estimate word,
 because every output slot belongs to one input word.
 
+At ``LANES`` = 4 a response is at edge n + 16, the word of segment s < 3 at m + 15 and the word of
+segment 3 at n + 17. With the empty cycle that every segment needs, the word of segment s < 3 is
+then at n + 17 too.
+
 Packets
 =======
 
@@ -123,7 +130,8 @@ Registers
 =========
 
 Registers are 16 bits wide with 8-bit addresses. A read returns the value after all earlier
-packets, so a write followed by a read returns the new value even in consecutive words. CAP and
+input words, segments included, so a write followed by a read returns the new value even in
+consecutive words. CAP and
 THRESHOLD reach the banks at the next frame start, which latches them for the whole frame.
 
 =======  ===========  ======  =======  ==============================================================
@@ -140,7 +148,8 @@ address  name         access  reset    meaning
 0x03     ERRORS       R/W1C   0        sticky error flags (below). Writing 1 to a bit clears it.
                                        Bits [15:6] read 0. Bit 5 was added in release 1.3 by
                                        ECO 2.
-0x04     FRAME_COUNT  RO      0        frame count n
+0x04     FRAME_COUNT  RO      0        frame count n. A clear, whatever its cause, takes effect
+                                       when the next frame starts.
 0x05     SHIFT        RO      0        {2'b0, dy, dx} for the next frame, as the last SHIFT packet
                                        set them
 0x06     DROPPED      R/WC    0        number of dropped input words (below). A write between
@@ -170,8 +179,9 @@ bit  name           set when
 ===  =============  ===========================================================================
 
 Every flag is raised by one input word, and flags are set and cleared in input order. A W1C
-write clears the flags raised by earlier words and leaves a flag raised by a later word set,
-also when the event and the write reach the register in the same cycle.
+write clears the flags raised by earlier words and leaves a flag raised by a later word set. An
+event and a write never reach the register in the same cycle, because each cycle decodes exactly
+one input word, and a word that writes ERRORS raises no flag.
 
 Dropped words
 =============
@@ -204,8 +214,9 @@ Malformed frames and packets
 - A frame that starts as after a clear has the row-valid map cleared, so every pixel starts from
   an empty state, and gets f = 0. dx, dy, CAP, THRESHOLD, ERRORS and DROPPED are unchanged, and
   a pending CLEAR request is consumed.
-- After a frame that ends short, the number and content of the output words up to the next
-  ``est_sof`` are unspecified. Everything from that ``est_sof`` on is specified.
+- After a frame that ends short, the number and content of the output words from the edge of the
+  early ``in_sof`` up to the ``est_sof`` word of the frame that it starts are unspecified, and
+  ``est_sof`` may be 1 among them. Everything from that word on is specified.
 
 Where requests meet
 ===================
@@ -235,10 +246,11 @@ Where requests meet
      - The rows shared by both frames build on the previous frame's result, so no update is lost.
        This also holds for the first two frames after reset or a clear.
    * - CAP lowered below a window's length
-     - The window stops growing and restarts at its next block end, empty if that block had an
-       uncovered frame.
+     - The window grows in at most one more covered frame, then stops, and restarts as the block
+       at its next block end.
    * - Error event and a W1C write of that flag
-     - Input order decides, as above. In the same cycle the event wins and the flag stays 1.
+     - Input order decides, as above. They never reach the register in the same cycle, because
+       each cycle decodes exactly one input word, and a word that writes ERRORS raises no flag.
    * - Dropped word and a write that clears DROPPED
      - Input order decides, as above. They never reach the register in the same cycle, because
        each cycle decodes exactly one input word, and a word that clears DROPPED is not dropped.
@@ -250,9 +262,13 @@ Reset
 
 The block has one clock domain, and ``rst_n`` resets all of it except the timestamp stations.
 
-- ``rst_n`` is asserted asynchronously and must stay low across at least one rising edge. From
-  the first rising edge after it falls, ``est_valid`` is 0 and no input word is accepted. Words
-  in flight are lost, and the frame in progress is abandoned.
+- ``rst_n`` is asserted asynchronously and must stay low across at least one rising edge. With
+  E the first rising edge after it falls, the input word sampled at E is still taken in and is
+  lost with the rest of the traffic, and no input word is accepted from E + 1 on. A receiver
+  samples ``est_valid`` = 0 from edge E + 2 on, and every word that it samples before, at E and
+  E + 1 among them, is whole. Where ``rst_n`` falls within the synchronizer's setup and hold
+  window at E, these edges may each come one cycle later. Words in flight are lost, and the frame
+  in progress is abandoned.
 - In reset every register takes its reset value, the row-valid map is cleared, the frame count
   is 0, dx = dy = 0, and the block is between frames.
 - ``rst_n`` is released through a two-flop synchronizer. If it rises between edges E0 and E1,

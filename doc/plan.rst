@@ -83,10 +83,12 @@ rate halves. The bank holds no bank number. Everything that differs between copi
 ports.
 
 We set ``LANES`` = 8 after the first synthesis (run R01). It is the only size that keeps one frame
-per 1,024 cycles. At 4 lanes a frame takes 2,048 cycles and the bank latency grows to 6, which
-puts the top at exactly the 16-cycle limit. Both sizes stay well below the specification's 36,000
-cells (21,046 at 8 lanes, 12,594 at 4 by the synthesis tool's count with the SRAMs, run R01), so the
-cell count does not decide it.
+per 1,024 cycles. At 4 lanes a frame takes 2,048 cycles and the bank latency grows to 6. The last
+segment of a row then waits one cycle more in the shifter, so that its two beats follow those of
+segment 2, and with the empty input cycle that every segment needs, a word leaves 17 cycles after
+its segment, one over the specification's limit of 16, which the built size of 8 lanes meets. Both
+sizes stay well below the specification's 36,000 cells (21,046 at 8 lanes, 12,594 at 4 by the synthesis tool's
+count with the SRAMs, run R01), so the cell count does not decide it.
 
 State word
 ----------
