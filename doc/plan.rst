@@ -229,8 +229,11 @@ Clocks, resets and modes
   buffers alone (run R08). Port registers lie within 35 ps of the mean clock arrival at each
   level (7.1 ps in the bank, 8.0 ps at the top, runs R05 and R14).
 - ``rst_n`` is asynchronous and active low at the top. It is synchronized behind
-  ``pce_reset_sync`` (two flops, asserted at once, released on the second edge) and then
-  distributed as a synchronous reset, pipelined through the stations. Each bank's reset ends at
+  ``pce_reset_sync`` and then distributed as a synchronous reset, pipelined through the stations.
+  Only the synchronizer's first flop is cleared by ``rst_n`` itself. Its second flop is a plain
+  register, so the fall reaches every synchronous reset behind it at a clock edge, the port
+  registers' among them, and all flags of an output word change at the same edge. The release
+  takes two edges, as before, and the assertion one. Each bank's reset ends at
   least two cycles before the top can send it a read command. No port accepts a transfer in
   reset. Every other register has a synchronous reset or none, because ASAP7's scan flops have
   no asynchronous reset. The design has one clock domain, so a reset always resets all of it,
