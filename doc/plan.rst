@@ -86,9 +86,9 @@ We set ``LANES`` = 8 after the first synthesis (run R01). It is the only size th
 per 1,024 cycles. At 4 lanes a frame takes 2,048 cycles and the bank latency grows to 6. The last
 segment of a row then waits one cycle more in the shifter, so that its two beats follow those of
 segment 2, and with the empty input cycle that every segment needs, a word leaves 17 cycles after
-its segment, one over the specification's limit of 16, which the built size of 8 lanes meets. Both
-sizes stay well below the specification's 36,000 cells (21,046 at 8 lanes, 12,594 at 4 by the synthesis tool's
-count with the SRAMs, run R01), so the cell count does not decide it.
+its segment, one over the specification's limit of 16, which the built size of 8 lanes meets.
+Both sizes stay well below the specification's 36,000 cells (21,046 at 8 lanes, 12,594 at 4 by
+the synthesis tool's count with the SRAMs, run R01), so the cell count does not decide it.
 
 State word
 ----------
@@ -98,14 +98,14 @@ field         bits      meaning
 ============  ========  =========================================================
 C             [8:0]     photons in the window
 L             [17:9]    frames in the window, up to the cap (at most 511)
-k             [22:18]   photons in the current 16-frame block (0 to 16), with an
-                        imputed photon for each uncovered frame that takes one
+k             [22:18]   photons in the current 16-frame block (0 to 16), or 31
+                        when the block had an uncovered frame
 sat           [23]      the window reached the cap and has stopped accumulating
 ============  ========  =========================================================
 
-Every state written must keep k at most 16, C at most L, and L at most 511. The bank asserts
-these invariants in simulation, except from the first cycle of scan shift until the reset that
-must follow it, since the lanes then compute from stale read data.
+Every state written must keep k at most 16 (or exactly 31), C at most L, and L at most 511. The bank
+asserts these invariants in simulation, except from the first cycle of scan shift until the reset
+that must follow it, since the lanes then compute from stale read data.
 
 Memory organization
 -------------------
@@ -152,9 +152,9 @@ in units of 1/512.
 
 1. Update.
 
-   - Covered: k' = k + p. If sat is clear, C' = C + p and L' = L + 1, else C' = C and L' = L.
-   - Uncovered: k' = k + i, C' = C, L' = L. The imputed bit i is 1 when 16 C > (2q + 1) L, with
-     q = (t + f) mod 8 the pixel's report phase, and 0 otherwise.
+   - Covered: k' = 31 if k = 31, else k + p. If sat is clear, C' = C + p and L' = L + 1, else
+     C' = C and L' = L.
+   - Uncovered: k' = 31, C' = C, L' = L.
    - In both cases sat' = (L' >= cap).
 
 2. Report, if the pixel's bank reports this segment. E is taken from C' and L', after this frame's
@@ -163,7 +163,10 @@ in units of 1/512.
 
 3. Block end, on frames with f mod 16 = 15, in this order.
 
-   - If L' > cap, the window restarts as the block (C = k', L = 16, k = 0, sat = (16 >= cap)).
+   - If L' > cap, the window restarts. With k' = 31 it restarts empty (C = 0, L = 0, k = 0,
+     sat = 0), otherwise as the block (C = k', L = 16, k = 0, sat = (16 >= cap)).
+   - Else, if k' = 31, the test is skipped. A window at the cap (sat' = 1) is halved, C = C' div 2,
+     L = L' div 2, k = 0 and sat = 0. Otherwise C', L' and sat' are kept and k = 0.
    - Else LLR = T[k'] + 16 (LN[L'] - LN[L' - C']) - k' (LN[C'] - LN[L' - C']). If LLR exceeds
      the threshold (a signed compare, the threshold taken as non-negative), the window restarts
      as the block (C = k', L = 16, k = 0, sat = (16 >= cap)). Otherwise C', L' and sat' are kept
@@ -187,15 +190,18 @@ LLR = 0. A frozen dark window (C = 0, L = 511) that meets one photon in a block 
 well below the threshold's reset value of 4096 (8.0), where a large negative ln 0 would restart
 every such window.
 
-An uncovered frame has no photon bit, so the block takes an imputed one at the window's own rate.
-For a fixed pixel q steps by one each frame, so over eight frames the thresholds (2q + 1)/16 each
-come once and the imputed bits count 8 C/L, rounded to the nearest integer. The covered frames carry
-any change of light, and a block with no covered frame imputes close to the window's own count, so
-its LLR stays near 0. Without this a pixel at the edge of a jittering shift, uncovered in some frame
-of every block, would never be tested, and its window would stay fixed once it reached the cap. With
-a one-pixel dither at CAP = 32, a dark window (C = 0, L = 32) that turns bright meets k' = 8 from
-its eight covered frames, LLR = T[8] - 8 (LN[0] - LN[32]) = 11,354, and restarts at the first block
-end after the change.
+A block with an uncovered frame is not tested, because k then counts the photons of an unknown
+number of frames, and the 24 bits of state hold no count of covered frames. A pixel at the edge of a
+jittering shift is uncovered in some frame of every block, so its window is never tested. Without
+the halving such a window would stay fixed once it reached the cap, whatever the light did. Halved
+at the cap, it keeps its rate, grows again from its covered frames and is halved again when it
+reaches the cap, so the old light's weight halves each time. With a one-pixel dither at CAP = 32
+(eight covered frames a block), a dark window (C = 0, L = 32) that turns bright is halved at the
+first block end, reads C/L = 8/24 at the second and 30/32 at the ninth. At CAP = 511 each halving
+takes 32 blocks, so the estimate of such a pixel follows a change over a few thousand frames, where
+a covered pixel's window restarts at the first block end with enough covered frames. A pixel that is
+out of view for a whole block at the cap loses half its window once, and keeps the rest until it is
+covered again.
 
 Top level
 =========

@@ -17,7 +17,6 @@ module pce_bank
   input  logic seg_sof,
   input  logic seg_blk_end,
   input  logic seg_report,
-  input  logic [2:0] seg_phase,
   input  logic [COUNT_BITS-1:0] cfg_cap,
   input  logic [REG_BITS-1:0] cfg_threshold,
   output logic est_valid,
@@ -46,7 +45,6 @@ module pce_bank
   logic frame_start;
   logic block_end;
   logic report;
-  logic [2:0] phase;
   logic [COUNT_BITS-1:0] cap_port;
   logic [REG_BITS-1:0] threshold_port;
 
@@ -73,7 +71,6 @@ module pce_bank
     frame_start <= seg_sof;
     block_end <= seg_blk_end;
     report <= seg_report;
-    phase <= seg_phase;
     cap_port <= cfg_cap;
     threshold_port <= cfg_threshold;
   end
@@ -110,7 +107,6 @@ module pce_bank
     logic [ROW_SEGMENTS-1:0] select;
     logic [PIXELS-1:0] pixels;
     logic [PIXELS-1:0] covered;
-    logic [2:0] phase;
   } feed_t;
 
   logic feed_read;
@@ -147,8 +143,7 @@ module pce_bank
     row_valid: row_valid,
     select: feed_select,
     pixels: pixel_bits,
-    covered: pixel_covered,
-    phase: phase
+    covered: pixel_covered
   };
 
   // With fewer than eight lanes each lane takes its pixels over several beats, and the segment context is
@@ -182,16 +177,9 @@ module pce_bank
   logic [STATE_BITS-1:0] lane_state [LANES];
   logic [LANES-1:0] lane_pixel;
   logic [LANES-1:0] lane_covered;
-  logic [2:0] lane_phase;
 
   // A row whose row-valid bit is clear reads as zeros, ahead of any newer state.
   always_comb begin
-    lane_phase = '0;
-    for (int b = 0; b < BEATS; b++) begin
-      if (active[b]) begin
-        lane_phase = lane_phase | feed[b].phase;
-      end
-    end
     for (int j = 0; j < LANES; j++) begin
       lane_state[j] = '0;
       lane_pixel[j] = 1'b0;
@@ -326,7 +314,6 @@ module pce_bank
       .state(lane_state[j]),
       .pixel(lane_pixel[j]),
       .covered(lane_covered[j]),
-      .phase(lane_phase),
       .cap(frame_cap),
       .threshold(frame_threshold),
       .block_end(test_block_end),
@@ -364,7 +351,8 @@ module pce_bank
     assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1 || scan_en !== 1'b0 || shift_seen)
       result_write |-> lane_next[j][COUNT_BITS-1:0] <= lane_next[j][2*COUNT_BITS-1:COUNT_BITS]);
     assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1 || scan_en !== 1'b0 || shift_seen)
-      result_write |-> lane_next[j][STATE_BITS-2 -: BLOCK_BITS] <= BLOCK_BITS'(BLOCK_FRAMES));
+      result_write |-> lane_next[j][STATE_BITS-2 -: BLOCK_BITS] <= BLOCK_BITS'(BLOCK_FRAMES)
+                       || lane_next[j][STATE_BITS-2 -: BLOCK_BITS] == BLOCK_BITS'(BLOCK_UNCOVERED));
   end
 
   // TRIPLES

@@ -8,7 +8,6 @@ module pce_lane
   input  logic [STATE_BITS-1:0] state,
   input  logic pixel,
   input  logic covered,
-  input  logic [2:0] phase,                 // (t + f) mod 8 of the pixel's segment
 
   // LOOK-UP STAGE
   input  logic [COUNT_BITS-1:0] cap,
@@ -27,6 +26,7 @@ module pce_lane
   localparam int LOG_BITS = 13;
   localparam int TERM_BITS = 14;
   localparam int MARGIN_BITS = 19;
+  localparam logic [BLOCK_BITS-1:0] UNCOVERED = BLOCK_BITS'(BLOCK_UNCOVERED);
   localparam logic [COUNT_BITS-1:0] RESTART_LENGTH = COUNT_BITS'(BLOCK_FRAMES);
 
   // STATE FIELDS
@@ -42,19 +42,6 @@ module pce_lane
   assign saturated = state[STATE_BITS-1];
   assign grow = covered & !saturated;
 
-  // IMPUTED PHOTON
-  // An uncovered frame adds a photon to the block when C / L exceeds (2 phase + 1) / 16. Over eight frames the
-  // phase takes every value once, so the block's uncovered frames follow the window's own rate.
-  logic [3:0] rate_step;
-  logic [COUNT_BITS+3:0] scaled_count;
-  logic [COUNT_BITS+3:0] scaled_length;
-  logic imputed;
-
-  assign rate_step = {phase, 1'b1};
-  assign scaled_count = {count, 4'b0000};
-  assign scaled_length = length * rate_step;
-  assign imputed = scaled_count > scaled_length;
-
   // UPDATE
   logic [COUNT_BITS-1:0] count_1;
   logic [COUNT_BITS-1:0] length_1;
@@ -65,7 +52,11 @@ module pce_lane
     count_1 <= count + COUNT_BITS'(grow & pixel);
     length_1 <= length + COUNT_BITS'(grow);
     gap_1 <= length - count + COUNT_BITS'(grow & !pixel);
-    block_1 <= block + BLOCK_BITS'(covered ? pixel : imputed);
+    if (!covered || block == UNCOVERED) begin
+      block_1 <= UNCOVERED;
+    end else begin
+      block_1 <= block + BLOCK_BITS'(pixel);
+    end
   end
 
   // LOOK-UPS
@@ -123,11 +114,13 @@ module pce_lane
   // The margin is LLR - threshold - 1, so a margin of zero or more means LLR > threshold.
   logic signed [MARGIN_BITS-1:0] weighted_odds;
   logic signed [MARGIN_BITS-1:0] margin;
+  logic skip;
   logic restart;
 
   assign weighted_odds = $signed({1'b0, block_2}) * log_odds_2;
   assign margin = bias_2 + $signed(MARGIN_BITS'({estimate_2, 4'b0000})) - weighted_odds;
-  assign restart = block_end && (over_cap_2 || !margin[MARGIN_BITS-1]);
+  assign skip = block_2 == UNCOVERED;
+  assign restart = block_end && (over_cap_2 || (!skip && !margin[MARGIN_BITS-1]));
 
   // RESULT REGISTERS
   // The restart is decided here and applied in the result cycle, which leaves the test stage the whole
@@ -155,9 +148,15 @@ module pce_lane
   end
 
   // NEXT STATE
+  // A window at the cap whose block had an uncovered frame is never tested, so it is halved instead, keeping its
+  // rate. It then grows again from the covered frames, and its estimate follows a change of light.
   always_comb begin
-    if (restart_3) begin
+    if (restart_3 && block_3 == UNCOVERED) begin
+      next_state = '0;
+    end else if (restart_3) begin
       next_state = {restart_saturated, BLOCK_BITS'(0), RESTART_LENGTH, COUNT_BITS'(block_3)};
+    end else if (result_block_end && block_3 == UNCOVERED && saturated_3) begin
+      next_state = {1'b0, BLOCK_BITS'(0), length_3 >> 1, count_3 >> 1};
     end else if (result_block_end) begin
       next_state = {saturated_3, BLOCK_BITS'(0), length_3, count_3};
     end else begin

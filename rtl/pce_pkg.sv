@@ -23,6 +23,7 @@ package pce_pkg;
   localparam int COUNT_BITS = 9;
   localparam int BLOCK_BITS = 5;
   localparam int STATE_BITS = 24;
+  localparam int BLOCK_UNCOVERED = 31;
 
   // ESTIMATE WORD
   localparam int EST_BITS = 12;

@@ -295,7 +295,6 @@ module pce_top
       .seg_sof(beat_sof[COLUMN+1]),
       .seg_blk_end(beat_blk_end[COLUMN+1]),
       .seg_report(report[b]),
-      .seg_phase(beat_report[COLUMN+1]),
       .cfg_cap(cap[COLUMN+1]),
       .cfg_threshold(threshold[COLUMN+1]),
       .est_valid(bank_est_valid[b]),
