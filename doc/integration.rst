@@ -105,8 +105,7 @@ holds an output after it.
      - min (ps)
    * - ``seg_*``
      - ``seg_valid``, ``seg_pix[7:0]``, ``seg_cov[7:0]``, ``seg_row_valid``, ``seg_sof``,
-       ``seg_blk_end``, ``seg_report``, ``seg_phase[2:0]``, ``seg_rd``, ``seg_rd_row[7:0]``,
-       ``seg_rd_seg[1:0]``
+       ``seg_blk_end``, ``seg_report``, ``seg_rd``, ``seg_rd_row[7:0]``, ``seg_rd_seg[1:0]``
      - input
      - func, shift
      - 450

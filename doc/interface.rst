@@ -320,8 +320,6 @@ seg_sof           in   1      first segment of a frame, latches ``cfg_cap`` and
                               ``cfg_threshold``
 seg_blk_end       in   1      this frame is a block-end frame
 seg_report        in   1      this bank reports this segment
-seg_phase         in   3      report phase q = (t + f) mod 8 of the segment, for the imputed
-                              bits of uncovered pixels
 cfg_cap           in   9      cap, 16 to 511
 cfg_threshold     in   16     threshold
 est_valid         out  1      exactly 5 cycles after ``seg_valid`` with ``seg_report`` = 1,

@@ -313,7 +313,7 @@ its symmetric M6 straps and keeps its own rows 2 um clear of the banks.
   beside the memory column that holds most of its bits (lanes 0 to 2 by column 0, 3 and 4 by
   column 1, 5 to 7 by column 2). The floorplan gives the lanes, the control and the port registers
   no region, and the placer places them from their nets and the pins.
-- All signal pins (67 inputs, 173 outputs) lie on the spine edge on M5, in lane order, with the
+- All signal pins (64 inputs, 173 outputs) lie on the spine edge on M5, in lane order, with the
   shared control, configuration, clock and scan pins between lanes 3 and 4. An output register
   then sits near its lane, and each station's bit slice sits above its pins. A mirrored copy keeps
   the same x positions.
