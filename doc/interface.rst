@@ -246,8 +246,8 @@ Where requests meet
      - The rows shared by both frames build on the previous frame's result, so no update is lost.
        This also holds for the first two frames after reset or a clear.
    * - CAP lowered below a window's length
-     - The window grows in at most one more covered frame, then stops, and restarts as the block
-       at its next block end.
+     - The window grows in at most one more covered frame, then stops, and restarts at its next
+       block end, empty if that block had an uncovered frame.
    * - Error event and a W1C write of that flag
      - Input order decides, as above. They never reach the register in the same cycle, because
        each cycle decodes exactly one input word, and a word that writes ERRORS raises no flag.
