@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .PHONY: all bank top synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank \
 	abstract-bank-place equiv-bank synth-top floorplan-top place-top equiv-top pictures clean FORCE
 
-all: handoff pictures
+all: handoff release-pictures
 
 RTL := rtl/pce_pkg.sv $(filter-out rtl/pce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -357,7 +357,7 @@ $(EQUIV)/pce_top/passed: $(EQUIV)/pce_top.sha256
 	touch $@
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(PICTURES)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(PICTURES) $(BUILD)/release
 
 # CHECKS, SIMULATIONS AND CONTINUOUS INTEGRATION
 include eco/eco1.mk
@@ -366,9 +366,10 @@ include eco/spares.mk
 include scripts/spares_checks.mk
 include eco/eco2.mk
 include scripts/eco2_checks.mk
-include flow/pce_1500.mk
-include scripts/grade_checks.mk
+include flow/release.mk
+include scripts/release_checks.mk
 include scripts/checks.mk
+include scripts/reset_check.mk
 include tests/sim.mk
 include scripts/ci.mk
 include scripts/flat.mk

@@ -119,4 +119,4 @@ if {!$spare_cells || !$spare_nets} {
 }
 puts "Spares kept from repair: $spare_cells cells, $spare_nets tie nets"
 
-source $::env(GRADE_POST_CTS_TCL)
+source $::env(RELEASE_POST_CTS_TCL)

@@ -18,4 +18,4 @@ foreach net $::tie_nets {
 }
 puts "Spares before the clock tree: [llength $::spares] cells, [llength $::spare_flops] flops,\
     $kept cells and [llength $::tie_nets] tie nets kept from the tree builder"
-source $::env(GRADE_PRE_CTS_TCL)
+source $::env(RELEASE_PRE_CTS_TCL)

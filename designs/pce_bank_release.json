@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.666,
-      "target_ns": 0.666
+      "period_ns": 0.709,
+      "target_ns": 0.709
     }
   ],
   "reset": {
@@ -37,8 +37,8 @@
       "build/eco2/source/rtl/pce_output.sv",
       "build/eco2/source/rtl/pce_ts_station.sv",
       "build/eco2/source/rtl/pce_top.sv",
-      "build/pce_1500/source/tb/pce_model.sv",
-      "build/pce_1500/source/tb/pce_tb.sv"
+      "build/eco2/source/tb/pce_model.sv",
+      "build/eco2/source/tb/pce_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -60,15 +60,15 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/pce_1500/source/tb/pce_model.sv",
+  "model": "build/eco2/source/tb/pce_model.sv",
   "macros": [
     "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/pce_bank_1500/config.mk",
+    "config": "flow/pce_bank_release/config.mk",
     "sdc": [
-      "constraints/pce_bank_1500_func.sdc"
+      "constraints/pce_bank_func.sdc"
     ]
   },
   "goal": {

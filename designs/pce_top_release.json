@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.666,
-      "target_ns": 0.666
+      "period_ns": 0.709,
+      "target_ns": 0.709
     }
   ],
   "reset": {
@@ -37,8 +37,8 @@
   "bench": {
     "top": "pce_tb",
     "files": [
-      "build/pce_1500/source/tb/pce_model.sv",
-      "build/pce_1500/source/tb/pce_tb.sv"
+      "build/eco2/source/tb/pce_model.sv",
+      "build/eco2/source/tb/pce_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -59,16 +59,16 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/pce_1500/source/tb/pce_model.sv",
+  "model": "build/eco2/source/tb/pce_model.sv",
   "macros": [
     "fakeram_256x64",
     "pce_bank"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/pce_top_1500/config.mk",
+    "config": "flow/pce_top_release/config.mk",
     "sdc": [
-      "constraints/pce_top_1500_func.sdc"
+      "constraints/pce_top_func.sdc"
     ]
   },
   "goal": {

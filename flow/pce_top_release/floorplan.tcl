@@ -1,12 +1,12 @@
-# FLOORPLAN OF THE GRADE'S TOP
-# Release 1.3's floorplan, with every signal pin where the top after ECO 2 has it, so that the grade takes release
-# 1.3's place on the logic die. Release 1.3's pin placer orders the frame, estimate and scan pins by the netlist,
-# which here is the grade's own; for the span of release 1.3's script it is replaced by the pin table
+# FLOORPLAN OF THE RELEASE'S TOP
+# Release 1.0's floorplan, with every signal pin where the top after ECO 2 has it, so that release 1.5 takes
+# release 1.3's place on the logic die. Release 1.0's pin placer orders the frame, estimate and scan pins by the
+# netlist, which here is the release's own; for the span of release 1.0's script it is replaced by the pin table
 # (pins.txt), so that what the script derives from the pins, the reset synchronizer's fence, follows the copied
 # rst_n pin.
-proc grade_pins_from_table {args} {
+proc pins_from_table {args} {
     set placed 0
-    set handle [open $::env(GRADE_PIN_TABLE)]
+    set handle [open $::env(RELEASE_PIN_TABLE)]
     while {[gets $handle line] >= 0} {
         if {$line eq "" || [string index $line 0] eq "#"} {
             continue
@@ -32,11 +32,11 @@ proc grade_pins_from_table {args} {
     puts "Pins: $placed signal pins placed from the table"
 }
 
-rename place_pins release_place_pins
-rename grade_pins_from_table place_pins
+rename place_pins pin_placer
+rename pins_from_table place_pins
 try {
-    source $::env(GRADE_RELEASE_FLOORPLAN)
+    source $::env(RELEASE_FLOORPLAN)
 } finally {
     rename place_pins ""
-    rename release_place_pins place_pins
+    rename pin_placer place_pins
 }

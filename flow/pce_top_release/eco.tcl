@@ -1,11 +1,11 @@
-# THE GRADE'S REPAIR AFTER ROUTING
+# REPAIR AFTER ROUTING
 # The ts_south inputs reach station 1 through chains of hold and input buffers, one chain a bit, and each chain
 # must meet three checks: setup at the slow corner, hold at the slow corner and hold at the fast corner. Release
-# 1.3's repair (flow/pce_top/eco.tcl) takes one hold floor for both corners, judged in the top's own view. In the
-# grade that left flat hold at the slow corner 13.9 ps short (run R28): the flat timing counts the ports from a
-# bank register, whose early arrival takes the 5% derate over the bank's own tree, and it read station 1's hold
-# at the slow corner about 19.4 ps worse than the top's view, hold at the fast corner about 0.3 ps worse, and setup
-# 4 to 15 ps better. Each chain therefore gets a floor for each check, in the top's view:
+# 1.0's repair (flow/pce_top/eco.tcl) takes one hold floor for both corners, judged in the top's own view. In the
+# 1,500 MHz top of release 1.4 that left flat hold at the slow corner 13.9 ps short (run R28): the flat timing
+# counts the ports from a bank register, whose early arrival takes the 5% derate over the bank's own tree, and it
+# read station 1's hold at the slow corner about 19.4 ps worse than the top's view, hold at the fast corner about
+# 0.3 ps worse, and setup 4 to 15 ps better. Each chain therefore gets a floor for each check, in the top's view:
 #   setup, slow corner   1.5 ps   the top's view in a session of one corner read 0.2 to 0.5 ps worse than here
 #   hold, slow corner   20.5 ps   19.4 ps for the flat timing's reference, 1.1 ps of margin
 #   hold, fast corner    3.5 ps

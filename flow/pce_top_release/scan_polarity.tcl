@@ -1,9 +1,9 @@
 # SCAN POLARITY
-# Release 1.3's stitch gives each chain an even share of the top's flops, so that every chain ends uninverted.
-# The grade's synthesis has an odd number of top flops, since ECO 1's and ECO 2's registers are in it from the
-# start, so one chain takes an odd share and inverts. That chain's port buffer becomes an inverter of the same
-# drive and place.
-source $::env(GRADE_POST_GLOBAL_PLACE_TCL)
+# Release 1.0's stitch gives each chain an even share of the top's flops, so that every chain ends uninverted.
+# The release's synthesis can have an odd number of top flops, since ECO 1's and ECO 2's registers are in it from
+# the start, so one chain then takes an odd share and inverts. That chain's port buffer becomes an inverter of the
+# same drive and place.
+source $::env(RELEASE_POST_GLOBAL_PLACE_TCL)
 set inverter [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
 set odd 0
 for {set chain 0} {$chain < $chains} {incr chain} {
