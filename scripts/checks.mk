@@ -175,8 +175,14 @@ check-selftest-power-sources:
 # one inverter added in front of a scan input is the other inverted chain.
 check-selftest-scan: THREADS = 1
 
+# The layouts and netlists that the cases are made from.
+SCAN_CASE_BANK_DATABASE ?= $(SPARES_BANK_DATABASE)
+SCAN_CASE_BANK_DEF ?= $(SPARES_BANK)/final.def
+SCAN_CASE_BANK_NETLIST ?= $(SPARES_BANK)/final.v
+SCAN_CASE_TOP_NETLIST ?= $(SPARES_TOP)/final.v
+
 # $(call used_layout,MUTATION,COPY)
-used_layout = MUTATION=$(strip $(1)) MUTATE_IN=$(SPARES_BANK_DATABASE) MUTATE_OUT=$(strip $(2)) \
+used_layout = MUTATION=$(strip $(1)) MUTATE_IN=$(SCAN_CASE_BANK_DATABASE) MUTATE_OUT=$(strip $(2)) \
 	$(call layout_script,tests/cases/use_spares.tcl,$(strip $(2)).layout.log)
 
 # $(call scan_case,TARGET,CASE,SETTINGS)
@@ -190,22 +196,22 @@ check-selftest-scan:
 		$(call check_floorplan,pce_bank,$(CHECKS_DIR)/cases/used_layout.def,flow/pce_bank/config.mk, \
 		$(BANK_MACRO_LEFS),yes,$(CHECKS_DIR)/cases/floorplan_used_spares.log,$(CHECKS_DIR)/cases/used_layout.tsv))
 	$(call expect_failure,floorplan_used_flop_off_chain,FAIL scan_chains chains=4$(comma)unchained_flops=1, \
-		$(call check_floorplan,pce_bank,$(SPARES_BANK)/final.def,flow/pce_bank/config.mk,$(BANK_MACRO_LEFS), \
+		$(call check_floorplan,pce_bank,$(SCAN_CASE_BANK_DEF),flow/pce_bank/config.mk,$(BANK_MACRO_LEFS), \
 		yes,$(CHECKS_DIR)/cases/floorplan_used_flop_off_chain.log,$(CHECKS_DIR)/cases/used_layout.tsv))
 	$(call expect_pass,scan_used_spares, \
 		$(call scan_case,sim-scan-bank,scan_used_spares,SIM_BANK_NETLIST=$(CHECKS_DIR)/cases/used_layout.v \
 		BANK_SPARES_USED=$(CHECKS_DIR)/cases/used_layout.tsv))
 	$(call expect_failure,scan_used_flop_off_chain,FAIL scan_flops 3082/3083_level_flops_chained, \
-		$(call scan_case,sim-scan-bank,scan_used_flop_off_chain,SIM_BANK_NETLIST=$(SPARES_BANK)/final.v \
+		$(call scan_case,sim-scan-bank,scan_used_flop_off_chain,SIM_BANK_NETLIST=$(SCAN_CASE_BANK_NETLIST) \
 		BANK_SPARES_USED=$(CHECKS_DIR)/cases/used_layout.tsv))
 	$(call expect_failure,scan_no_inverter,FAIL scan_polarity scan_chain_0_inverted$(comma)3/4_chains_not_inverted, \
 		$(call scan_case,sim-scan-bank,scan_no_inverter, \
 		SIM_BANK_NETLIST=$(CHECKS_DIR)/cases/used_layout_no_inverter.v \
 		BANK_SPARES_USED=$(CHECKS_DIR)/cases/used_layout_no_inverter.tsv))
 	$(call expect_failure,scan_chain_inverted,FAIL scan_polarity scan_chain_5_inverted$(comma)31/32_chains_not_inverted, \
-		python3 tests/cases/invert_chain.py $(SPARES_TOP)/final.v $(SPARES_BANK)/final.v --top pce_top --chain 5 \
+		python3 tests/cases/invert_chain.py $(SCAN_CASE_TOP_NETLIST) $(SCAN_CASE_BANK_NETLIST) --top pce_top --chain 5 \
 		-o $(CHECKS_DIR)/cases/scan_chain_inverted.v \
 		&& $(call scan_case,sim-scan-top,scan_chain_inverted,SIM_TOP_NETLIST=$(CHECKS_DIR)/cases/scan_chain_inverted.v \
-		SIM_BANK_NETLIST=$(SPARES_BANK)/final.v TOP_SPARES_USED=))
+		SIM_BANK_NETLIST=$(SCAN_CASE_BANK_NETLIST) TOP_SPARES_USED=))
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -1,49 +1,23 @@
-# HAND-OFF VIEWS
-# make handoff builds the bank after spares and the top after ECO 2, with their views, and gathers in build/handoff
-# what chip integration takes. make handoff-grade does the same for the 1,500 MHz grade in build/handoff_1500.
+# HANDOFF VIEWS
+# make handoff builds release 1.5 with its views, and gathers in build/handoff what chip integration takes.
 # handoff-views gathers the files from what is built and never starts a flow, so it fails on a missing file.
-# HANDOFF_RELEASE chooses the release: 1.3 (the default) or 1.4, the grade.
-HANDOFF_RELEASE ?= 1.3
-ifeq ($(HANDOFF_RELEASE),1.4)
-HANDOFF := $(BUILD)/handoff_1500
-HANDOFF_LOGS := $(BUILD)/handoff_1500_logs
-HANDOFF_TIMING := $(BUILD)/handoff_1500_timing
-HANDOFF_BANK := $(GRADE_BANK_FLOW)
-HANDOFF_BANK_VIEWS := $(GRADE_BANK_VIEWS)
-HANDOFF_BANK_SYNTH := $(GRADE_BANK_SYNTH)/synth.v
-HANDOFF_TOP := $(GRADE_TOP_FLOW)
-HANDOFF_TOP_VIEWS := $(GRADE_TOP_VIEWS)
-HANDOFF_TOP_SYNTH := $(GRADE_TOP_SYNTH)/synth.v
-HANDOFF_BANK_SPEF := $(GRADE_FLAT)/pce_bank.spef
-HANDOFF_TOP_SPEF := $(GRADE_FLAT)/pce_top.spef
-HANDOFF_EXTRACTIONS := GRADE_FLAT_SETTINGS
-HANDOFF_SDC_pce_bank := pce_bank_1500
-HANDOFF_SDC_pce_top := pce_top_1500
-HANDOFF_SIGNOFF_pce_bank ?= $(BUILD)/signoff/pce_bank_1500
-HANDOFF_SIGNOFF_pce_top ?= $(BUILD)/signoff/pce_top_1500
-HANDOFF_NOTE := Release 1.4, the 1,500 MHz grade: release 1.3's function (the RTL after ECO 1 and ECO 2) synthesized \
-	and laid out at 666 ps in release 1.3's outlines, with release 1.3's top pins and spare clusters at both levels.
-else
+# Releases 1.0 to 1.4 are handed off from the checkout that built them.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 HANDOFF_TIMING := $(BUILD)/handoff_timing
-HANDOFF_BANK := $(SPARES_BANK)
-HANDOFF_BANK_VIEWS := $(SPARES_BANK_VIEWS)
-HANDOFF_BANK_SYNTH := $(BANK_SYNTH)/synth.v
-HANDOFF_TOP := $(ECO2)
-HANDOFF_TOP_VIEWS := $(ECO2_VIEWS)
-HANDOFF_TOP_SYNTH := $(ECO2_SYNTH)/synth.v
-HANDOFF_BANK_SPEF := $(SPARES_FLAT)/pce_bank.spef
-HANDOFF_TOP_SPEF := $(ECO2_FLAT)/pce_top.spef
-HANDOFF_EXTRACTIONS := SPARES_FLAT_SETTINGS ECO2_FLAT_SETTINGS
-HANDOFF_SDC_pce_bank := pce_bank
-HANDOFF_SDC_pce_top := pce_top
-HANDOFF_SIGNOFF_pce_bank ?= $(BUILD)/signoff/pce_bank_spares
-HANDOFF_SIGNOFF_pce_top ?= $(BUILD)/signoff/pce_top_eco2
-HANDOFF_NOTE := Release 1.3: pce_bank is release 1.0's bank with spare cells, and pce_top is release 1.0's top after \
-	ECO 1 (register DROPPED), with spare cells, and after ECO 2 (ERRORS bit 5, made in metal alone with spare \
-	cells), built on that bank.
-endif
+HANDOFF_BANK := $(RELEASE_BANK_FLOW)
+HANDOFF_BANK_VIEWS := $(RELEASE_BANK_VIEWS)
+HANDOFF_BANK_SYNTH := $(RELEASE_BANK_SYNTH)/synth.v
+HANDOFF_TOP := $(RELEASE_TOP_FLOW)
+HANDOFF_TOP_VIEWS := $(RELEASE_TOP_VIEWS)
+HANDOFF_TOP_SYNTH := $(RELEASE_TOP_SYNTH)/synth.v
+HANDOFF_BANK_SPEF := $(RELEASE_FLAT)/pce_bank.spef
+HANDOFF_TOP_SPEF := $(RELEASE_FLAT)/pce_top.spef
+HANDOFF_SIGNOFF_pce_bank ?= $(BUILD)/signoff/pce_bank_release
+HANDOFF_SIGNOFF_pce_top ?= $(BUILD)/signoff/pce_top_release
+HANDOFF_NOTE := Release 1.5: the mended function, that is the RTL after ECO 1 and ECO 2 with the repairs of \
+	release 1.5, synthesized and laid out at 709 ps in the frozen outlines, with release 1.3's top pins and spare \
+	clusters at both levels.
 HANDOFF_LEVELS := pce_bank pce_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -51,13 +25,10 @@ HANDOFF_VIEW_SS := slow
 HANDOFF_VIEW_TT := typical
 HANDOFF_VIEW_FF := fast
 
-.PHONY: handoff handoff-grade handoff-views handoff-timing handoff-selftest
+.PHONY: handoff handoff-views handoff-timing handoff-selftest
 
-handoff: abstract-eco2 abstract-spares-bank
+handoff: release
 	@$(MAKE) --no-print-directory handoff-views
-
-handoff-grade: grade
-	@$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.4
 
 # LIBRARIES
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -106,11 +77,11 @@ handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_SDC=$(strip $(2)) HANDOFF_DEF=$(strip $
 	{ echo "FAIL sdc_$(1) $(strip $(2)), see $(strip $(6))"; grep -m 1 '^Error' $(6); exit 1; }
 
 $(HANDOFF)/pce_bank/pce_bank_%.sdc: $(HANDOFF_REGISTER_LIBS)
-	@$(call handoff_sdc,pce_bank,constraints/$(HANDOFF_SDC_pce_bank)_$*.sdc,$(HANDOFF_BANK)/final.def, \
+	@$(call handoff_sdc,pce_bank,constraints/pce_bank_$*.sdc,$(HANDOFF_BANK)/final.def, \
 	  $(HANDOFF_BANK_SPEF),$@,$(HANDOFF_LOGS)/sdc_pce_bank_$*.log)
 
 $(HANDOFF)/pce_top/pce_top_%.sdc: $(HANDOFF_REGISTER_LIBS)
-	@$(call handoff_sdc,pce_top,constraints/$(HANDOFF_SDC_pce_top)_$*.sdc,$(HANDOFF_TOP)/final.def, \
+	@$(call handoff_sdc,pce_top,constraints/pce_top_$*.sdc,$(HANDOFF_TOP)/final.def, \
 	  $(HANDOFF_TOP_SPEF),$@,$(HANDOFF_LOGS)/sdc_pce_top_$*.log)
 
 HANDOFF_PLAIN_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
@@ -118,9 +89,7 @@ HANDOFF_PLAIN_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_
 
 # COPIES
 # Each copy is given as COPY=SOURCE, and the manifest names both with the copy's checksum. SPEF is extracted
-# once for each level, because the kit has one set of extraction rules for every corner. In release 1.3 the files
-# are those of the bank after spares and of the top after ECO 2, and the top's synthesized netlist is ECO 2's
-# patched RTL's; in the grade they are the grade's.
+# once for each level, because the kit has one set of extraction rules for every corner.
 HANDOFF_COPIES_pce_bank = pce_bank.gds=$(HANDOFF_BANK)/final.gds pce_bank.def=$(HANDOFF_BANK)/final.def \
 	pce_bank_routed.v=$(HANDOFF_BANK)/final.v pce_bank_synthesized.v=$(HANDOFF_BANK_SYNTH) \
 	pce_bank.lef=$(HANDOFF_BANK_VIEWS)/pce_bank.lef pce_bank.spef=$(HANDOFF_BANK_SPEF) \
@@ -131,7 +100,7 @@ HANDOFF_COPIES_pce_top = pce_top.gds=$(HANDOFF_TOP)/final.gds pce_top.def=$(HAND
 	$(foreach view,slow typical fast,pce_top_$(view).lib=$(HANDOFF_TOP_VIEWS)/pce_top_$(view).lib)
 
 handoff-views:
-	@$(foreach settings,$(HANDOFF_EXTRACTIONS),$(MAKE) --no-print-directory flat-spef $($(settings)) || exit 1;)
+	@$(MAKE) --no-print-directory flat-spef $(RELEASE_FLAT_SETTINGS)
 	@$(call handoff_require,$(HANDOFF_LEFS_pce_top) $(foreach level,$(HANDOFF_LEVELS), \
 	  $(foreach copy,$(HANDOFF_COPIES_$(level)),$(lastword $(subst =, ,$(copy))))))
 	@rm -rf $(HANDOFF)
@@ -139,7 +108,7 @@ handoff-views:
 	@start=$$(date +%s); $(MAKE) --no-print-directory -j 4 $(HANDOFF_PLAIN_SDC) && \
 	  echo "plain constraints: $$(( $$(date +%s) - start )) s"
 	@manifest=$(HANDOFF)/manifest.txt; \
-	{ echo "# Generated by scripts/handoff.mk (make handoff, release $(HANDOFF_RELEASE)) at commit $$(git describe --always --dirty)"; \
+	{ echo "# Generated by scripts/handoff.mk (make handoff, release 1.5) at commit $$(git describe --always --dirty)"; \
 	  echo "$(HANDOFF_NOTE)" | fold -s -w 110 | sed 's/^/# /; s/ *$$//'; \
 	  echo "# Copy, its source and its SHA-256. The plain SDC is written by scripts/handoff_sdc.tcl from the"; \
 	  echo "# working constraints named as its source."; } > $$manifest; \
@@ -150,7 +119,7 @@ handoff-views:
 	      $$(sha256sum < $(HANDOFF)/$(level)/$${copy%%=*} | cut -d' ' -f1) >> $$manifest; \
 	  done; \
 	  for mode in $(HANDOFF_MODES); do \
-	    printf '%-32s %-42s %s\n' $(level)/$(level)_$$mode.sdc constraints/$(HANDOFF_SDC_$(level))_$$mode.sdc \
+	    printf '%-32s %-42s %s\n' $(level)/$(level)_$$mode.sdc constraints/$(level)_$$mode.sdc \
 	      $$(sha256sum < $(HANDOFF)/$(level)/$(level)_$$mode.sdc | cut -d' ' -f1) >> $$manifest; \
 	  done;) \
 	cat $$manifest
@@ -166,21 +135,12 @@ HANDOFF_TIMING_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(HAN
 	$(HANDOFF_TIMING)/$(level)/$(session).log))
 
 # The sign-off configurations name their inputs under build/, whatever BUILD is.
-ifeq ($(HANDOFF_RELEASE),1.4)
-HANDOFF_PAIRS_pce_bank := build/pce_1500/flow/pce_bank/final.def=$(HANDOFF)/pce_bank/pce_bank.def \
-	build/pce_1500/synth/pce_bank/synth.v=$(HANDOFF)/pce_bank/pce_bank_synthesized.v
-HANDOFF_PAIRS_pce_top := build/pce_1500/flow/pce_top/final.def=$(HANDOFF)/pce_top/pce_top.def \
-	build/pce_1500/synth/pce_top/synth.v=$(HANDOFF)/pce_top/pce_top_synthesized.v \
-	build/pce_1500/views/pce_bank/pce_bank.lef=$(HANDOFF)/pce_bank/pce_bank.lef \
-	$(foreach view,slow typical fast,build/pce_1500/views/pce_bank/pce_bank_$(view).lib=$(HANDOFF)/pce_bank/pce_bank_$(view).lib)
-else
-HANDOFF_PAIRS_pce_bank := build/spares/pce_bank/final.def=$(HANDOFF)/pce_bank/pce_bank.def \
-	build/synth/pce_bank/synth.v=$(HANDOFF)/pce_bank/pce_bank_synthesized.v
-HANDOFF_PAIRS_pce_top := build/eco2/final.def=$(HANDOFF)/pce_top/pce_top.def \
-	build/eco2/synth/synth.v=$(HANDOFF)/pce_top/pce_top_synthesized.v \
-	build/spares/pce_bank/views/pce_bank.lef=$(HANDOFF)/pce_bank/pce_bank.lef \
-	$(foreach view,slow typical fast,build/spares/pce_bank/views/pce_bank_$(view).lib=$(HANDOFF)/pce_bank/pce_bank_$(view).lib)
-endif
+HANDOFF_PAIRS_pce_bank := build/release/flow/pce_bank/final.def=$(HANDOFF)/pce_bank/pce_bank.def \
+	build/release/synth/pce_bank/synth.v=$(HANDOFF)/pce_bank/pce_bank_synthesized.v
+HANDOFF_PAIRS_pce_top := build/release/flow/pce_top/final.def=$(HANDOFF)/pce_top/pce_top.def \
+	build/release/synth/pce_top/synth.v=$(HANDOFF)/pce_top/pce_top_synthesized.v \
+	build/release/views/pce_bank/pce_bank.lef=$(HANDOFF)/pce_bank/pce_bank.lef \
+	$(foreach view,slow typical fast,build/release/views/pce_bank/pce_bank_$(view).lib=$(HANDOFF)/pce_bank/pce_bank_$(view).lib)
 
 # $(call handoff_session,LEVEL,SESSION,LOG)
 handoff_session = mkdir -p $(dir $(3)) && HANDOFF_LEVEL=$(1) HANDOFF_TAG=$(2) \
@@ -239,15 +199,15 @@ handoff-selftest: $(HANDOFF_REGISTER_LIBS)
 	@rm -rf $(HANDOFF_CASES)
 	$(call handoff_expect_failure,missing_helper,SDC helper $(HANDOFF_CASES)/no_such_sdc.tcl is missing, \
 	  SIGNOFF_SDC_HELPER=$(HANDOFF_CASES)/no_such_sdc.tcl $(call handoff_sdc,pce_bank,constraints/pce_bank_func.sdc, \
-	    $(SPARES_BANK)/final.def,$(SPARES_FLAT)/pce_bank.spef,$(HANDOFF_CASES)/missing_helper.sdc, \
+	    $(HANDOFF_BANK)/final.def,$(HANDOFF_BANK_SPEF),$(HANDOFF_CASES)/missing_helper.sdc, \
 	    $(HANDOFF_CASES)/missing_helper.log))
 	$(call handoff_expect_failure,ideal_clock,have no reference register, \
 	  bash tests/cases/handoff_ideal_clock.sh constraints $(HANDOFF_CASES)/ideal_clock && \
-	  $(call handoff_sdc,pce_bank,$(HANDOFF_CASES)/ideal_clock/pce_bank_func.sdc,$(SPARES_BANK)/final.def, \
-	    $(SPARES_FLAT)/pce_bank.spef,$(HANDOFF_CASES)/ideal_clock.sdc,$(HANDOFF_CASES)/ideal_clock.log))
-	$(call handoff_expect_failure,other_layout,is not the build/spares/pce_bank/final.def that sign-off judged, \
+	  $(call handoff_sdc,pce_bank,$(HANDOFF_CASES)/ideal_clock/pce_bank_func.sdc,$(HANDOFF_BANK)/final.def, \
+	    $(HANDOFF_BANK_SPEF),$(HANDOFF_CASES)/ideal_clock.sdc,$(HANDOFF_CASES)/ideal_clock.log))
+	$(call handoff_expect_failure,other_layout,is not the build/release/flow/pce_bank/final.def that sign-off judged, \
 	  python3 scripts/handoff_compare.py layout --level pce_bank --report $(HANDOFF_SIGNOFF_pce_bank)/report.json \
-	    --pair build/spares/pce_bank/final.def=tests/cases/handoff_other_layout.txt)
+	    --pair build/release/flow/pce_bank/final.def=tests/cases/handoff_other_layout.txt)
 	$(call handoff_expect_failure,unreferenced,FAIL setup_pce_bank_func_SS, \
 	  bash tests/cases/handoff_strip_reference.sh $(HANDOFF) $(HANDOFF_CASES)/unreferenced && \
 	  $(MAKE) --no-print-directory HANDOFF_TIMING=$(HANDOFF_CASES)/timing \

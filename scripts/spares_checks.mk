@@ -36,9 +36,7 @@ check-spares-top:
 # Each bad layout is the bank after spares with one fault, and the check must fail it with the line that names
 # the fault. The cases go to SPARES_CHECKS/cases through the folder of expect_failure. The bank with used spares
 # must pass with its table, and fail without it, with a listed input left on its tie, with a used spare left out
-# of the table, and with a table that names a missing spare, another net or a line that can't be read. The
-# comparison of clock wires takes ECO 1's layout as a bad input, since ECO 1 routed one leaf again, and must fail
-# without the leaf in its list of changed nets.
+# of the table, and with a table that names a missing spare, another net or a line that can't be read.
 check-spares-selftest: CHECKS_DIR = $(SPARES_CHECKS)
 
 # $(call mutated_spares,MUTATION,DATABASE,COPY)
@@ -99,6 +97,12 @@ check-spares-selftest:
 		printf '# instance\tpin\tnet\nspare_c00_inv2_0\tA\n' > $(SPARES_CHECKS)/cases/spares_used_bad_line.tsv \
 		&& $(call check_spares,pce_bank,$(SPARES_CHECKS)/cases/spares_used.odb,, \
 		$(SPARES_CHECKS)/cases/spares_used_bad_line.log,$(SPARES_CHECKS)/cases/spares_used_bad_line.tsv))
+
+# ECO 1's layout routed one clock leaf again, so the comparison of clock wires must fail it without the leaf in
+# its list of changed nets.
+.PHONY: check-clock-wires-selftest
+check-clock-wires-selftest: CHECKS_DIR = $(SPARES_CHECKS)
+check-clock-wires-selftest:
 	$(call expect_failure,clock_wires_moved,FAIL clock_wires 1 clock nets without new pins have new wiring, \
 		: > $(SPARES_CHECKS)/cases/no_changed_nets.txt && \
 		python3 scripts/clock_wires.py $(TOP_FLOW)/final.def $(ECO1_DEF) \
