@@ -165,8 +165,10 @@ in units of 1/512.
 
    - If L' > cap, the window restarts. With k' = 31 it restarts empty (C = 0, L = 0, k = 0,
      sat = 0), otherwise as the block (C = k', L = 16, k = 0, sat = (16 >= cap)).
-   - Else, if k' = 31, the test is skipped. A window at the cap (sat' = 1) is halved, C = C' div 2,
-     L = L' div 2, k = 0 and sat = 0. Otherwise C', L' and sat' are kept and k = 0.
+   - Else, if k' = 31, the test is skipped. A window at the cap (sat' = 1) is halved, C = h(C'),
+     L = h(C') + h(L' - C'), k = 0 and sat = 0, where h(x) = x div 2, plus 1 when x mod 4 = 3
+     (half of x, a remainder of one half going to the even neighbour). Otherwise C', L' and sat'
+     are kept and k = 0.
    - Else LLR = T[k'] + 16 (LN[L'] - LN[L' - C']) - k' (LN[C'] - LN[L' - C']). If LLR exceeds
      the threshold (a signed compare, the threshold taken as non-negative), the window restarts
      as the block (C = k', L = 16, k = 0, sat = (16 >= cap)). Otherwise C', L' and sat' are kept
@@ -195,13 +197,17 @@ number of frames, and the 24 bits of state hold no count of covered frames. A pi
 jittering shift is uncovered in some frame of every block, so its window is never tested. Without
 the halving such a window would stay fixed once it reached the cap, whatever the light did. Halved
 at the cap, it keeps its rate, grows again from its covered frames and is halved again when it
-reaches the cap, so the old light's weight halves each time. With a one-pixel dither at CAP = 32
-(eight covered frames a block), a dark window (C = 0, L = 32) that turns bright is halved at the
-first block end, reads C/L = 8/24 at the second and 30/32 at the ninth. At CAP = 511 each halving
-takes 32 blocks, so the estimate of such a pixel follows a change over a few thousand frames, where
-a covered pixel's window restarts at the first block end with enough covered frames. A pixel that is
-out of view for a whole block at the cap loses half its window once, and keeps the rest until it is
-covered again.
+reaches the cap, so the old light's weight halves each time. Photons and misses are halved apart.
+Rounding both down would keep a single miss for good at an even cap, so that a bright edge pixel at
+CAP = 32 never read above LN[32] = 1774. With the rounding to the even neighbour a lone photon or a
+lone miss is dropped at a halving, which reads the darkest and brightest edge pixels a little darker
+and brighter. With a one-pixel dither at CAP = 32 (eight covered frames a block), a dark window (C =
+0, L = 32) that turns bright is halved at the first block end, reads C/L = 8/24 at the second and
+30/32 at the ninth, and full scale from the twelfth on. At CAP = 511 each halving takes 32 blocks
+with that dither, and 512 blocks with one covered frame a block, so the estimate of such a pixel
+follows a change over a few thousand to a few tens of thousands of frames, where a covered pixel's
+window restarts at the first block end with enough covered frames. A pixel that is out of view for a
+whole block at the cap loses half its window once, and keeps the rest until it is covered again.
 
 Top level
 =========

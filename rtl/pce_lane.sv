@@ -147,16 +147,27 @@ module pce_lane
     end
   end
 
-  // NEXT STATE
+  // HALVED WINDOW
   // A window at the cap whose block had an uncovered frame is never tested, so it is halved instead, keeping its
-  // rate. It then grows again from the covered frames, and its estimate follows a change of light.
+  // rate. It then grows again from the covered frames, and its estimate follows a change of light. Photons and
+  // misses are halved apart, a remainder of one half going to the even neighbour, since rounding both down would
+  // keep a single miss in a saturated window for good.
+  logic [COUNT_BITS-1:0] miss_3;
+  logic [COUNT_BITS-1:0] half_count;
+  logic [COUNT_BITS-1:0] half_miss;
+
+  assign miss_3 = length_3 - count_3;
+  assign half_count = (count_3 >> 1) + COUNT_BITS'(count_3[1] & count_3[0]);
+  assign half_miss = (miss_3 >> 1) + COUNT_BITS'(miss_3[1] & miss_3[0]);
+
+  // NEXT STATE
   always_comb begin
     if (restart_3 && block_3 == UNCOVERED) begin
       next_state = '0;
     end else if (restart_3) begin
       next_state = {restart_saturated, BLOCK_BITS'(0), RESTART_LENGTH, COUNT_BITS'(block_3)};
     end else if (result_block_end && block_3 == UNCOVERED && saturated_3) begin
-      next_state = {1'b0, BLOCK_BITS'(0), length_3 >> 1, count_3 >> 1};
+      next_state = {1'b0, BLOCK_BITS'(0), half_count + half_miss, half_count};
     end else if (result_block_end) begin
       next_state = {saturated_3, BLOCK_BITS'(0), length_3, count_3};
     end else begin
