@@ -321,6 +321,59 @@ Design review
        without dont_touch and a spare flop without a clock (``make grade-spares-selftest``, run R27).
        The tree builder left spare flops on leaves of their own; the hook after the tree moves them
        to functional leaves, and the check passes 13 of 13 at both levels (run R28).
+   * - PX-1
+     - A first fix of the frozen edge windows imputed a photon for each uncovered frame at the
+       window's rate and tested every block. The imputed bits dilute the covered frames: a window at
+       C = 256, L = 511, uncovered in one frame a block, whose light steps to 1 meets LLR = 3,751
+       at every block end and never restarts. With every other frame uncovered no change restarts
+       it.
+     - high
+     - The imputed bits were dropped before layout. A block with an uncovered frame stays untested,
+       and a window at the cap is halved at its end (HV-1).
+     - Bench run dither (run R29).
+   * - PX-2
+     - Under imputation a restart kept the old rate's imputed bits. At CAP = 32 with a one-pixel
+       dither a dark pixel that turns bright settles at C = 24, L = 32, E = 709 for good.
+     - high
+     - As PX-1. A window now takes photons only from covered frames.
+     - Bench run dither (run R29).
+   * - PX-3
+     - Under imputation an empty window imputed 0, so a bright pixel coming into view in mid-block
+       restarted at C = 8, L = 16 and stayed at E = 2,128.
+     - high
+     - As PX-1.
+     - Bench runs shifts and dither (run R29).
+   * - PX-4
+     - Under imputation the thresholds followed (t + f) mod 8, so a shift with a period of 2, 4, 8 or
+       16 frames imputed at fixed thresholds, and a steady pixel at rate 0.45 restarted 12 times as
+       often as a covered one.
+     - high
+     - As PX-1.
+     - Bench runs shifts and dither (run R29).
+   * - PX-5
+     - Under imputation a lowered CAP with a wholly uncovered block restarted the window from
+       imputed bits (E from 1,796 to 4,095), and the plan's example claimed a restart at the first
+       block end also for a change late in the block.
+     - low
+     - As PX-1. A lowered CAP restarts such a window empty, as before.
+     - Bench run cap (run R29).
+   * - HV-1
+     - Halving with C and L both rounded down keeps one miss for good at an even cap. A bright edge
+       pixel at CAP = 32 with a one-pixel dither cycles between C/L = 15/16 and 31/32 and never
+       reads above LN[32] = 1,774.
+     - high
+     - Photons and misses are halved apart, a remainder of one half going to the even neighbour.
+       The same pixel reads full scale from its twelfth block after the change.
+     - Bench run dither (run R29).
+   * - HV-2
+     - Rounded down, each halving lost half a photon on average, so a dim edge pixel read low and
+       depended on its history (CAP = 511, one photon in 256 covered frames, E of 0.61 or 2.05
+       against 2.0). At CAP = 511, a window with one miss (C = 510, L = 511) became full.
+     - low
+     - The rounding of HV-1 removes the loss for counts of two and more. A lone photon or a lone miss
+       is still dropped at a halving, which the plan states. An unbiased rounding needs a random
+       bit that the bank and the model both follow, and was not done.
+     - Not covered by a run. The plan's figures were worked by hand.
 
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported only the faults they could show, DR-1 to
@@ -351,6 +404,13 @@ timestamp inputs, the build folders and the time of CI.
 The plan of release 1.3 (ECO 2, ERRORS bit 5 in metal alone) was reviewed once by reading. It found
 E2-1 to E2-4, in the scan polarity of the flag flop, the flat margin, the taps on DROPPED's worst
 path and the ties of the spares.
+
+The pixel rules of release 1.5 were reviewed twice by a reviewer who had only the requirements and
+the plan. The first review found PX-1 to PX-5 in a rule that imputed photons for uncovered frames,
+which was dropped before layout. The second found HV-1 and HV-2 in the halving that replaced it,
+and HV-1 is fixed in the rule that was laid out. The other mends of release 1.5, the last segment
+at ``LANES`` = 4, the reset synchronizer's output register and the assertions in scan shift, change
+no architecture and were not reviewed.
 
 The plan of release 1.4 (the 1,500 MHz grade) was reviewed once by reading. It found G15-1 to G15-6,
 in the timestamp stations' timing, the port registers' skew, the bank's budget of ``est_valid``, the
