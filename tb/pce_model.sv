@@ -74,6 +74,7 @@ package pce_model_pkg;
     bit short_event;
     int restarts;
     int uncovered_pixels;
+    int halvings;
     int block_ends;
     int longest_window;
     int clears;
@@ -109,7 +110,9 @@ package pce_model_pkg;
       end
     endfunction
 
-    function void reset();
+    // The east port registers are reset one edge after the input, so the words due in the cycle of the reset
+    // and the next one still leave.
+    function void reset(longint cycle = -2);
       cap = 511;
       threshold = 'h1000;
       clear_request = 0;
@@ -121,7 +124,9 @@ package pce_model_pkg;
       start_cleared = 0;
       position = 0;
       clear_state();
-      expected.delete();
+      for (int i = expected.size() - 1; i >= 0; i--)
+        if (expected[i].due > cycle + 1)
+          expected.delete(i);
     endfunction
 
     // ESTIMATE AND TEST
@@ -314,6 +319,7 @@ package pce_model_pkg;
       if (!block_end)
         return;
 
+      // A block with an uncovered frame is not tested, and a window at the cap is halved instead.
       if (l > frame_cap) begin
         if (k == 31)
           restart(pixel, 0, 0);
@@ -321,11 +327,22 @@ package pce_model_pkg;
           restart(pixel, k, 16);
       end else if (k == 31) begin
         block[pixel] = 0;
+        if (sat) begin
+          count[pixel] = 9'(half(c));
+          length[pixel] = 9'(half(c) + half(l - c));
+          saturated[pixel] = 0;
+          halvings++;
+        end
       end else if (llr(k, c, l) > frame_threshold) begin
         restart(pixel, k, 16);
       end else begin
         block[pixel] = 0;
       end
+    endfunction
+
+    // Half of x, a remainder of one half going to the even neighbour
+    static function int half(int x);
+      return x / 2 + int'(x % 4 == 3);
     endfunction
 
     function void restart(int pixel, int c, int l);

@@ -839,7 +839,7 @@ module pce_tb;
         powered_up = 1;
       if (word.reset) begin
         if (!in_reset)
-          model.reset();
+          model.reset(cycle);
         in_reset = 1;
         reset_hold = 2;
         skip_to_sof = 0;
@@ -863,6 +863,7 @@ module pce_tb;
            cycle);
     $display("checked %0d estimate words and %0d responses, %0d words unspecified after a short frame",
              words_checked, responses_checked, words_skipped);
+    $display("model: %0d windows halved", model.halvings);
     $display("model: %0d block ends, %0d restarts, %0d uncovered pixel updates, %0d clears, longest window %0d",
              model.block_ends, model.restarts, model.uncovered_pixels, model.clears, model.longest_window);
     $display("model: error events: %0d packet in frame, %0d short, %0d long, %0d row marker, %0d bad opcode",
@@ -881,9 +882,15 @@ module pce_tb;
   end
 
   // WATCHDOG
+  // The stimulus is built at time 0, so its length is read 1 ns later. A wait on the generator's members may be
+  // evaluated before the generator exists.
   initial begin
     #(1.0);
-    wait (generator != null && generator.stimulus.size() > 0);
+    if (generator == null || generator.stimulus.size() == 0) begin
+      $display("BENCH FAIL no stimulus");
+      $error("no stimulus");
+      $finish;
+    end
     #(period_ns * (generator.stimulus.size() + 1000));
     $display("BENCH FAIL watchdog");
     $error("watchdog");

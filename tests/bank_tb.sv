@@ -24,6 +24,7 @@ module bank_tb;
     cycle <= cycle + 1;
     if (cycle > 400000) begin
       $display("BENCH FAIL watchdog at cycle %0d", cycle);
+      $error("watchdog");
       $finish;
     end
   end
@@ -87,8 +88,15 @@ module bank_tb;
   int restarts = 0;
   int tests = 0;
   int full_scale = 0;
+  int halvings = 0;
 
-  // One frame of one pixel, in the order of the specification: update, estimate, then the block-end test.
+  // Half of x, a remainder of one half going to the even neighbour
+  function automatic int half(input int x);
+    return x / 2 + int'(x % 4 == 3);
+  endfunction
+
+  // One frame of one pixel, in the order of the specification: update, estimate, then the block-end test. A block
+  // with an uncovered frame is not tested, and a window at the cap is then halved.
   function automatic void update(inout pixel_t state, input bit photon, input bit covered, input int cap,
                                  input int threshold, input bit block_end, output int estimate, output int length);
     if (covered) begin
@@ -126,6 +134,9 @@ module bank_tb;
         state = '{0, 0, 0, 1'b0};
       end else if (restart) begin
         state = '{state.block, 16, 0, 16 >= cap};
+      end else if (state.block == 31 && state.saturated) begin
+        state = '{half(state.count), half(state.count) + half(state.length - state.count), 0, 1'b0};
+        halvings++;
       end else begin
         state.block = 0;
       end
@@ -681,8 +692,8 @@ module bank_tb;
     end
     idle(20);
 
-    $display("bank bench: %0d words, %0d checked, %0d tests, %0d restarts, %0d full scale", words, checked_words,
-             tests, restarts, full_scale);
+    $display("bank bench: %0d words, %0d checked, %0d tests, %0d restarts, %0d halved, %0d full scale", words,
+             checked_words, tests, restarts, halvings, full_scale);
     $display("rows read again 1 to 8 cycles later: %0d %0d %0d %0d %0d %0d %0d %0d", rereads[1], rereads[2],
              rereads[3], rereads[4], rereads[5], rereads[6], rereads[7], rereads[8]);
     $display("unpaired: %0d beats, %0d of their words checked, %0d reads, %0d read back", unpaired_beats,
@@ -694,6 +705,7 @@ module bank_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors, %0d words outstanding", errors, expected.size());
+      $error("%0d errors", errors);
     end
     $finish;
   end
