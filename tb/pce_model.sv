@@ -2,7 +2,7 @@ package pce_model_pkg;
 
   localparam int PIXELS = 65536;
   localparam int SEGMENTS = 1024;
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 15;     // read response and last segment of a row, at eight lanes
 
   localparam int ERROR_PKT_IN_FRAME = 0;
   localparam int ERROR_SHORT_FRAME = 1;
@@ -69,6 +69,12 @@ package pce_model_pkg;
     bit [63:0] row_data[4];
     longint row_arrival[4];
 
+    // LATENCY
+    // At four lanes the last segment of a row waits a cycle, and the bank takes a second beat.
+    longint response_latency;
+    longint last_latency;
+    longint next_latency;         // segment s < 3, from the arrival of segment s + 1
+
     // RESULTS
     pce_word expected[$];
     bit short_event;
@@ -94,7 +100,14 @@ package pce_model_pkg;
         t_table[k] = round(512.0 * value);
       end
       frame_id = -1;
+      set_lanes(8);
       reset();
+    endfunction
+
+    function void set_lanes(int lanes);
+      response_latency = longint'((lanes == 4) ? 16 : LATENCY);
+      last_latency = longint'((lanes == 4) ? 17 : LATENCY);
+      next_latency = longint'((lanes == 4) ? 15 : LATENCY - 1);
     endfunction
 
     static function int round(real value);
@@ -185,7 +198,7 @@ package pce_model_pkg;
           pce_word word = new();
           word.response = 1;
           word.data = {144'b0, data[55:48], read_register(data[55:48])};
-          word.due = cycle + LATENCY;
+          word.due = cycle + response_latency;
           word.arrival = cycle;
           word.frame_id = frame_id;
           expected.push_back(word);
@@ -251,9 +264,9 @@ package pce_model_pkg;
       row_data[index] = data;
       row_arrival[index] = cycle;
       if (index > 0)
-        emit(row, index - 1, cycle + LATENCY - 1);
+        emit(row, index - 1, cycle + next_latency);
       if (index == 3)
-        emit(row, 3, cycle + LATENCY);
+        emit(row, 3, cycle + last_latency);
       position++;
       if (position == SEGMENTS)
         in_frame = 0;

@@ -83,6 +83,9 @@ module pce_tb;
     int scene_dx;
     int scene_dy;
 
+    // Empty cycles after every segment and packet, at least one at four lanes
+    int spacing;
+
     // Faults in the next frame
     int inject_position;            // segment position of a packet inside the frame
     bit [63:0] inject_data;
@@ -93,6 +96,7 @@ module pce_tb;
       random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 20) ^ 64'(name.len());
       inject_position = -1;
       sof_without_sol = 0;
+      spacing = 0;
       scene_frame = 0;
       switch_frame = 0;
       scene_dx = 0;
@@ -179,6 +183,11 @@ module pce_tb;
         stimulus.push_back(junk_word(1'b0));
     endfunction
 
+    function void push_word(stimulus_t word);
+      stimulus.push_back(word);
+      add_idle(spacing);
+    endfunction
+
     function void add_packet(bit [63:0] data);
       stimulus_t word;
       word = '0;
@@ -187,7 +196,7 @@ module pce_tb;
       word.sof = random32() % 2;
       word.sol = random32() % 2;
       word.data = data;
-      stimulus.push_back(word);
+      push_word(word);
     endfunction
 
     function bit [63:0] packet_data(bit [3:0] opcode);
@@ -264,13 +273,13 @@ module pce_tb;
           if (flip_sol[i] == position)
             word.sol = !word.sol;
         word.data = segment_data(position / 4, position % 4);
-        stimulus.push_back(word);
+        push_word(word);
       end
       repeat (extra) begin
         stimulus_t word = junk_word(1'b1);
         word.sof = 0;
         word.pkt = 0;
-        stimulus.push_back(word);
+        push_word(word);
       end
       flip_sol.delete();
       sof_without_sol = 0;
@@ -462,7 +471,7 @@ module pce_tb;
       word = junk_word(1'b1);
       word.sof = 0;
       word.pkt = 0;
-      stimulus.push_back(word);
+      push_word(word);
       add_idle(2);
       add_read(8'h03);
       add_frame();
@@ -775,6 +784,7 @@ module pce_tb;
     int reset_hold;
     bit in_reset;
     bit powered_up;
+    int lanes;
     stimulus_t word;
 
     rst_n = 1'b0;
@@ -789,6 +799,8 @@ module pce_tb;
 
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    lanes = 8;
+    void'($value$plusargs("lanes=%d", lanes));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     failures = 0;
@@ -799,7 +811,14 @@ module pce_tb;
     place_index = 0;
     for (int bank = 0; bank < 8; bank++)
       latency_max[bank] = 0;
+    if (lanes != 4 && lanes != 8) begin
+      $display("BENCH FAIL %0d lanes, where the bench knows 4 and 8", lanes);
+      $error("lanes %0d", lanes);
+      $finish;
+    end
     generator = new(seed, test_name);
+    generator.spacing = (lanes == 4) ? 1 : 0;
+    void'($value$plusargs("spacing=%d", generator.spacing));
     if (!generator.build(test_name)) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $error("unknown test %s", test_name);
@@ -807,8 +826,10 @@ module pce_tb;
     end
 
     model = new();
+    model.set_lanes(lanes);
     $display("test %s seed %0d: %0d cycles, period %0.3f ns, LN[511] %0d T[8] %0d T[1] %0d", test_name,
              seed, generator.stimulus.size(), period_ns, model.ln_table[511], model.t_table[8], model.t_table[1]);
+    $display("%0d lanes, %0d empty cycles after every word", lanes, generator.spacing);
     if (model.ln_table[511] != 3193 || model.t_table[8] != -5678 || model.t_table[1] != -1915
         || model.ln_table[0] != -355)
       fail("log tables differ from their check values", 0);

@@ -19,7 +19,7 @@ SIM_BANK_SOURCES = $(SIM_NETLIST_MODELS) $(SIM_BANK_NETLIST)
 SIM_TOP_SOURCES = $(SIM_BANK_SOURCES) $(SIM_TOP_NETLIST)
 
 .PHONY: sim sim-sram-model sim-scan-bank sim-scan-top sim-xcheck sim-xcheck-rtl sim-xcheck-netlist sim-latency-netlist \
-	sim-selftest
+	sim-selftest sim-lanes4-source sim-bench-lanes4
 
 sim: sim-scan-bank sim-scan-top sim-xcheck sim-latency-netlist sim-sram-model
 
@@ -144,6 +144,52 @@ sim-latency-netlist: $(SIM_CELLS)
 	status=$$?; \
 	python3 scripts/bench_latency.py $(SIM_LATENCY)/workload.log --status $$status > $(SIM_LATENCY)/result.txt; \
 	status=$$?; cat $(SIM_LATENCY)/result.txt; $(call sim_elapsed,latency_netlist,$$start); exit $$status
+
+# TOP-LEVEL TESTBENCH ON RTL
+# The RTL and bench of the release, after both ECO patches, unless other folders are given. A run is a test name
+# with its further plusargs joined by '+', and passes on exit 0 with BENCH PASS as its last verdict, since an
+# assertion in the RTL fails the simulation but lets the bench finish.
+SIM_BENCH_RTL ?= $(ECO2_SOURCE)/rtl
+SIM_BENCH_TB ?= $(ECO2_SOURCE)/tb
+
+# At four lanes every other input cycle must be empty, which the runs that count dropped segments do not keep.
+SIM_LANES4 := $(SIM_DIR)/lanes4
+SIM_LANES4_RUNS := workload shifts,noshift rows cap llr malformed reset random+seed=3 random+seed=4 \
+	shifts+spacing=10 rows+spacing=10 reset+spacing=10
+
+# $(call bench_runs,DIR,RTL_DIR,RUNS,PLUSARGS)
+define bench_runs
+	@mkdir -p $(1)
+	@$(call sim_require,$(addprefix $(2)/,$(notdir $(RTL))) $(SIM_BENCH_TB)/pce_model.sv $(SIM_BENCH_TB)/pce_tb.sv); \
+	passed=0; failed=0; \
+	for run in $(3); do \
+	  args="+test=$$(echo $$run | sed 's/+/ +/g') $(4)"; \
+	  log=$(1)/$$(echo $$run | tr '+=,' '___').log; \
+	  start=$$(date +%s); \
+	  $(call simulate,pce_tb,$(SIM_RTL_MODELS) $(addprefix $(2)/,$(notdir $(RTL))) $(SIM_BENCH_TB)/pce_model.sv \
+	    $(SIM_BENCH_TB)/pce_tb.sv $$args,$$log); \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "PASS bench_$$run $$(( $$(date +%s) - start )) s"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL bench_$$run exit $$status, $${verdict:-no_verdict}, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
+endef
+
+# The package copy must really hold four lanes, or the runs would pass at eight.
+sim-lanes4-source: $(ECO2_SOURCE)/rtl.applied
+	@rm -rf $(SIM_LANES4)/rtl && mkdir -p $(SIM_LANES4)/rtl
+	@$(call sim_require,$(addprefix $(SIM_BENCH_RTL)/,$(notdir $(RTL))))
+	cp $(addprefix $(SIM_BENCH_RTL)/,$(notdir $(RTL))) $(SIM_LANES4)/rtl/
+	sed -i -e 's/^\( *localparam int LANES = \)8;/\14;/' $(SIM_LANES4)/rtl/pce_pkg.sv
+	@grep -q '^ *localparam int LANES = 4;' $(SIM_LANES4)/rtl/pce_pkg.sv || \
+	  { echo "FAIL lanes4_source no LANES = 8 in $(SIM_BENCH_RTL)/pce_pkg.sv"; echo "0 passed, 1 failed"; exit 1; }
+
+sim-bench-lanes4: sim-lanes4-source $(ECO2_SOURCE)/tb.applied
+	$(call bench_runs,$(SIM_LANES4)/bench,$(SIM_LANES4)/rtl,$(SIM_LANES4_RUNS),+lanes=4)
 
 # SELF-TEST
 # Each bad input must make its check fail with the line that names the fault. A check that passes a bad input,
