@@ -4,10 +4,14 @@ module pce_tb;
   import pce_model_pkg::*;
 
   // CLOCK
+  // Scan shift runs at 5 ns. Each phase takes its length from scan_en as it stands when the phase begins.
+  localparam real SHIFT_HALF_NS = 2.5;
+
   real period_ns;
   real high_ns;
   real low_ns;
   logic clk;
+  logic scan_en;
 
   initial begin
     period_ns = 0.709;
@@ -16,8 +20,8 @@ module pce_tb;
     low_ns = period_ns - high_ns;
     clk = 1'b0;
     forever begin
-      #(low_ns) clk = 1'b1;
-      #(high_ns) clk = 1'b0;
+      #((scan_en === 1'b1) ? SHIFT_HALF_NS : low_ns) clk = 1'b1;
+      #((scan_en === 1'b1) ? SHIFT_HALF_NS : high_ns) clk = 1'b0;
     end
   end
 
@@ -34,7 +38,6 @@ module pce_tb;
   logic [167:0] est_data;
   logic [255:0] ts_south;
   logic [255:0] ts_north;
-  logic scan_en;
   logic [31:0] scan_in;
   logic [31:0] scan_out;
 
@@ -82,9 +85,20 @@ module pce_tb;
     int scene_frame;
     int scene_dx;
     int scene_dy;
+    int step_column;                // sensor column dark before step_frame and lit from it, -1 for none
+    int step_frame;
 
     // Empty cycles after every segment and packet, at least one at four lanes
     int spacing;
+
+    // Scan shift, from cycle shift_from to the cycle before shift_until
+    longint shift_from;
+    longint shift_until;
+
+    // A stabilized column whose reports in frames watch_from to watch_until - 1 must all have E > 0, -1 for none
+    int watch_column;
+    int watch_from;
+    int watch_until;
 
     // Faults in the next frame
     int inject_position;            // segment position of a packet inside the frame
@@ -96,7 +110,11 @@ module pce_tb;
       random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 20) ^ 64'(name.len());
       inject_position = -1;
       sof_without_sol = 0;
+      step_column = -1;
       spacing = 0;
+      shift_from = -1;
+      shift_until = -1;
+      watch_column = -1;
       scene_frame = 0;
       switch_frame = 0;
       scene_dx = 0;
@@ -162,6 +180,8 @@ module pce_tb;
             rate = rate_after[pixel];
         end
         data[i] = int'(random32() % 256) < rate;
+        if (64 * index + i == step_column)
+          data[i] = scene_frame >= step_frame;
       end
       return data;
     endfunction
@@ -378,6 +398,54 @@ module pce_tb;
           add_write(8'h01, 16'h1000);
         add_frame();
       end
+    endfunction
+
+    // RUN: DITHER
+    // A dither of one pixel in x leaves stabilized column 0 uncovered in every odd frame, so its blocks are never
+    // tested. Sensor column 0 is dark until frame 64 and lit from then on, so column 0's windows sit at the cap of
+    // 32 with C = 0 when the light comes, and must still follow it.
+    function void build_dither();
+      add_reset(8);
+      scene_random(96);
+      step_column = 0;
+      step_frame = scene_frame + 64;
+      watch_column = 0;
+      watch_from = scene_frame + 176;
+      watch_until = scene_frame + 192;
+      add_write(8'h00, 16'd32);
+      for (int frame = 0; frame < 192; frame++) begin
+        add_shift(frame % 2, 0);
+        add_frame();
+      end
+      step_column = -1;
+      add_read(8'h04);
+    endfunction
+
+    // RUN: SCAN TRAFFIC
+    // A legal frame arrives during scan shift, and more words follow between the shift and the reset after it.
+    // The outputs are not judged from the shift to that reset, and the traffic after it is checked.
+    function void build_scan_traffic();
+      add_reset(8);
+      scene_random(6);
+      add_write(8'h00, 16'd20);
+      add_frame();
+      add_idle(24);
+      shift_from = longint'(stimulus.size());
+      add_idle(4);
+      add_shift(2, 1);
+      add_frame();
+      add_idle(6);
+      shift_until = longint'(stimulus.size());
+      add_idle(2);
+      add_read(8'h04);
+      add_frame(90);
+      add_reset(4);
+      add_shift(-3, 2);
+      add_frame();
+      add_frame(SEGMENTS, 10);
+      add_read(8'h00);
+      add_read(8'h03);
+      add_read(8'h04);
     endfunction
 
     // RUN: WINDOW
@@ -643,6 +711,8 @@ module pce_tb;
         "rows": build_rows();
         "cap": build_cap();
         "llr": build_llr();
+        "dither": build_dither();
+        "scan_traffic": build_scan_traffic();
         "window": build_window();
         "registers": build_registers();
         "malformed": build_malformed();
@@ -673,6 +743,10 @@ module pce_tb;
   longint frame_first[int];
   longint frame_last[int];
   int frame_words[int];
+  int watch_reports;
+  int watch_lit;
+  longint judge_from;             // outputs are judged from this cycle on
+  int unjudged;
 
   function automatic void fail(string message, longint cycle);
     failures++;
@@ -714,6 +788,14 @@ module pce_tb;
                        want[11:0], want[20:12]), cycle);
     end
 
+    if (generator.watch_column >= 0 && word.frame_id >= generator.watch_from && word.frame_id < generator.watch_until
+        && word.segment % 4 == generator.watch_column / 64 && word.bank == generator.watch_column % 8) begin
+      logic [11:0] seen = est_data[21 * (generator.watch_column % 64 / 8) +: 12];
+      watch_reports++;
+      if (!$isunknown(seen) && seen != 0)
+        watch_lit++;
+    end
+
     if (cycle - word.arrival > latency_max[word.bank])
       latency_max[word.bank] = int'(cycle - word.arrival);
     if (!frame_first.exists(word.frame_id)) begin
@@ -725,6 +807,10 @@ module pce_tb;
   endfunction
 
   function automatic void check_outputs(longint cycle);
+    if (cycle < judge_from) begin
+      unjudged++;
+      return;
+    end
     if (est_valid === 1'b1) begin
       if (skip_to_sof) begin
         if (est_sof !== 1'b1) begin
@@ -756,7 +842,10 @@ module pce_tb;
   // TIMESTAMP BUS
   logic [255:0] ts_history[4];
 
+  // The stations may sit on scan chains, so a value that passed them during the shift is not judged.
   function automatic void check_timestamps(longint cycle);
+    if (cycle > generator.shift_from && cycle < generator.shift_until + 3)
+      return;
     if (cycle >= 4 && ts_north !== ts_history[(cycle - 3) % 4])
       fail($sformatf("ts_north 0x%064h, expected 0x%064h", ts_north, ts_history[(cycle - 3) % 4]), cycle);
   endfunction
@@ -784,6 +873,7 @@ module pce_tb;
     int reset_hold;
     bit in_reset;
     bit powered_up;
+    bit after_shift;
     int lanes;
     stimulus_t word;
 
@@ -811,6 +901,10 @@ module pce_tb;
     place_index = 0;
     for (int bank = 0; bank < 8; bank++)
       latency_max[bank] = 0;
+    watch_reports = 0;
+    watch_lit = 0;
+    judge_from = 0;
+    unjudged = 0;
     if (lanes != 4 && lanes != 8) begin
       $display("BENCH FAIL %0d lanes, where the bench knows 4 and 8", lanes);
       $error("lanes %0d", lanes);
@@ -837,6 +931,7 @@ module pce_tb;
     reset_hold = 0;
     in_reset = 0;
     powered_up = 0;
+    after_shift = 0;
     for (cycle = 0; cycle < generator.stimulus.size(); cycle++) begin
       @(negedge clk);
       if (powered_up)
@@ -845,6 +940,8 @@ module pce_tb;
 
       word = generator.stimulus[cycle];
       rst_n = !word.reset;
+      scan_en = cycle >= generator.shift_from && cycle < generator.shift_until;
+      scan_in = scan_en ? generator.random32() : '0;
       in_valid = word.valid;
       in_sof = word.sof;
       in_sol = word.sol;
@@ -858,16 +955,27 @@ module pce_tb;
       // random states.
       if (!word.reset)
         powered_up = 1;
+
+      // From scan shift to the reset after it nothing is judged, and two cycles of that reset's words follow.
+      if (scan_en) begin
+        after_shift = 1;
+        judge_from = longint'(generator.stimulus.size());
+        model.expected.delete();
+      end
       if (word.reset) begin
-        if (!in_reset)
+        if (!in_reset) begin
           model.reset(cycle);
+          if (after_shift)
+            judge_from = cycle + 2;
+          after_shift = 0;
+        end
         in_reset = 1;
         reset_hold = 2;
         skip_to_sof = 0;
       end else if (reset_hold > 0) begin
         in_reset = 0;
         reset_hold--;
-      end else begin
+      end else if (!after_shift) begin
         model.accept(word.valid, word.sof, word.sol, word.pkt, word.data, cycle);
         if (model.short_event) begin
           model.short_event = 0;
@@ -882,9 +990,17 @@ module pce_tb;
     if (model.expected.size() > 0)
       fail($sformatf("%0d words never came, first %s", model.expected.size(), model.expected[0].describe()),
            cycle);
+    if (generator.watch_column >= 0) begin
+      $display("column %0d: %0d of %0d reports in frames %0d to %0d have E > 0", generator.watch_column, watch_lit,
+               watch_reports, generator.watch_from, generator.watch_until - 1);
+      if (watch_reports == 0 || watch_lit != watch_reports)
+        fail($sformatf("column %0d: %0d of %0d reports have E = 0", generator.watch_column,
+                       watch_reports - watch_lit, watch_reports), cycle);
+    end
     $display("checked %0d estimate words and %0d responses, %0d words unspecified after a short frame",
              words_checked, responses_checked, words_skipped);
-    $display("model: %0d windows halved", model.halvings);
+    $display("model: %0d windows halved; %0d cycles not judged from scan shift to the reset after it",
+             model.halvings, unjudged);
     $display("model: %0d block ends, %0d restarts, %0d uncovered pixel updates, %0d clears, longest window %0d",
              model.block_ends, model.restarts, model.uncovered_pixels, model.clears, model.longest_window);
     $display("model: error events: %0d packet in frame, %0d short, %0d long, %0d row marker, %0d bad opcode",
@@ -912,7 +1028,8 @@ module pce_tb;
       $error("no stimulus");
       $finish;
     end
-    #(period_ns * (generator.stimulus.size() + 1000));
+    #(period_ns * (generator.stimulus.size() + 1000)
+      + 2.0 * SHIFT_HALF_NS * (generator.shift_until - generator.shift_from));
     $display("BENCH FAIL watchdog");
     $error("watchdog");
     $finish;

@@ -19,7 +19,7 @@ SIM_BANK_SOURCES = $(SIM_NETLIST_MODELS) $(SIM_BANK_NETLIST)
 SIM_TOP_SOURCES = $(SIM_BANK_SOURCES) $(SIM_TOP_NETLIST)
 
 .PHONY: sim sim-sram-model sim-scan-bank sim-scan-top sim-xcheck sim-xcheck-rtl sim-xcheck-netlist sim-latency-netlist \
-	sim-selftest sim-lanes4-source sim-bench-lanes4
+	sim-selftest sim-bench sim-lanes4-source sim-bench-lanes4
 
 sim: sim-scan-bank sim-scan-top sim-xcheck sim-latency-netlist sim-sram-model
 
@@ -151,11 +151,13 @@ sim-latency-netlist: $(SIM_CELLS)
 # assertion in the RTL fails the simulation but lets the bench finish.
 SIM_BENCH_RTL ?= $(ECO2_SOURCE)/rtl
 SIM_BENCH_TB ?= $(ECO2_SOURCE)/tb
+SIM_BENCH_RUNS := workload shifts,noshift rows cap llr window registers malformed reset random+seed=3 random+seed=4 \
+	overflow dither scan_traffic
 
 # At four lanes every other input cycle must be empty, which the runs that count dropped segments do not keep.
 SIM_LANES4 := $(SIM_DIR)/lanes4
-SIM_LANES4_RUNS := workload shifts,noshift rows cap llr malformed reset random+seed=3 random+seed=4 \
-	shifts+spacing=10 rows+spacing=10 reset+spacing=10
+SIM_LANES4_RUNS := workload shifts,noshift rows cap llr malformed reset random+seed=3 random+seed=4 dither \
+	scan_traffic shifts+spacing=10 rows+spacing=10 reset+spacing=10
 
 # $(call bench_runs,DIR,RTL_DIR,RUNS,PLUSARGS)
 define bench_runs
@@ -178,6 +180,9 @@ define bench_runs
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
 endef
+
+sim-bench: $(ECO2_SOURCE)/rtl.applied $(ECO2_SOURCE)/tb.applied
+	$(call bench_runs,$(SIM_DIR)/bench,$(SIM_BENCH_RTL),$(SIM_BENCH_RUNS),)
 
 # The package copy must really hold four lanes, or the runs would pass at eight.
 sim-lanes4-source: $(ECO2_SOURCE)/rtl.applied
