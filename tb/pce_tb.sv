@@ -806,6 +806,13 @@ module pce_tb;
     frame_words[word.frame_id]++;
   endfunction
 
+  function automatic void drop_missing(pce_word word, longint cycle);
+    if (!word.late_reported)
+      fail($sformatf("%s missing, expected at %0d", word.describe(), word.due), cycle);
+    if (!word.response)
+      place_index = word.first ? 0 : place_index + 1;
+  endfunction
+
   function automatic void check_outputs(longint cycle);
     if (cycle < judge_from) begin
       unjudged++;
@@ -819,6 +826,9 @@ module pce_tb;
         end
         skip_to_sof = 0;
       end
+      // Words leave in input order, so a word whose successor is due already never came.
+      while (model.expected.size() > 1 && model.expected[0].due < cycle && model.expected[1].due <= cycle)
+        drop_missing(model.expected.pop_front(), cycle);
       if (model.expected.size() == 0) begin
         fail($sformatf("unexpected word est_sof %b est_rsp %b data 0x%042h", est_sof, est_rsp, est_data), cycle);
         return;
@@ -835,7 +845,7 @@ module pce_tb;
         word.late_reported = 1;
       end
       if (cycle > word.due + 64)
-        void'(model.expected.pop_front());
+        drop_missing(model.expected.pop_front(), cycle);
     end
   endfunction
 
