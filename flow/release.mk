@@ -127,7 +127,7 @@ $(RELEASE_TOP_SYNTH)/synth.v: $(RELEASE_TOP_SYNTH)/inputs.sha256
 
 $(eval $(call stamp,$(RELEASE_TOP_FLOW)/floorplan.sha256,$(RELEASE_TOP_SYNTH)/synth.v $(RELEASE_TOP_CONFIG) \
 	$(TOP_CONFIG) $(TOP_SDC) $(RELEASE_TOP_BANK_VIEWS) flow/pce_top/floorplan.tcl flow/pce_top_release/floorplan.tcl \
-	flow/pce_top_release/pins.txt flow/pce_bank/scan_swap.tcl \
+	flow/pce_top_release/pins.txt flow/pce_top_release/scan_swap.tcl \
 	flow/pce_top/pdn.tcl flow/pce_top/rows.tcl tools/router_top.tcl tools/tools.mk,$(TOP_SETTINGS)))
 $(RELEASE_TOP_RESULTS)/2_floorplan.odb: $(RELEASE_TOP_FLOW)/floorplan.sha256
 	rm -rf $(addprefix $(RELEASE_TOP_FLOW)/,results logs reports objects)

@@ -13,6 +13,7 @@ export RELEASE_FLOORPLAN := $(FOOTPRINT_TCL)
 export RELEASE_PIN_TABLE = $(RELEASE_TOP_DIR)/pins.txt
 export PRE_FLOORPLAN_TCL = $(RELEASE_TOP_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(RELEASE_TOP_DIR)/floorplan.tcl
+export SCAN_SWAP_TCL = $(RELEASE_TOP_DIR)/scan_swap.tcl
 
 # SPARES
 # As in the bank: planned before the tree, kept from repair once it is built.
