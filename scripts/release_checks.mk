@@ -88,7 +88,8 @@ release-pins:
 release-pins-selftest: CHECKS_DIR = $(RELEASE_CHECKS)
 release-pins-selftest:
 	@mkdir -p $(RELEASE_CHECKS)/cases
-	sed 's/^clk M4 0.0420 164.9880 /clk M4 0.0420 165.0360 /' $(RELEASE_PIN_TABLE) > $(RELEASE_CHECKS)/cases/pins_moved.txt
+	sed 's/^clk M4 0.0420 164.9880 /clk M4 0.0420 165.0360 /' $(RELEASE_PIN_TABLE) \
+		> $(RELEASE_CHECKS)/cases/pins_moved.txt
 	$(call expect_failure,release_pin_moved,FAIL pin_table 818_pins 2_differ, \
 		python3 scripts/pin_table.py check $(RELEASE_TOP_FLOW)/final.def $(RELEASE_CHECKS)/cases/pins_moved.txt)
 
