@@ -46,10 +46,10 @@
     "instance": "dut.g_bank[0].u_bank",
     "plusargs": [
       "+test=workload",
-      "+test=shifts,noshift",
+      "+test=shifts,noshift,scan_traffic",
       "+test=rows",
       "+test=cap",
-      "+test=llr",
+      "+test=llr,dither",
       "+test=window",
       "+test=registers",
       "+test=malformed",

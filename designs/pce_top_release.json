@@ -45,10 +45,10 @@
     "seconds": 16,
     "plusargs": [
       "+test=workload",
-      "+test=shifts,noshift",
+      "+test=shifts,noshift,scan_traffic",
       "+test=rows",
       "+test=cap",
-      "+test=llr",
+      "+test=llr,dither",
       "+test=window",
       "+test=registers",
       "+test=malformed",
