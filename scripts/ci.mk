@@ -8,9 +8,9 @@ CI_DIR := build/ci
 SIGNOFF_RUN := signoff run
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-CI_STEPS := function-top function-bank bench-eco1-selftest bench-eco2-selftest sram-model flow-bank flow-top \
-	early-bank early-top layout-bank layout-top checks spares equiv scan xcheck latency long flat budgets reset \
-	selftest
+CI_STEPS := function-top function-bank bench-lanes4 bench-eco1-selftest bench-eco2-selftest sram-model flow-bank \
+	flow-top early-bank early-top layout-bank layout-top checks spares equiv scan xcheck latency long flat budgets \
+	reset selftest
 CI_RESULTS := $(CI_STEPS) spares-top spares-selftest flat-selftest budgets-selftest
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -53,7 +53,7 @@ endef
 # also one at a time, since several of them share stages. The later makes take the flow steps as done (-o).
 CI_FLOW_STEPS := flow-bank flow-top
 CI_FLOW_BUILT := $(addprefix -o ci-,$(CI_FLOW_STEPS))
-CI_BESIDE := function-top function-bank bench-eco1-selftest bench-eco2-selftest sram-model
+CI_BESIDE := function-top function-bank bench-lanes4 bench-eco1-selftest bench-eco2-selftest sram-model
 CI_LAYOUT_STEPS := early-bank early-top layout-bank layout-top
 CI_CHECK_STEPS := $(filter-out $(CI_FLOW_STEPS) $(CI_BESIDE) $(CI_LAYOUT_STEPS),$(CI_STEPS))
 
@@ -83,6 +83,10 @@ ci-function-top:
 ci-function-bank:
 	$(call ci_step,function-bank,$(MAKE) --no-print-directory release-source && \
 		$(SIGNOFF_RUN) signoff/pce_bank_release.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff/function_bank)
+
+# The bench's runs on a copy of the RTL at four lanes, with an empty cycle after every input word.
+ci-bench-lanes4:
+	$(call ci_step,bench-lanes4,$(MAKE) --no-print-directory sim-bench-lanes4)
 
 # The bench must fail each wrong copy of ECO 1's and ECO 2's RTL.
 ci-bench-eco1-selftest:
