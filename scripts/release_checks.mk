@@ -76,6 +76,12 @@ release-spares:
 	$(RELEASE_MAKE) check-spares-bank $(RELEASE_SPARES_SETTINGS)
 	$(RELEASE_MAKE) check-spares-top $(RELEASE_SPARES_SETTINGS)
 
+# The integration notes include each level's cluster table as the spares check writes it.
+.PHONY: release-spares-tables
+release-spares-tables: release-spares
+	cp $(RELEASE_CHECKS)/pce_bank_clusters.rst doc/spares_pce_bank.rst
+	cp $(RELEASE_CHECKS)/pce_top_clusters.rst doc/spares_pce_top.rst
+
 # PINS
 # The top places its signal pins from the committed table (flow/pce_top_release/pins.txt), which holds those of
 # the top after ECO 2. release-pins fails when the routed top's pins differ from the table, and its bad input, a
