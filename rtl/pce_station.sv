@@ -7,6 +7,7 @@ module pce_station
   input  logic clk,
   input  logic reset_in_n,
   output logic reset_n,                     // this column's reset, also for its banks
+  input  logic scan_en,                     // for the assertions only
 
   // READ COMMAND
   input  logic rd_valid_in,
@@ -117,7 +118,10 @@ module pce_station
   end
 
   // ASSERTIONS
+  // In scan shift a bank's netlist shifts its chains through its est_valid register, so the checks wait from the
+  // first shift cycle until the reset that must follow it.
   logic reset_seen;
+  logic shift_seen = 1'b0;
 
   pce_check_enable u_check_enable (
     .clk(clk),
@@ -125,11 +129,22 @@ module pce_station
     .reset_seen(reset_seen)
   );
 
-  chain_slot_free: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      shift_seen <= 1'b1;
+    end else if (!reset_n) begin
+      shift_seen <= 1'b0;
+    end
+  end
+
+  chain_slot_free: assert property (@(posedge clk)
+    disable iff (!reset_seen || reset_n !== 1'b1 || scan_en !== 1'b0 || shift_seen)
     !(bank_word && chain_valid_in));
-  one_bank_reports: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+  one_bank_reports: assert property (@(posedge clk)
+    disable iff (!reset_seen || reset_n !== 1'b1 || scan_en !== 1'b0 || shift_seen)
     !(south_est_valid && north_est_valid));
-  read_leads_beat: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+  read_leads_beat: assert property (@(posedge clk)
+    disable iff (!reset_seen || reset_n !== 1'b1 || scan_en !== 1'b0 || shift_seen)
     beat_valid |-> $past(rd_valid, 2));
 
 endmodule

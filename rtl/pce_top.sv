@@ -232,6 +232,7 @@ module pce_top
       .clk(clk),
       .reset_in_n(reset_in_n),
       .reset_n(reset_column_n[c]),
+      .scan_en(scan_en),
       .rd_valid_in(rd_valid[c]),
       .rd_row_in(rd_row[c]),
       .rd_seg_in(rd_seg[c]),
