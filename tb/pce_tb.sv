@@ -403,7 +403,8 @@ module pce_tb;
     // RUN: DITHER
     // A dither of one pixel in x leaves stabilized column 0 uncovered in every odd frame, so its blocks are never
     // tested. Sensor column 0 is dark until frame 64 and lit from then on, so column 0's windows sit at the cap of
-    // 32 with C = 0 when the light comes, and must still follow it.
+    // 32 with C = 0 when the light comes, and must still follow it. The run goes on for two blocks after the watch,
+    // so that the halving of C = 30, L = 32 at frame 191 shows in the reports.
     function void build_dither();
       add_reset(8);
       scene_random(96);
@@ -413,7 +414,7 @@ module pce_tb;
       watch_from = scene_frame + 176;
       watch_until = scene_frame + 192;
       add_write(8'h00, 16'd32);
-      for (int frame = 0; frame < 192; frame++) begin
+      for (int frame = 0; frame < 224; frame++) begin
         add_shift(frame % 2, 0);
         add_frame();
       end
