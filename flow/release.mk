@@ -143,8 +143,8 @@ $(eval $(call release_stage,TOP,cts,4_cts,3_place,$(RELEASE_TOP_HOOKS) $(TOP_SDC
 	flow/pce_top/clock_trunk.tcl flow/pce_top/cts_repair.tcl flow/pce_top/clock_groups.tcl \
 	flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS),4_*))
 $(eval $(call release_stage,TOP,grt,5_1_grt,4_cts,$(RELEASE_TOP_HOOKS) $(TOP_SDC) $(RELEASE_TOP_LIBS) \
-	flow/pce_top/route_constraints.tcl flow/pce_top_release/route_constraints.tcl flow/pce_top/data_cells.tcl \
-	tools/tools.mk,$(TOP_SETTINGS),5_1_* route.guide))
+	flow/pce_top/route_constraints.tcl flow/pce_top_release/route_constraints.tcl flow/pce_top_release/long_nets.tcl \
+	flow/pce_top/data_cells.tcl tools/tools.mk,$(TOP_SETTINGS),5_1_* route.guide))
 $(eval $(call release_stage,TOP,route,5_route,5_1_grt,$(RELEASE_TOP_HOOKS) $(RELEASE_TOP_LIBS) tools/tools.mk, \
 	$(TOP_SETTINGS),5_2_* 5_3_* 5_route.*))
 

@@ -28,6 +28,7 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/spares_after_tree.tcl
 # ROUTING
 export RELEASE_PRE_GLOBAL_ROUTE_TCL := $(PRE_GLOBAL_ROUTE_TCL)
 export PRE_GLOBAL_ROUTE_TCL = $(RELEASE_TOP_DIR)/route_constraints.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RELEASE_TOP_DIR)/long_nets.tcl
 
 # SCAN
 export RELEASE_POST_GLOBAL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
