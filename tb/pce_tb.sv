@@ -401,8 +401,9 @@ module pce_tb;
     endfunction
 
     // RUN: DITHER
-    // A dither of 40 pixels in x leaves stabilized columns 0 to 39, lanes 0 to 4 of segment 0 in every bank,
-    // uncovered in every odd frame, so their blocks are never tested and their windows are halved at the cap.
+    // A dither of 63 pixels in x leaves stabilized columns 0 to 62, every lane of segment 0 in every bank but lane
+    // 7 of bank 7, uncovered in every odd frame, so their blocks are never tested and their windows are halved at
+    // the cap.
     // Sensor column 0 is dark until frame 64 and lit from then on, so column 0's windows sit at the cap of 32 with
     // C = 0 when the light comes, and must still follow it. The other columns are random, so the halvings meet odd
     // counts, and the run goes on for two blocks after the watch.
@@ -416,7 +417,7 @@ module pce_tb;
       watch_until = scene_frame + 192;
       add_write(8'h00, 16'd32);
       for (int frame = 0; frame < 224; frame++) begin
-        add_shift(40 * (frame % 2), 0);
+        add_shift(63 * (frame % 2), 0);
         add_frame();
       end
       step_column = -1;
