@@ -5,8 +5,8 @@ Chip integration
 Obihiro-PCE is handed to chip integration as one hard block, ``pce_top``, with the eight ``pce_bank``
 partitions inside it. The block runs on one clock, ``clk``, at 709 ps in ``func`` and 5 ns in scan
 shift (``shift``), and takes one supply pair through bumps on its own M8 and M9 grid. Ports, registers
-and protocol are specified in ``interface.rst``. The figures below are of the block as built, each with
-the run that measured it.
+and protocol are specified in ``interface.rst``. The figures below are of the block as built, release
+1.5, each with the run that measured it.
 
 Outline and pins
 ================
@@ -50,6 +50,10 @@ Every signal pin lies on the die's edge. The west and east pins sit within the s
      - M5
      - x = 209 to 408 um
 
+Release 1.5 places every signal pin from a table of release 1.3's top (``flow/pce_top_release/pins.txt``),
+and sign-off's ``[frozen]`` check compares its ports, pins, pin order and outline with that table (run
+R29), so it takes release 1.3's place on the logic die.
+
 The block uses every layer up to M9, with signals up to M7 and the supply on M8 and M9 (run R14), so
 the chip routes nothing across it. The block's LEF holds its pins and obstructions. The bank's 237
 signal pins lie on its spine edge on M5 (run R18).
@@ -76,13 +80,13 @@ ports             direction  modes         max (ps)  min (ps)  note
 ``scan_en``       input      none          n/a       n/a       0 in ``func``, 1 in ``shift``
 ================  =========  ============  ========  ========  ==============================
 
-``rst_n`` reaches only the reset synchronizer, so its path is bounded to 709 ps from the pin and has
-no hold check. It must be free of glitches and stay low across at least one rising edge of ``clk``.
+``rst_n`` reaches only the clear pin of the reset synchronizer's first flop, so its path is bounded to
+709 ps from the pin and has no hold check. It must be free of glitches and stay low across at least one rising edge of ``clk``.
 
-The tightest port paths are ``ts_south`` into timestamp station 1. The top's worst slacks are +22.8 ps
-of setup at SS and +17.1 ps of hold at FF, and read flat across both levels, where the banks'
-registers join the mean clock arrival, the timestamp inputs keep +2.1 ps of setup and +6.3 ps of hold
-(run R19).
+The tightest port paths are ``ts_south`` into timestamp station 1. The top's worst slacks are
++19.4 ps of setup at SS and +5.9 ps of hold at FF, and read flat across both levels, where the
+banks' registers join the mean clock arrival, the timestamp inputs keep +12.6 ps of setup and +21.4 ps
+of hold at SS (run R29).
 
 Bank port budgets
 =================
@@ -161,14 +165,13 @@ holds an output after it.
 
 ``est_valid`` selects all 168 multiplexers of its station in the top, so it takes 450 ps outside the
 bank. ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the bank's edge. The
-budgets follow the ports as measured at all eight placements of the routed top (run R17).
+budgets follow the ports as measured at all eight placements of the routed top (run R17), and release
+1.5's top meets them at all eight, 160 of 160, with ``est_valid`` at least +37.3 ps inside the bank's
+234 ps (run R29).
 
 The budgets assume that the bank's registers see the clock when the top's stations do. In the routed
-bank their mean arrival lies 237.9 ps after an ideal edge at its ``clk`` pin at SS, 167.2 ps at TT and
-128.3 ps at FF, counting the BUFx4 that the bank's constraints put at that pin (run R18). In the routed
-top the clock reaches the eight bank pins 333.4 to 345.8 ps after the block's ``clk`` pin at SS, 263.5
-to 272.4 ps at TT and 223.7 to 230.3 ps at FF, with each bank read as its timing view (run R18). Read
-flat, bank 3's registers have their mean at 557.2 ps at SS, against 567.2 ps for the top's (run R17).
+bank their mean arrival lies 238.8 ps after an ideal edge at its ``clk`` pin at SS, 168.0 ps at TT and
+128.5 ps at FF, counting the BUFx4 that the bank's constraints put at that pin (run R29).
 
 Clock
 =====
@@ -177,8 +180,8 @@ The top's tree runs a trunk from the ``clk`` pin to the die centre and an H-tree
 tap for each bank column, with taps of their own for the timestamp stations. The taps are balanced
 against each bank's register insertion delay, which the bank's view script writes beside each timing
 view (run R16), and trimmed after routing on the extracted wires, so that the registers on both sides
-of every bank port are aligned. The mean clock arrival at the top's registers is 567.2 ps at SS,
-425.9 ps at TT and 345.0 ps at FF (run R18). The hand-off SDC names the register nearest that mean at
+of every bank port are aligned. The mean clock arrival at the top's registers is 550.4 ps at SS,
+413.5 ps at TT and 334.8 ps at FF (run R29). The hand-off SDC names the register nearest that mean at
 every corner as the reference of its port delays.
 
 Inside the bank the SRAMs are clocked from a buffer of their own at the ``clk`` pin, ahead of the
@@ -200,12 +203,11 @@ add. Each of the 96 SRAMs is taken as 2 mW on top of its Liberty power.
 =================  ==================  =====================
 level              power, workload     static IR drop
 =================  ==================  =====================
-``pce_bank``       59.2 mW (R23)       0.61%, 4.2 mV (R23)
-``pce_top``        496.2 mW (R23)      1.23%, 8.6 mV (R23)
-top after ECO 2    496.2 mW (R25)      1.23%, 8.6 mV (R26)
+``pce_bank``       59.4 mW (R29)       0.45%, 3.2 mV (R29)
+``pce_top``        497.4 mW (R29)      1.37%, 9.6 mV (R29)
 =================  ==================  =====================
 
-A bank draws about 49 mW of its power in its SRAMs (run R05). The two drops add to 1.84% of the 3%
+A bank draws about 48.6 mW of its power in its SRAMs (run R29). The two drops add to 1.82% of the 3%
 that the specification allows. The rows of the central channel, under the timestamp stations, have an
 M7 strap of each net near each end (run R19).
 
@@ -220,22 +222,17 @@ reset synchronizer is not scanned.
 =========  ======  ==================================================
 level      chains  flops per chain
 =========  ======  ==================================================
-pce_bank   4       772, 770, 770, 770 (run R12)
-pce_top    32      868 to 873, each one bank chain and 98, 100, 102
-                   or 103 top flops, 3,169 top flops in all (run R25)
+pce_bank   4       772, 770, 770, 770 (run R29)
+pce_top    32      868 to 872, each one bank chain and a share of the
+                   top's 3,169 flops (run R29)
 =========  ======  ==================================================
 
-Release 1.1 (ECO 1) added the sixteen flops of DROPPED in pairs to chains 1, 2 and 16 to 21, so every
-chain still has an even length. Before it, the top's chains held 98 or 100 top flops each, 3,152 in
-all (run R12). Every chain was shifted through on the routed netlists of release 1.0 (run R12), of
-the top after ECO 1 (run R21) and of both levels after spares (run R23). The spare flops of release 1.2
-are on no chain (*Spare cells*), except the one that ECO 2 used. Release 1.3 (ECO 2) put that flop,
-the ERRORS bit 5 flag, on chain 1 between ``u_shifter.coarse_window[12]`` and
-``u_packet.rsp_stage_word[18]``, with the spare inverter ``spare_c02_inv4_0`` after its output, so
-chain 1 has 873 flops and 103 top flops, and still does not invert. The scan shift's
-``scan_polarity`` item checks every chain for that (run R25). ASAP7's scan flop has only an
-inverting output, so every stage inverts, and every chain has an even length, so no chain inverts from
-``scan_in`` to ``scan_out``.
+Every chain was shifted through on the routed netlists of both levels (run R29). The registers that
+ECO 1 and ECO 2 added to release 1.0 (DROPPED and ERRORS bit 5) are ordinary flops of release 1.5's
+netlist and are stitched with the rest. ASAP7's scan flop has only an inverting output, so every stage
+inverts. One chain of the top has an odd length, and its port buffer at ``scan_out`` is an inverter,
+so no chain inverts from ``scan_in`` to ``scan_out``, which the scan shift's ``scan_polarity`` item
+checks. The reset synchronizer and the spare flops are on no chain (*Spare cells*).
 
 Timestamp bus
 =============
@@ -250,10 +247,10 @@ are unknown. The neighbours own the pins' positions and the bus latency.
 Spare cells
 ===========
 
-From release 1.2 both levels carry spare cells, so that a later fix can be made in metal alone. They were
-added to the routed bank of release 1.0 and to the routed top after ECO 1 without moving, resizing or
-removing any cell, and the bank's LEF stayed byte for byte that of release 1.0 (run R23). The bank's
-spares serve all eight placements.
+Both levels carry spare cells, so that a later fix can be made in metal alone. In release 1.5 the
+clusters are placed before the clock tree, so that the spare flops are sinks of the tree, and each
+level has the same clusters as release 1.2 in kind and number (run R29). The bank's spares serve all
+eight placements, and no fix has used any spare.
 
 Each level has 32 clusters. A cluster holds one of each spare kind, all LVT, and its own ties:
 
@@ -277,18 +274,17 @@ kind            cell                       inputs tied
 
 Spares are named ``spare_<cluster>_<kind>_<n>`` and their tie nets ``spare_<cluster>_<tie>_<n>_net``.
 Every spare output is open, and every spare and tie is dont_touch in the databases, so no repair uses
-them. A spare flop's clock pin is on the leaf of the nearest functional flop, which the table names, so
-it is clocked in both modes and a fix finds the clock in place. Spare flops are on no scan chain.
+them. A spare flop's clock pin is on a leaf that functional flops share, which the table names, so it
+is clocked in both modes and a fix finds the clock in place. Spare flops are on no scan chain.
 
 In the bank the clusters lie on a grid over every row, the SRAM pin channels included, and every cell
-has a cluster within 25.3 um (Manhattan). In the top they lie on the spine and on the north band outside
-station 3's fence, within 26.1 um of every cell there. The south band and the channels take no cluster
-and no tie net, because the timestamp inputs into station 1 have the least flat setup margin. A cell
-there, or in station 1's fence, is up to 176 um from the nearest cluster, and a cell in station 3's
-fence up to 48 um (run R23).
+has a cluster within 25.4 um (Manhattan). In the top they lie on the spine and on the north band outside
+station 3's fence, within 26.0 um of every cell there (run R29). The south band and the channels take no
+cluster and no tie net, because the timestamp inputs into station 1 have the least flat setup margin.
 
 The tables give each cluster's centre in the level's own coordinates. ``scripts/check_spares.tcl``
-writes them from the layout (``make check-spares``), and ``make spares-tables`` copies them here.
+writes them from the layout (``make release-spares``), and ``make release-spares-tables`` copies them
+here.
 
 Clusters of the bank:
 
@@ -303,49 +299,13 @@ cells, their placement, the fill and the base layers stay as they are, and the f
 metal and via layers, M1 to M7 in the top and M1 to M6 in a bank. A fix inside the bank changes all
 eight placements, since the bank is one master.
 
-Spares used by ECO 2
---------------------
+Earlier releases
+================
 
-Release 1.3 (ECO 2) adds ERRORS bit 5, ``DROP_OVERFLOW`` (``doc/interface.rst``), to the top in
-metal alone with eleven spares of clusters c02 and c03: in c03 ``nor2``, ``aoi22``, ``aoi21``,
-``oai21`` and ``inv4``; in c02 ``aoi21``, ``nor2``, ``oai21``, ``inv2``, ``inv4`` and the flop
-``sdfh``, which is the flag and stays on leaf ``clknet_leaf_12_clk_tap_0``. Every connection is in
-``eco/eco2_connections.tsv``, and run R25 gives them as a table. ECO 2 changed the layers M1 to M7
-and V1 to V6 of the top; M8, M9 and V7 to V9, every cell and every clock wire are as in release
-1.2. The bank is unchanged. The top's table above counts the unused spares by cluster and kind
-after ECO 2, written by the spares check from the list of used spares.
-
-The 1,500 MHz grade (release 1.4)
-=================================
-
-Release 1.4 adds a second speed grade of the same function, ``pce_top_1500`` on eight copies of
-``pce_bank_1500``, for a part that runs ``clk`` at 666 ps. It is release 1.3's RTL (after ECO 1 and
-ECO 2) synthesized and laid out afresh at 666 ps (``make grade``, ``build/pce_1500``), so it takes the
-same place on the logic die:
-
-- Outline, ports, pin shapes, layers, places and order are those of the top after ECO 2. The grade's
-  floorplan places every signal pin from a table written from that top
-  (``flow/pce_top_1500/pins.txt``, ``make grade-pins``), and sign-off's ``[frozen]`` check of
-  ``pce_top_1500`` compares ports, pins, pin order and outline with it (run R28).
-- The supply is fed at the same bump points from the same list, and the bank outline, its pins and
-  the banks' places are release 1.3's.
-- The port delays at the block's edge are the same numbers in ps as in the table above, and
-  ``rst_n`` is bounded to 666 ps. Inside the block, ``est_valid`` is split 425 ps for the top and 216
-  ps for the bank (``doc/plan.rst``, *Period split of the 1,500 MHz grade*); the other bank budgets
-  are unchanged.
-- Both levels have release 1.2's 32 spare clusters each, placed before the clock tree, with every
-  spare flop on a clock leaf that a functional scan flop shares (run R28). The clusters' places
-  differ from release 1.3's, since the layout is new; the spares check writes each level's cluster
-  table to ``build/pce_1500/checks``, and no fix has used them.
-- The tightest ports are again ``ts_south`` into station 1 (run R28): in the top's own view setup
-  +3.7 ps at SS and hold +22.9 ps at SS and +6.8 ps at FF, and flat across both levels +9.6 ps,
-  +8.6 ps and +11.4 ps.
-
-``make handoff-grade`` gathers the grade's views in ``build/handoff_1500`` with the same files and
-manifest as release 1.3's hand-off, and ``make handoff-timing HANDOFF_RELEASE=1.4`` holds its plain
-SDC to the grade's sign-off runs. It came within 2.6 ps of sign-off at every level, mode and corner,
-32 of 32 (run R28); the largest differences are the top's at SS, where the plain SDC reads setup
-2.4 ps and hold 2.6 ps worse than sign-off.
+Releases 1.0 to 1.4 keep the RTL from before release 1.5's four mends and carry its faults (the
+README). Release 1.3, the top after ECO 2 on the bank after spares, whose outline and pins release 1.5
+keeps, and release 1.4, a 1,500 MHz grade of the same function, are built and handed off at commit
+e1cf5a6.
 
 What rests on estimates
 =======================
@@ -353,8 +313,8 @@ What rests on estimates
 - The SRAM, ``fakeram_256x64``, has a typical view only. It serves every corner with a 10% derate, early
   and late, which both levels' constraints set, and each SRAM counts 2 mW on top of its Liberty power.
   The timing of paths through the SRAMs, the power and the drop are therefore estimates.
-- The DRC deck runs on a sample of each layout's windows: 45 of the bank's 225 (run R05) and 410 of the
-  die's 2,046 (run R14). No class of error beyond a stock block's was found in them.
+- The DRC deck runs on a sample of each layout's windows: 45 of the bank's 225 and 410 of the die's
+  2,046 (run R29). No class of error beyond a stock block's was found in them.
 
 Open items
 ==========
@@ -366,45 +326,38 @@ Open items
 Hand-off views
 ==============
 
-``make handoff`` builds both levels from a clean checkout, with ECO 1 and the spare cells, and gathers
-their views in ``build/handoff``, one folder for each level, with ``manifest.txt``, which names the
-source and the checksum of every copy. From release 1.2 on, the views are those of both levels after
-spares (``build/spares``): ``pce_bank`` is release 1.0's bank with its spares, and ``pce_top`` the top
-after ECO 1 with its spares, built on that bank, with the patched synthesis as its synthesized netlist.
-From release 1.3 on, ``pce_top`` is the top after ECO 2 (``build/eco2``), with ECO 2's synthesis as
-its synthesized netlist, and ``pce_bank`` is still the bank after spares. The manifest says so. The
-release run made the hand-off of release 1.3, and its plain SDC came within 0.7 ps of sign-off at
-every level, mode and corner (run R26). Both LEF files are byte for byte those of release 1.1, since neither ECO 1 nor the
-spares changed an outline or a pin. ``make handoff-views`` gathers the views again from what is built
-and never starts a flow.
+``make handoff`` builds release 1.5 from a clean checkout and gathers the views of both levels in
+``build/handoff``, one folder for each level, with ``manifest.txt``, which names the source and the
+checksum of every copy. ``make handoff-views`` gathers the views again from what is built and never
+starts a flow. ``make handoff-timing`` held the plain SDC within 2.3 ps of sign-off at every level, mode and corner, 32 of 32 (run R29).
 
 .. list-table::
    :header-rows: 1
 
    * - view, in each level's folder
      - corner
-     - built by, top and bank after spares
+     - built by
    * - ``pce_top.gds`` (banks merged), ``pce_bank.gds``
      - n/a
-     - ``make spares-top``, ``make spares-bank``
+     - ``make final-top-release``, ``make final-bank-release``
    * - ``LEVEL.def``
      - n/a
-     - ``make spares-top``, ``make spares-bank``
+     - ``make final-top-release``, ``make final-bank-release``
    * - ``LEVEL.lef``
      - n/a
-     - ``make abstract-spares-top``, ``make abstract-spares-bank``
+     - ``make abstract-top-release``, ``make abstract-bank-release``
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - SS, TT, FF
-     - ``make abstract-spares-top``, ``make abstract-spares-bank``
+     - ``make abstract-top-release``, ``make abstract-bank-release``
    * - ``LEVEL_synthesized.v``
      - SS (synthesis)
-     - ``make synth-eco1``, ``make synth-bank``
+     - ``make synth-top-release``, ``make synth-bank-release``
    * - ``LEVEL_routed.v``
      - n/a
-     - ``make spares-top``, ``make spares-bank``
+     - ``make final-top-release``, ``make final-bank-release``
    * - ``LEVEL.spef``
      - every corner
-     - ``make spares-flat``
+     - ``make release-flat``
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - every corner
      - ``make handoff-views``
@@ -412,7 +365,7 @@ and never starts a flow.
 - Each Liberty view is written from the routed level in a session that holds only that corner's
   libraries, timed on its extracted wires and its built clock tree, and without the driving cell at the
   ports, which the model would count into every arc. The typical view serves power and drop analysis.
-- The kit has one set of extraction rules, so ``make flat-spef`` extracts one SPEF for each level, and it
+- The kit has one set of extraction rules, so the flat timing extracts one SPEF for each level, and it
   serves every corner. The top's SPEF holds each bank as its abstract, and the bank's SPEF is read once
   for every bank instance.
 - The SDC files are plain: clocks, uncertainty, derates, drivers, loads, case analysis and exceptions,
@@ -425,5 +378,4 @@ and never starts a flow.
   run-time copies.
 - ``make handoff-timing`` times each level's routed netlist with the plain SDC on sign-off's own
   parasitics and without the sign-off helper, and holds the worst setup and hold slack of every mode
-  and corner to sign-off's within 3 ps. They agreed within 2.0 ps (run R18), and within 2.1 ps for
-  the bank and the top after ECO 1 (run R22), and within 0.7 ps for both levels after spares (run R23).
+  and corner to sign-off's within 3 ps.

@@ -13,10 +13,10 @@ Planned size
 ------------
 
 The cell figures are estimates, and the design comes out below them. By sign-off's count, which
-leaves out the SRAMs and the banks, synthesis gives 21,033 cells in a bank and 9,050 in the top (run
-R19). Placed and routed, a bank holds 25,248 cells (run R05) and the top 17,812 (run R14), so the
-block places about 219,800 cells against the estimate of about 310,000. ``LANES`` = 8 is the top of
-its range, so the size parameter cannot bring the count nearer. Most of a lane is its three
+leaves out the SRAMs and the banks, synthesis gives 22,201 cells in a bank and 9,037 in the top (run
+R29). Placed and routed, a bank holds 25,397 cells and the top 17,828, spares included (run R29), so
+the block places about 221,000 cells against the estimate of about 310,000. ``LANES`` = 8 is the top
+of its range, so the size parameter cannot bring the count nearer. Most of a lane is its three
 512-entry log tables, and most of the top is registers (run R01). No logic was added to reach the
 estimate. The sign-off's planned-size ceiling is set at twice the estimates (72,000 cells for the
 bank and 40,000 for the top), and both levels are well inside it.
@@ -451,10 +451,11 @@ flat, against each bank's own mean arrival, with setup at the slow corner and ho
 Period split of the 1,500 MHz grade
 -----------------------------------
 
-The grade runs the same function at 666 ps, in the same outlines and pins. The port delays stay in
-picoseconds, because the neighbours' and the host's own logic and wires set them. The bank's budgets
-are set before the grade's bank is built, from the split that the routed top of release 1.3
-measured at all eight placements (``make eco2-budgets`` on the release 1.3 build):
+This grade is release 1.4, which keeps the RTL from before release 1.5's mends and is built at
+commit e1cf5a6. The grade runs the same function at 666 ps, in the same outlines and pins. The port
+delays stay in picoseconds, because the neighbours' and the host's own logic and wires set them. The
+bank's budgets are set before the grade's bank is built, from the split that the routed top of
+release 1.3 measured at all eight placements (``make eco2-budgets`` on the release 1.3 build):
 
 ====================================  ======  ========  =========  ===================================
 port group                            period  top (ps)  bank (ps)  release 1.3 used (top, bank)
@@ -555,9 +556,9 @@ column pitch                 152.064 um                      built, fixed (run R
 channels                     11.61 um                        built, fixed (run R03)
 spine height                 28.08 um                        built, fixed (run R03)
 edge bands                   10.26 um                        built, fixed (from run R03)
-bank cells                   21,033 synthesized (sign-off)   run R19 (36,000 estimated)
-bank cells, routed           25,248                          run R05
-top cells                    9,050 synthesized (sign-off)    run R19 (20,000 estimated)
-bank utilization             61.38%                          routed bank, run R05
+bank cells                   22,201 synthesized (sign-off)   run R29 (36,000 estimated)
+bank cells, routed           25,397                          run R29
+top cells                    9,037 synthesized (sign-off)    run R29 (20,000 estimated)
+bank utilization             61.48%                          routed bank, run R29
 latency                      15 cycles                       measured on RTL, run R04
 ===========================  ==============================  =================================

@@ -299,3 +299,13 @@ pass; DRC is the router's violation count after detailed routing.
      - 0
      - 0
      - 61.5 mW a bank, 515.9 mW top with banks, IR 1.27%
+   * - R29
+     - fa62e4c to the commit of this record
+     - both, release 1.5
+     - release 1.5: the four RTL mends (LANES = 4 segment 3, the halving of edge windows at the cap, the reset synchronizer's output register, assertions in scan shift), each with a test that fails on the unmended RTL; two reviews of the pixel rule; layout afresh at 709 ps in the frozen outlines and pins; whole recording runs SIGNOFF PASS on both levels with signoff/pending empty; every project script passes; hand-off SDC within 2.3 ps of sign-off
+     - bank +10.7, top +19.4; flat +12.6 (station 1)
+     - 0
+     - bank +10.9, top +5.9; flat +10.9 FF (in a bank), +21.4 SS
+     - 116
+     - 0
+     - 59.4 mW a bank, 497.4 mW top with banks, IR 1.37%

@@ -27,6 +27,20 @@ pce_bank_1500,setup_slack_ns,0.004816
 pce_bank_1500,synth_cells,21541
 pce_bank_1500,timed_endpoints,14424
 pce_bank_1500,wire_length_um,164807
+pce_bank_release,bench_frame_cycles,1024
+pce_bank_release,bench_latency_cycles,15
+pce_bank_release,cell_area_um2,3267.63
+pce_bank_release,core_area_um2,19155.1
+pce_bank_release,die_area_um2,19757.7
+pce_bank_release,excepted_endpoints,8
+pce_bank_release,exceptions,4
+pce_bank_release,hold_slack_ns,0.010911
+pce_bank_release,period_ns,0.709
+pce_bank_release,power_mw,59.35
+pce_bank_release,setup_slack_ns,0.01066
+pce_bank_release,synth_cells,22201
+pce_bank_release,timed_endpoints,14424
+pce_bank_release,wire_length_um,161834
 pce_bank_spares,bench_frame_cycles,1024
 pce_bank_spares,bench_latency_cycles,15
 pce_bank_spares,cell_area_um2,3130.81
@@ -101,6 +115,21 @@ pce_top_eco2,setup_slack_ns,0.021455
 pce_top_eco2,synth_cells,9120
 pce_top_eco2,timed_endpoints,14496
 pce_top_eco2,wire_length_um,400890
+pce_top_release,bench_frame_cycles,1024
+pce_top_release,bench_latency_cycles,15
+pce_top_release,cell_area_um2,2500.66
+pce_top_release,core_area_um2,202677
+pce_top_release,die_area_um2,203699
+pce_top_release,excepted_endpoints,68
+pce_top_release,exceptions,6
+pce_top_release,hold_slack_ns,0.005898
+pce_top_release,max_delays_ns,0.709
+pce_top_release,period_ns,0.709
+pce_top_release,power_mw,497.428
+pce_top_release,setup_slack_ns,0.019423
+pce_top_release,synth_cells,9037
+pce_top_release,timed_endpoints,14494
+pce_top_release,wire_length_um,401532
 pce_top_spares,bench_frame_cycles,1024
 pce_top_spares,bench_latency_cycles,15
 pce_top_spares,cell_area_um2,2509.54
