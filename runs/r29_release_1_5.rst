@@ -210,3 +210,24 @@ sign-off at every level, mode and corner, 32 of 32. With the final bench, ``make
 
 Pictures: ``runs/pce_bank_release_route.png`` and ``runs/pce_top_release_route.png``.
 
+CI from a fresh clone
+=====================
+
+``.ci/run`` on a fresh clone of 452e577, with an empty HOME and alone on the machine, passed 27 of 27
+steps in 1,043 s (17 min 23 s to the summary, 17 min 9 s in make), 5.8 GB peak memory. Its build gave,
+by SHA-256, the same files as the build that the recording runs judged:
+
+================================================  =================
+file                                              SHA-256, first 16
+================================================  =================
+``build/release/flow/pce_bank/final.def``         2d54eb8e3901e559
+``build/release/flow/pce_bank/final.v``           1acfbccce3c948ac
+``build/release/views/pce_bank/pce_bank.lef``     fe456f4b7d9cbe08
+``build/release/flow/pce_top/final.def``          910b497789ad5e4d
+``build/release/flow/pce_top/final.v``            0fdb59687b0a8452
+``build/release/views/pce_top/pce_top.lef``       4dc63945c7e7281e
+================================================  =================
+
+The bank's LEF is byte for byte that of releases 1.0 to 1.4, since the outline and pins are
+unchanged.
+
