@@ -212,7 +212,8 @@ release-clean:
 signoff_timed = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f '$(1): wall %e s, peak %M KB, exit %x' \
 	$(SIGNOFF_RUN) signoff/$(1).toml --release
 
-signoff-bank-release: release
+# The sign-off runs read the patched testbench as well as the layouts.
+signoff-bank-release: release release-source
 	$(call signoff_timed,pce_bank_release)
 
 signoff-top-release: signoff-bank-release
