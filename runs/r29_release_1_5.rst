@@ -231,3 +231,17 @@ file                                              SHA-256, first 16
 The bank's LEF is byte for byte that of releases 1.0 to 1.4, since the outline and pins are
 unchanged.
 
+Release run from a fresh clone
+==============================
+
+``make signoff`` on a fresh clone of a5ea1cf, with an empty HOME and alone on the machine, ran end
+to end in 39 min 2 s with exit 0, 9.6 GB peak memory. It built release 1.5 from a clean folder, gave
+SIGNOFF PASS with ``--release`` on the bank (28 checks, 459 s) and on the top (30 checks, 1,122 s),
+and passed every project script, the pictures, the hand-off with its self-test, and
+``make handoff-timing``, 32 of 32. Its DEF files of both levels and the top's netlist equal, by
+SHA-256, those that the recording runs judged. The clone lies outside the project's usual folder, so
+sign-off's ``lock`` check found no lock there and was not applicable in that run; it passed in the
+recording runs. An earlier attempt from a fresh clone of 452e577 stopped at the bank's release run,
+whose design check found no patched testbench, since ``make signoff`` made only the patched RTL;
+commit a5ea1cf makes both.
+
